@@ -149,21 +149,6 @@ def unpack_set(word, taps):
     return CoefficientSet(weights, delay, tuple(branches))
 
 
-def full_taps(coefficients, taps):
-    """Return c(k, m) for k = 0 to TAPS-1 per branch, mirrored from the stored half."""
-    result = []
-    for m, branch in enumerate(coefficients.branches):
-        sign = -1 if m == 1 else 1
-        full = [0] * taps
-        for k, tap in enumerate(branch):
-            full[k] = tap
-            full[taps - 1 - k] = sign * tap
-        if m == 1 and taps % 2:
-            full[taps // 2] = 0
-        result.append(full)
-    return result
-
-
 # LANE FILTER
 
 def branch_sums(window, coefficients, taps):
