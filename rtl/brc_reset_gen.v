@@ -27,8 +27,8 @@ module brc_reset_gen (
   end
 
   // RELEASE EDGES
-  // Each flag changes one clk_s edge before the edge that takes it, never on
-  // an edge of the domain that samples it.
+  // On release each flag rises one clk_s edge ahead of the divided-clock edge
+  // that takes it, so the crossing never sees data change on its own edge.
   always @(posedge clk_s) begin
     phase_load   <= rst_capture & (count == 5'd13);
     release_q    <= rst_capture & (count >= 5'd26);
