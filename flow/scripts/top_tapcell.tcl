@@ -1,0 +1,67 @@
+# Rows in the logic column and the west strip are shorter than the stock
+# 14 um minimum. They are cut here with a lower limit, because tapcell would
+# drop the strip's rows, and every row segment gets a tap at each end.
+cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 0.5
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 0 \
+  -halo_width_y 0 \
+  -row_min_width 1.0
+
+# KEEP-OUTS
+# The strip and the channels hold only taps and the port and trunk buffers
+# that later scripts fix there. The blockages are soft, because the detailed
+# placer counts a fixed cell under a hard blockage as out of its row. They
+# are made after the taps because tapcell removes the rows under a blockage.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set strip $::env(TOP_STRIP_WIDTH)
+
+set column_left 0
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set box [[$block findInst u_lane$lane] getBBox]
+  set column_left [expr { max($column_left, [ord::dbu_to_microns [$box xMax]]) }]
+  set lane_top($lane) [ord::dbu_to_microns [$box yMax]]
+  set lane_bottom($lane) [ord::dbu_to_microns [$box yMin]]
+}
+
+create_blockage -soft -region [list 0 0 $strip $die_height]
+for { set lane 0 } { $lane < 3 } { incr lane } {
+  create_blockage -soft -region [list $strip $lane_top($lane) \
+    $column_left $lane_bottom([expr { $lane + 1 }])]
+}
+if { $lane_top(3) < $die_height } {
+  create_blockage -soft -region [list $strip $lane_top(3) $column_left $die_height]
+}
+
+# TAP COVERAGE
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "CORE_WELLTAP" } {
+    lassign [$inst getLocation] x y
+    dict lappend taps $y $x
+  }
+}
+
+set bare 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  if { [dict exists $taps [$box yMin]] } {
+    foreach x [dict get $taps [$box yMin]] {
+      if { $x >= [$box xMin] && $x < [$box xMax] } {
+        set covered 1
+        break
+      }
+    }
+  }
+  if { !$covered } {
+    incr bare
+  }
+}
+if { $bare > 0 } {
+  utl::error FLW 911 "$bare row segments have no tap."
+}
