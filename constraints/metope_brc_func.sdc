@@ -14,8 +14,9 @@ create_generated_clock -name clk_q -source [get_ports clk_s] -divide_by 4 \
 
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-foreach clock {clk_s clk_h clk_q pclk} {
-    set period [get_property [get_clocks $clock] period]
+# Setup uncertainty is 3% of each period. A generated clock has no period
+# until timing is updated, so the periods are written out.
+foreach {clock period} {clk_s 888.89 clk_h 1777.78 clk_q 3555.56 pclk 10000} {
     set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
