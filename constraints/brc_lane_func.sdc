@@ -1,0 +1,94 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# clk_h and clk_q are divided from clk_s at the top, so all three share one
+# time origin and every path among them is timed.
+create_clock -name clk_s -period 888.89 [get_ports clk_s]
+create_clock -name clk_h -period 1777.78 [get_ports clk_h]
+create_clock -name clk_q -period 3555.56 [get_ports clk_q]
+
+foreach clock {clk_s clk_h clk_q} {
+    set period [get_property [get_clocks $clock] period]
+    set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
+    set_clock_uncertainty -hold 8 [get_clocks $clock]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, which stands in at both corners, so
+# their own delays take twice the derate of the cells.
+set srams [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+
+# MODE
+# test_mode is static in functional mode and only disables the SRAMs.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode holds scan_en low, so the scan flops take their D inputs and
+# the clock gates follow their enables. The flow sets LANE_SCAN_EN_FREE to time
+# the scan enable tree instead.
+if {![info exists ::env(LANE_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the lane's registers.
+source /opt/signoff/sdc.tcl
+set clk_s_arrival [at_mean_arrival clk_s]
+set clk_h_arrival [at_mean_arrival clk_h]
+set clk_q_arrival [at_mean_arrival clk_q]
+
+# WEST SAMPLE INPUT ON CLK_S
+set west_inputs [get_ports {smp_data[*] smp_ovr}]
+set_input_delay {*}$clk_s_arrival -max 400 $west_inputs
+set_input_delay {*}$clk_s_arrival -min 0 $west_inputs
+
+# DOMAIN RESETS
+set_input_delay {*}$clk_s_arrival -max 300 [get_ports rst_s_n]
+set_input_delay {*}$clk_s_arrival -min 0 [get_ports rst_s_n]
+set_input_delay {*}$clk_h_arrival -max 300 [get_ports rst_h_n]
+set_input_delay {*}$clk_h_arrival -min 0 [get_ports rst_h_n]
+set_input_delay {*}$clk_q_arrival -max 300 [get_ports rst_q_n]
+set_input_delay {*}$clk_q_arrival -min 0 [get_ports rst_q_n]
+
+# PRODUCTS ON CLK_H
+set product_outputs [get_ports {prod_data[*]}]
+set_output_delay {*}$clk_h_arrival -max 1100 $product_outputs
+set_output_delay {*}$clk_h_arrival -min 0 $product_outputs
+
+# CONFIGURATION ON CLK_Q
+set config_inputs [get_ports {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]}]
+set config_outputs [get_ports {cfg_rdata[*] cfg_ready}]
+set_input_delay {*}$clk_q_arrival -max 1200 $config_inputs
+set_input_delay {*}$clk_q_arrival -min 0 $config_inputs
+set_output_delay {*}$clk_q_arrival -max 1200 $config_outputs
+set_output_delay {*}$clk_q_arrival -min 0 $config_outputs
+
+# FRAME CONTROL ON CLK_Q
+set control_inputs [get_ports {ctl_frame ctl_switch ctl_set[*] ctl_capture}]
+set control_outputs [get_ports {ctl_capture_busy ctl_ovr}]
+set_input_delay {*}$clk_q_arrival -max 300 $control_inputs
+set_input_delay {*}$clk_q_arrival -min 0 $control_inputs
+set_output_delay {*}$clk_q_arrival -max 1200 $control_outputs
+set_output_delay {*}$clk_q_arrival -min 0 $control_outputs
+
+# TEST PORTS ON CLK_S
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$clk_s_arrival -max 440 $scan_inputs
+set_input_delay {*}$clk_s_arrival -min 0 $scan_inputs
+set_output_delay {*}$clk_s_arrival -max 440 $scan_outputs
+set_output_delay {*}$clk_s_arrival -min 0 $scan_outputs
+
+if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
+    set_input_delay {*}$clk_s_arrival -max 300 [get_ports scan_en]
+    set_input_delay {*}$clk_s_arrival -min 0 [get_ports scan_en]
+}
