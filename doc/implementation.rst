@@ -76,3 +76,92 @@ Scan ports
    sets the shift rate. The flow leaves ``scan_en`` free so that placement
    and repair see its buffer tree, with a 300 ps budget on clk_s like the
    resets. The sign-off modes hold it at 0 (func) and 1 (shift).
+
+Lane outline
+------------
+
+The lane is sized from its first synthesis at TAPS = 4, with the scan flops
+counted, so that its cells fill 58% of the rows that can take them. Row
+stretches under the SRAMs and their 2 um halos are left out, as the
+utilization script does.
+
+==========================================  ===========  ============
+item                                        cells        area (um2)
+==========================================  ===========  ============
+synthesized standard cells                  27,217       3,348.4
+scan flops, SDFHx1 in place of DFFHQNx1     (2,136)      +155.7
+taps and endcaps (0.108 x 0.27 um each)     1,237        +36.1
+cells at the floorplan                      28,454       3,540.2
+rows needed at 58%                                       6,104
+rows lost to the SRAMs and their halos                   2,605
+==========================================  ===========  ============
+
+The height stays close to the plan's 62 um. We take 233 rows of 0.27 um
+(62.91 um), because the rows then end at 62.64 um, a multiple of the 0.048 um
+M4 pitch, so that SRAMs flush with the last row have their M4 pins on the
+tracks. The rows stop one row short of the north and south edges and four
+sites short of the pin edges, which keeps the outer rails and their vias
+inside the outline. That leaves 231 rows of 62.37 um in total height, and
+the width follows from the rows needed:
+
+   (6,104 + 2,605) / 62.37 + 2 x 0.216 = 140.07 um, or 140.076 um on the
+   0.054 um site grid.
+
+The lane is therefore 140.076 x 62.91 um (8,812 um2), against the plan's
+130 x 62 um. The difference comes from the cell count, 27,217 against the
+planned 24,000, and from the cells' mean area of 0.123 um2.
+
+Lane floorplan
+--------------
+
+Both SRAMs sit flush with the north edge of the rows, back to back, about a
+quarter of the way in from the west edge:
+
+- The capture SRAM (``fakeram_256x64``, 16.72 x 42.0 um) is in R0, so its
+  pins face west, to the input register and delay line that write it.
+- The coefficient SRAM (``fakeram7_64x256``, 33.25 x 46.8 um) is mirrored
+  (MY), so its pins face east, to the configuration slave, the staging
+  register and the shadow register. The shadow feeds the active coefficient
+  registers at frame rate, so the long wires to the branches carry no tight
+  path.
+
+The two back sides are 1.05 um apart, less than one halo, so no row is left
+between them. The datapath runs from the west pins through the branches in
+the west part, under the SRAMs, to the weight multiplies and the clk_h output
+register beside the east pins.
+
+The SRAM pins need about 50 ps of hold at every corner, about five buffers an
+input. A soft placement blockage beside each pin edge keeps global placement
+out of a strip that holds them at 70% fill:
+
+===========  ======  ============================  ============
+SRAM         inputs  5 x BUFx2 (0.0875 um2 each)   strip width
+===========  ======  ============================  ============
+capture      75      32.8 um2                      1.08 um
+coefficient  265     115.9 um2                     3.78 um
+===========  ======  ============================  ============
+
+The input counts include the clock pin, which needs no hold buffer, as a
+small reserve.
+
+Rows under a soft blockage still count in the utilization, because repair
+and hold buffers may use them.
+
+Pins are placed by script on M4 tracks:
+
+- ``smp_data`` and ``smp_ovr`` at the middle of the west edge, three tracks
+  apart;
+- ``prod_data`` in bit order over the south 62% of the east edge;
+- ``clk_s``, ``clk_h``, their resets and the test ports above them;
+- ``clk_q``, ``rst_q_n`` and the ``ctl_*`` and ``cfg_*`` ports in the north
+  part of the east edge, beside the configuration slave.
+
+The power grid has M1 and M2 rails on every row and M5 straps (0.12 um wide,
+5.4 um pitch) over the whole lane, the SRAMs included. The straps drop onto
+the SRAMs' M4 supply pins, and they are the lane's supply pins, which the top
+reaches from above. Signals route on M2 to M5.
+
+Well taps stand 25 um apart in a checkerboard, so a row has one every 50 um
+and no cell is more than 25 um from a tap in its own row, inside the kit's
+30 um. Endcaps close every row segment, including the short rows beside the
+SRAMs.

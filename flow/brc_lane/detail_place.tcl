@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/vt_recover.tcl
+source $::env(FLOW_SCRIPTS)/supply_connect.tcl
