@@ -47,11 +47,14 @@ export TOP_STRIP_WIDTH   = 1.08
 export TOP_CHANNEL_ROWS  = 4
 export TOP_COLUMN_WIDTH ?= 8.1
 TOP_GEOMETRY := $(shell $(TOP_SCRIPTS)/top_die.sh $(LANE_LEF) $(TOP_STRIP_WIDTH) $(TOP_CHANNEL_ROWS) $(TOP_COLUMN_WIDTH))
-export TOP_LANE_PITCH = $(word 3,$(TOP_GEOMETRY))
+export TOP_LANE_PITCH   = $(word 3,$(TOP_GEOMETRY))
+export TOP_STACK_BOTTOM = $(word 4,$(TOP_GEOMETRY))
 export DIE_AREA  = 0 0 $(word 1,$(TOP_GEOMETRY)) $(word 2,$(TOP_GEOMETRY))
-export CORE_AREA = $(DIE_AREA)
+export CORE_AREA = 0 0.27 $(word 1,$(TOP_GEOMETRY)) \
+                   $(shell echo "$(word 2,$(TOP_GEOMETRY)) - 0.27" | bc)
 
 export POST_FLOORPLAN_TCL  = $(TOP_ROOT)/flow/metope_brc/post_floorplan.tcl
+export POST_PDN_TCL        = $(TOP_SCRIPTS)/top_clock_gen.tcl
 export MACRO_PLACE_HALO    = 0 0
 export MACRO_ROWS_HALO_X   = 0
 export MACRO_ROWS_HALO_Y   = 0

@@ -14,7 +14,7 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 
 for { set lane 0 } { $lane < 4 } { incr lane } {
   place_macro -macro_name u_lane$lane -orientation R0 \
-    -location [list $strip [expr { $lane * $lane_pitch }]]
+    -location [list $strip [expr { $::env(TOP_STACK_BOTTOM) + $lane * $lane_pitch }]]
   [$block findInst u_lane$lane] setPlacementStatus FIRM
 }
 

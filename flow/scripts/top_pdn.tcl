@@ -5,22 +5,23 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# COLUMN AND DIE GRID
-# M8 and M9 straps cover the whole die and carry the supply pins. The
-# column's rails reach them through M5 straps, the same layer as the lanes'
-# own supply pins.
+# DIE GRID
+# M7, M8 and M9 straps cover the whole die, and M9 carries the supply pins.
+# The rails of the column, the strip and the channels reach M7 directly,
+# because the lanes block M5 and would cut straps there into pieces too
+# short to connect the channels. One M7 pair falls inside the 1.08 um strip.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.6
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.2 -pitch 5.4 -offset 0.15
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-# Default via arrays break the V6 and V8 spacing rules, so the cut pitches
-# are set as the deck requires.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M2 M7}
+# Default via arrays break the V6 and V8 spacing rules, so those cut
+# pitches are set as the deck requires.
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRID

@@ -80,9 +80,11 @@ proc chain_order { insts } {
 }
 
 # A chain must not end on a synchronizer's first stage, whose output the
-# tester would read straight from an asynchronous capture.
-proc first_stage { inst } {
-  return [string match "*stage1*" [$inst getName]]
+# tester would read straight from an asynchronous capture, nor on a divider
+# flop, whose output is a clock and must not carry the wire to scan_out.
+proc can_end_chain { inst } {
+  set name [$inst getName]
+  return [expr { ![string match "*.stage1\$*" $name] && ![string match "u_clock_gen.*" $name] }]
 }
 
 # PORT BUFFERS
@@ -102,9 +104,16 @@ proc pin_location { bterm } {
 # STITCH
 dict for {chain insts} $flops {
   set order [chain_order $insts]
-  if { [first_stage [lindex $order end]] } {
-    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
+    if { [can_end_chain [lindex $order $index]] } {
+      break
+    }
   }
+  if { $index < 0 } {
+    utl::error FLW 946 "Chain $chain has no flop that may end it."
+  }
+  set last [lindex $order $index]
+  set order [concat [lreplace $order $index $index] [list $last]]
 
   # scan_in: port, buffer, first flop
   set in_port [$block findBTerm "scan_in\[$chain\]"]

@@ -20,6 +20,9 @@ foreach inst [$block getInsts] {
   }
 
   set name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   set nets [dict create]
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -27,6 +30,9 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  $scan_inst setOrient $orient
+  $scan_inst setLocation {*}$location
+  $scan_inst setPlacementStatus $status
   dict for {pin net} $nets {
     if { $net != "NULL" } {
       [$scan_inst findITerm $pin] connect $net

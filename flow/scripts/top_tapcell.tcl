@@ -16,8 +16,6 @@ tapcell \
 # placer counts a fixed cell under a hard blockage as out of its row. They
 # are made after the taps because tapcell removes the rows under a blockage.
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_height [ord::dbu_to_microns [$die yMax]]
 set strip $::env(TOP_STRIP_WIDTH)
 
 set column_left 0
@@ -28,13 +26,18 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   set lane_bottom($lane) [ord::dbu_to_microns [$box yMin]]
 }
 
-create_blockage -soft -region [list 0 0 $strip $die_height]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+create_blockage -soft -region [list 0 $core_bottom $strip $core_top]
+create_blockage -soft -region [list $strip $core_bottom $column_left $lane_bottom(0)]
 for { set lane 0 } { $lane < 3 } { incr lane } {
   create_blockage -soft -region [list $strip $lane_top($lane) \
     $column_left $lane_bottom([expr { $lane + 1 }])]
 }
-if { $lane_top(3) < $die_height } {
-  create_blockage -soft -region [list $strip $lane_top(3) $column_left $die_height]
+if { $lane_top(3) < $core_top } {
+  create_blockage -soft -region [list $strip $lane_top(3) $column_left $core_top]
 }
 
 # TAP COVERAGE

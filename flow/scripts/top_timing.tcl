@@ -47,8 +47,13 @@ foreach clock {clk_s clk_h clk_q pclk} {
 }
 close $summary
 
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-  -format full_clock_expanded > $::env(REPORT_DIR)/setup_paths.txt
+set paths [open $::env(REPORT_DIR)/setup_paths.txt w]
+close $paths
+foreach clock {clk_s clk_h clk_q pclk} {
+  report_checks -path_delay max -path_group $clock -group_path_count 3 \
+    -fields {slew cap fanout} -format full_clock_expanded \
+    >> $::env(REPORT_DIR)/setup_paths.txt
+}
 report_tns > $::env(REPORT_DIR)/tns.txt
 report_wns >> $::env(REPORT_DIR)/tns.txt
 check_setup -verbose > $::env(REPORT_DIR)/check_setup.txt
