@@ -33,8 +33,8 @@ proc draw_layout {} {
     gui::set_display_controls "Nets/*" visible false
     colour_blocks
 
-    # About 4 px per um keeps a lane picture near 560 px wide.
-    save_image -resolution 0.25 $::env(IMAGE_PNG)
+    # About 3.3 px per um keeps a lane picture under 500 px wide.
+    save_image -resolution 0.3 $::env(IMAGE_PNG)
 }
 
 # The GUI runs the drawing once it is up, which offscreen needs.
