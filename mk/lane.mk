@@ -5,7 +5,7 @@ LANE_FLOW_VARIANT  ?= base
 LANE_FLOW_RESULTS   = $(LANE_FLOW_WORK)/results/asap7/brc_lane/$(LANE_FLOW_VARIANT)
 LANE_FLOW_REPORTS   = $(LANE_FLOW_WORK)/reports/asap7/brc_lane/$(LANE_FLOW_VARIANT)
 LANE_FLOW_THREADS  ?= 8
-FLOW_HOME     ?= /opt/orfs/flow
+FLOW_HOME          ?= /opt/orfs/flow
 
 # The platform assigns DONT_USE_CELLS itself, so only the command line can
 # add to it. DFFHQx4 has no scan twin and must stay out of synthesis.
@@ -22,6 +22,7 @@ lane_flow_setting = $(shell $(LANE_FLOW_ORFS) print-$(1) | sed -n 's/^$(1): //p'
 LANE_FLOW_OPENROAD = openroad -no_init -threads $(LANE_FLOW_THREADS) -exit
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-clean \
+        lane-clean-synth lane-clean-floorplan lane-clean-place \
         lane-checks lane-rules lane-timing lane-early lane-ci
 
 lane-synth:
@@ -36,7 +37,12 @@ lane-global-place:
 lane-place:
 	$(LANE_FLOW_ORFS) place
 
-# ORFS does not track the hook scripts, so a changed hook needs this.
+# ORFS does not track the hook scripts, so a changed hook needs a restart
+# from its stage, for example lane-clean-place then lane-place. Earlier
+# stages' databases stay.
+lane-clean-synth lane-clean-floorplan lane-clean-place: lane-clean-%:
+	$(LANE_FLOW_ORFS) clean_$*
+
 lane-clean:
 	rm -rf $(LANE_FLOW_WORK)/results/asap7/brc_lane/$(LANE_FLOW_VARIANT) \
 	       $(LANE_FLOW_WORK)/logs/asap7/brc_lane/$(LANE_FLOW_VARIANT) \
@@ -44,7 +50,8 @@ lane-clean:
 	       $(LANE_FLOW_WORK)/objects/asap7/brc_lane/$(LANE_FLOW_VARIANT)
 
 # CHECKS
-# LANE_FLOW_ODB picks the database; the default is the latest placed one.
+# The checks read the global placement, as CI does, unless LANE_FLOW_ODB
+# names another database.
 LANE_FLOW_ODB ?= $(LANE_FLOW_RESULTS)/3_3_place_gp.odb
 
 lane-checks lane-rules lane-timing: export LANE_LIBS = $(call lane_flow_setting,SLOW_LIB_FILES)
