@@ -1,6 +1,6 @@
 // Lane of Metope-BRC, correcting one band with a Farrow filter and weighting it four ways.
 module brc_lane #(
-    parameter TAPS = 4
+    parameter TAPS = 5
 ) (
     input  wire         clk_s,
     input  wire         clk_h,
@@ -132,7 +132,7 @@ module brc_lane #(
         .result       (horner_a)
     );
 
-    // v_0 waits three cycles here and one more inside the second step.
+    // v_0 waits for the Horner step 1 result, three cycles.
     reg [17:0] branch0_d1;
     reg [17:0] branch0_d2;
     reg [17:0] branch0_d3;

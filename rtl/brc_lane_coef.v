@@ -1,17 +1,17 @@
 // Active coefficient registers, loaded from the shadow set at every frame start.
 module brc_lane_coef #(
-    parameter TAP_COUNT = 6
+    parameter TAP_COUNT = 8
 ) (
-    input  wire                     clk_s,
-    input  wire                     rst_s_n,
-    input  wire                     scan_en,
-    input  wire [1:0]               phase,
-    input  wire                     ctl_frame,
+    input  wire                       clk_s,
+    input  wire                       rst_s_n,
+    input  wire                       scan_en,
+    input  wire [1:0]                 phase,
+    input  wire                       ctl_frame,
     input  wire [74+18*TAP_COUNT-1:0] shadow,
-    output reg  [18*TAP_COUNT-1:0]  tap,
-    output reg  [9:0]               mu_first,
-    output reg  [9:0]               mu_second,
-    output reg  [63:0]              weight
+    output reg  [18*TAP_COUNT-1:0]    tap,
+    output reg  [9:0]                 mu_first,
+    output reg  [9:0]                 mu_second,
+    output reg  [63:0]                weight
 );
 
     // LOAD WAVE
@@ -34,9 +34,9 @@ module brc_lane_coef #(
     wire load_weight = wave[8];
 
     // SET FIELDS
-    wire [63:0]               set_weight = shadow[63:0];
-    wire [9:0]                set_mu = {~shadow[73], shadow[72:64]};
-    wire [18*TAP_COUNT-1:0]   set_tap = shadow[74 +: 18*TAP_COUNT];
+    wire [63:0]             set_weight = shadow[63:0];
+    wire [9:0]              set_mu = {~shadow[73], shadow[72:64]};    // d - 512
+    wire [18*TAP_COUNT-1:0] set_tap = shadow[74 +: 18*TAP_COUNT];
 
     // TAPS
     wire tap_clk;

@@ -1,6 +1,6 @@
 // Configuration slave with the coefficient staging, set fetch and lane memories.
 module brc_lane_config #(
-    parameter SET_WIDTH = 182
+    parameter SET_WIDTH = 218
 ) (
     input  wire                  clk_q,
     input  wire                  rst_q_n,

@@ -10,33 +10,57 @@ module brc_lane_horner #(
     output reg  [WIDTH-1:0]  result
 );
 
-    // MU PRODUCTS
-    // mu is split into an unsigned low half and a signed high half of five bits each.
-    wire signed [17:0] value = multiplicand;
-    wire signed [5:0]  mu_low = {1'b0, mu[4:0]};
-    wire signed [4:0]  mu_high = mu[9:5];
+    // The sum v*mu + (addend << 9) is exact in 29 bits.
+    localparam SUM_WIDTH = 29;
+    localparam [SUM_WIDTH-1:0] ONE = 1;
 
-    reg signed [22:0] low_q;
-    reg signed [22:0] high_q;
-    reg signed [17:0] addend_q;
+    // STAGE 1, PARTIAL PRODUCTS
+    // mu is read in this stage only. The addend enters as one more row with its sign bit
+    // inverted, like the product rows.
+    wire [SUM_WIDTH*10-1:0] row;
+    wire [SUM_WIDTH-1:0]    correction;
+
+    brc_lane_partial #(
+        .MULTIPLICAND_WIDTH (18),
+        .MULTIPLIER_WIDTH   (10),
+        .WIDTH              (SUM_WIDTH)
+    ) u_partial (
+        .multiplicand (multiplicand),
+        .multiplier   (mu),
+        .row          (row),
+        .correction   (correction)
+    );
+
+    wire [SUM_WIDTH-1:0] addend_row = {2'b00, ~addend[17], addend[16:0], 9'd0};
+    wire [SUM_WIDTH-1:0] constant = correction + (ONE << (SHIFT - 1)) - (ONE << 26);
+    wire [3*SUM_WIDTH-1:0] first_sum;
+
+    brc_lane_csa_tree #(
+        .WIDTH   (SUM_WIDTH),
+        .COUNT   (12),
+        .OUTPUTS (3)
+    ) u_tree (
+        .operand ({constant, addend_row, row}),
+        .result  (first_sum)
+    );
+
+    reg [3*SUM_WIDTH-1:0] first_q;
 
     always @(posedge clk_s) begin
-        low_q <= value * mu_low;
-        high_q <= value * mu_high;
-        addend_q <= addend;
+        first_q <= first_sum;
     end
 
-    // SUM
-    localparam KEPT = 29 - SHIFT;
+    // STAGE 2, SUM
+    localparam KEPT = SUM_WIDTH - SHIFT;
 
-    wire signed [28:0] total = low_q + (high_q <<< 5) + (addend_q <<< 9) + (29'sd1 <<< (SHIFT - 1));
-    reg  [KEPT-1:0]    total_q;
+    wire [SUM_WIDTH-1:0] total = first_q[0 +: SUM_WIDTH] + first_q[SUM_WIDTH +: SUM_WIDTH] + first_q[2*SUM_WIDTH +: SUM_WIDTH];
+    reg  [KEPT-1:0]      total_q;
 
     always @(posedge clk_s) begin
-        total_q <= total[28:SHIFT];
+        total_q <= total[SUM_WIDTH-1:SHIFT];
     end
 
-    // ROUND AND SATURATE
+    // STAGE 3, SATURATE
     wire [KEPT-WIDTH:0] upper = total_q[KEPT-1:WIDTH-1];
     wire                in_range = (upper == {(KEPT-WIDTH+1){1'b0}}) | (upper == {(KEPT-WIDTH+1){1'b1}});
 

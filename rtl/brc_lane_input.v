@@ -1,17 +1,18 @@
 // Input register, tap delay line and pre-adders of the lane filter.
 module brc_lane_input #(
-    parameter TAPS = 4
+    parameter TAPS = 5
 ) (
-    input  wire                    clk_s,
-    input  wire [11:0]             smp_data,
-    input  wire                    smp_ovr,
-    output wire [13*(TAPS-TAPS/2)-1:0] pre_even,  // s_k, then x[n-H] at an odd TAPS
-    output wire [13*(TAPS/2)-1:0]      pre_odd,   // t_k
-    output wire [47:0]             recent_data,   // last four samples, oldest in [11:0]
-    output wire [3:0]              recent_ovr     // their flags, oldest in [0]
+    input  wire                        clk_s,
+    input  wire [11:0]                 smp_data,
+    input  wire                        smp_ovr,
+    output wire [13*(TAPS-TAPS/2)-1:0] pre_even,      // s_k, then x[n-H] at an odd TAPS
+    output wire [13*(TAPS/2)-1:0]      pre_odd,       // t_k
+    output wire [47:0]                 recent_data,   // last four samples, oldest in [11:0]
+    output wire [3:0]                  recent_ovr     // their flags, oldest in [0]
 );
 
     localparam HALF = TAPS / 2;
+    // The capture word needs three earlier samples even when the filter needs two.
     localparam DEPTH = (TAPS > 4) ? TAPS - 1 : 3;
 
     // INPUT REGISTER
@@ -57,8 +58,7 @@ module brc_lane_input #(
         end
     endgenerate
 
-    // The middle sample of an odd TAPS bypasses the pre-adder, since adding it to itself
-    // would count it twice.
+    // MIDDLE TAP
     generate
         if (TAPS % 2 == 1) begin : g_middle
             reg [12:0] middle_q;

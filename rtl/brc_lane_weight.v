@@ -6,22 +6,42 @@ module brc_lane_weight (
     output reg  [31:0] product
 );
 
-    // BYTE PRODUCTS
-    wire signed [15:0] value = sample;
-    wire signed [8:0]  weight_low = {1'b0, weight[7:0]};
-    wire signed [7:0]  weight_high = weight[15:8];
+    // STAGE 1, PARTIAL PRODUCTS
+    // The weight is read in this stage only.
+    wire [32*16-1:0] row;
+    wire [31:0]      correction;
 
-    reg signed [23:0] low_q;
-    reg signed [23:0] high_q;
+    brc_lane_partial #(
+        .MULTIPLICAND_WIDTH (16),
+        .MULTIPLIER_WIDTH   (16),
+        .WIDTH              (32)
+    ) u_partial (
+        .multiplicand (sample),
+        .multiplier   (weight),
+        .row          (row),
+        .correction   (correction)
+    );
+
+    wire [32*3-1:0] first_sum;
+
+    brc_lane_csa_tree #(
+        .WIDTH   (32),
+        .COUNT   (17),
+        .OUTPUTS (3)
+    ) u_tree (
+        .operand ({correction, row}),
+        .result  (first_sum)
+    );
+
+    reg [32*3-1:0] first_q;
 
     always @(posedge clk_s) begin
-        low_q <= value * weight_low;
-        high_q <= value * weight_high;
+        first_q <= first_sum;
     end
 
-    // SUM
+    // STAGE 2, SUM
     always @(posedge clk_s) begin
-        product <= low_q + (high_q <<< 8);
+        product <= first_q[31:0] + first_q[63:32] + first_q[95:64];
     end
 
 endmodule
