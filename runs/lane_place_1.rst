@@ -72,6 +72,19 @@ the 13 x 10 bit partial product sum. clk_h paths are the output register to
 ``prod_data`` (one cell), and clk_q paths come from clk_s registers into the
 capture word and ``ctl_ovr`` (up to three cells).
 
+Routability
+-----------
+
+A global route of the placed database on M2 to M5, run by hand outside the
+flow with the platform's 0.25 layer adjustment and no clock tree, found no
+overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              166635         74537           44.73%             0 /  0 /  0
+    M3              223642         70196           31.39%             0 /  0 /  0
+    M4              173077         29530           17.06%             0 /  0 /  0
+    M5              163875          5489            3.35%             0 /  0 /  0
+
 Checks
 ------
 
