@@ -856,6 +856,7 @@ module brc_tb;
   bit apb_active = 1'b0;
   bit apb_in_access = 1'b0;
   int apb_duration = 80;                         // longest transfer seen, in clk_s edges
+  int apb_period = 0;                            // start to start of back-to-back transfers
 
   function automatic target_t decode(logic [15:0] addr, output int lane, output int index, output int word);
     logic [9:0] cfg;
@@ -1337,20 +1338,28 @@ module brc_tb;
     rst_hold = 1'b1;
     apb_reset_hold = 1'b1;
     presetn = 1'b0;
-    wait_edge(20);
+    wait_edge(48);
     @(negedge pclk);
     presetn = 1'b1;
     apb_reset_hold = 1'b0;
-    wait_edge(24);
+    wait_edge(64);
     rst_hold = 1'b0;
-    wait_edge(26);
+    wait_edge(66);
     wait_ready();
   endtask
 
-  // Longest transfer, measured on a few reads.
+  // Longest transfer and widest spacing of back-to-back transfers, measured
+  // on reads and on writes of zero to OVR, which change nothing.
   task automatic measure_apb();
-    for (int i = 0; i < 6; i++)
-      read(ADDR_ID);
+    apb_result_t result;
+    longint last_start;
+    last_start = -1;
+    for (int i = 0; i < 8; i++) begin
+      apb(i % 2 != 0, i % 2 != 0 ? ADDR_OVR : ADDR_ID, '0, result);
+      if (last_start >= 0 && result.start_edge - last_start > apb_period)
+        apb_period = int'(result.start_edge - last_start);
+      last_start = result.start_edge;
+    end
   endtask
 
   // A transfer that ends before the window of frame k, with two pclk cycles to spare.
@@ -1710,18 +1719,17 @@ module brc_tb;
 
   // TEST: COLLIDE
 
-  // Coefficient traffic across the window of frame k. The store of word 7 ends
-  // near the window, at an offset that moves from call to call, so that some
-  // access meets the fetch in its clk_q cycle. The store leaves the set unchanged.
+  // Coefficient traffic across the window of frame k. The store of word 7
+  // starts about shift edges after the window. Staging already holds words 0
+  // to 5 of the same set, so the store leaves it unchanged and the fetch has
+  // one outcome wherever the two meet.
   task automatic hammer_window(longint k, int shift, int lane, int fetched_set, logic [255:0] contents);
-    apb_wait_edge(window_edge(k) - (17 * apb_duration) / 2 + shift);
-    for (int w = 0; w < 6; w++)
-      apb_write(coef_addr(lane, fetched_set, w), contents[32 * w +: 32]);
-    read(coef_addr((lane + 1) % 4, 3, shift % 8));
+    apb_wait_edge(window_edge(k) + shift - 2 * apb_period);
+    read(coef_addr(lane, fetched_set, 0));
     apb_write(coef_addr(lane, fetched_set, 6), contents[32 * 6 +: 32]);
     apb_write(coef_addr(lane, fetched_set, 7), contents[32 * 7 +: 32]);
     read(coef_addr(lane, fetched_set, 7));
-    read(coef_addr((lane + 2) % 4, 3, 1));
+    read(coef_addr((lane + 1) % 4, 3, k % 8));
   endtask
 
   task automatic test_collide();
@@ -1755,18 +1763,32 @@ module brc_tb;
     end
     apb_write(ADDR_CAPTURE, 32'h1);
     read(ADDR_STATUS);
-
-    // fetches against coefficient traffic, each switch written after the previous window
-    request_switch(6'd2, 6'd2, 6'd2, 6'd2);
-    hammer_window(base + 2, 0, 0, 2, sets[2][0]);
+    wait_frame(base + 2, 60);
     read(ADDR_STATUS);
     apb_expect(1'b1, capture_addr(0, 0, 1), 32'hFFFF_FFFF, 1'b1, result);
-    request_switch(6'd3, 6'd3, 6'd3, 6'd3);
-    hammer_window(base + 3, 9, 1, 3, sets[3][1]);
-    request_switch(6'd2, 6'd2, 6'd2, 6'd2);
-    hammer_window(base + 4, 19, 2, 2, sets[2][2]);
+    read(capture_addr(1, 5, 0));
 
-    // set 2 in use from frame base+5 while new contents are written to it
+    // fetches against coefficient traffic, the store swept across the window in steps of 6 edges
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 6; w++)
+        apb_write(coef_addr(b, 2 + b % 2, w), sets[2 + b % 2][b][32 * w +: 32]);
+    base = frame_index(cycle) + 1;
+    for (int i = 0; i < 12; i++) begin
+      int fetched_set;
+      fetched_set = 2 + i % 2;
+      apb_wait_edge(window_edge(base + i) + 20);
+      request_switch(6'(fetched_set), 6'(fetched_set), 6'(fetched_set), 6'(fetched_set));
+      hammer_window(base + 1 + i, 6 * i - 60, i % 4, fetched_set, sets[fetched_set][i % 4]);
+    end
+    read(ADDR_STATUS);
+    read(ADDR_ACTIVE);
+
+    // back to set 2
+    wait_frame(frame_index(cycle) + 1, 40);
+    request_switch(6'd2, 6'd2, 6'd2, 6'd2);
+
+    // set 2 in use from the next frame while new contents are written to it
+    wait_frame(frame_index(cycle) + 1, 40);
     for (int b = 0; b < 4; b++) begin
       newer[b] = random_set();
       write_set(b, 2, newer[b]);
@@ -2010,7 +2032,7 @@ module brc_tb;
       "latency": watchdog_ns = 40000.0;
       "resets": watchdog_ns = 40000.0;
       "switch": watchdog_ns = 40000.0;
-      "collide": watchdog_ns = 120000.0;
+      "collide": watchdog_ns = 150000.0;
       "saturate": watchdog_ns = 40000.0;
       "vectors": watchdog_ns = 40000.0;
       default: watchdog_ns = 1000.0;
