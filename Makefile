@@ -19,7 +19,7 @@ model-check:
 # The committed cases must equal a fresh run of their generator.
 cases-check:
 	rm -rf $(BUILD)/cases_check
-	python3 tests/cases/gen_cases.py --taps 4 --out $(BUILD)/cases_check
+	python3 tests/cases/gen_cases.py --taps 5 --out $(BUILD)/cases_check
 	for file in sets.hex samples.hex expected_set1.hex expected_set62.hex; do \
 	  cmp tests/cases/$$file $(BUILD)/cases_check/$$file; \
 	done
