@@ -176,6 +176,7 @@ module brc_lane #(
     brc_lane_pack u_pack (
         .clk_s     (clk_s),
         .clk_h     (clk_h),
+        .rst_s_n   (rst_s_n),
         .rst_h_n   (rst_h_n),
         .scan_en   (scan_en),
         .odd_phase (phase[0]),

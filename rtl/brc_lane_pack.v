@@ -2,6 +2,7 @@
 module brc_lane_pack (
     input  wire         clk_s,
     input  wire         clk_h,
+    input  wire         rst_s_n,
     input  wire         rst_h_n,
     input  wire         scan_en,
     input  wire         odd_phase,
@@ -11,12 +12,14 @@ module brc_lane_pack (
 
     // HOLD REGISTER
     // The first sample of a pair reaches the product register at an edge where clk_h rises,
-    // so the hold register loads at the clk_s edge that follows it (odd phase).
+    // so the hold register loads at the clk_s edge that follows it (odd phase). It also
+    // loads throughout reset, so that the first clk_h word after reset holds the zero
+    // products of the cleared coefficients and not an unknown value.
     wire hold_clk;
 
     brc_clock_gate u_gate_hold (
         .clk         (clk_s),
-        .enable      (~odd_phase),
+        .enable      (~odd_phase | ~rst_s_n),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
     );
