@@ -5,7 +5,7 @@ module brc_tb;
   // DESIGN CONSTANTS
 
   localparam int TAPS = 5;                       // equal to the TAPS default of brc_lane
-  localparam int VECTOR_TAPS = 4;                // TAPS of the committed model vectors
+  localparam int VECTOR_TAPS = 5;                // TAPS of the committed model vectors
   localparam int MAX_TAPS = 6;
   localparam int FRAME_EDGES = 1024;
   localparam int WINDOW_OFFSET = 512;
@@ -146,6 +146,7 @@ module brc_tb;
   int unsigned apb_transfers = 0;
   int unsigned apb_refused = 0;
   int unsigned vector_lines_compared = 0;
+  int unsigned port_lines_compared = 0;
   int unsigned clamp_high [4];
   int unsigned clamp_low [4];
 
@@ -812,7 +813,7 @@ module brc_tb;
       if (first_sample >= 0 && first_sample + 1 < 4096) begin
         logic [95:0] file_word;
         file_word = {expected_line(vector_set, int'(first_sample) + 1), expected_line(vector_set, int'(first_sample))};
-        vector_lines_compared += 2;
+        port_lines_compared += 2;
         if (trig_data !== file_word)
           report_mismatch("trig_data", t, 192'(trig_data), 192'(file_word), 8,
                           $sformatf("%s against expected_set%0d lines %0d and %0d", where,
@@ -1564,6 +1565,7 @@ module brc_tb;
       apb_request(1'b0, ADDR_ACTIVE, '0, 1'b1, result);
       begin
         wait (apb_in_access);
+        @(negedge pclk);
         pulse_apb_reset(3);
       end
     join
@@ -1571,11 +1573,12 @@ module brc_tb;
     apb_expect(1'b0, coef_addr(1, 1, 4), '0, 1'b0, result);
     read_registers();
 
-    // presetn in a staging write, then the same set written whole
+    // presetn late in a staging write, then the same set written whole
     fork
       apb(1'b1, coef_addr(1, 10, 3), test_random(), result);
       begin
-        wait (apb_active);
+        wait (apb_in_access);
+        repeat (3) @(negedge pclk);
         pulse_apb_reset(2);
       end
     join
@@ -2012,9 +2015,10 @@ module brc_tb;
     wait_edge(start + 4096 + 40);
 
     // The design is always held to the bench's arithmetic, and to the files only at their TAPS.
+    require(vector_lines_compared == 2 * 4096, "the reference was not compared with both files");
     require(words_compared > 2 * 8192, "too few output words compared");
     if (TAPS == VECTOR_TAPS)
-      require(vector_lines_compared >= 4 * 8192 - 8, "too few vector lines compared at the ports");
+      require(port_lines_compared == 2 * 4096, $sformatf("%0d vector lines compared at the ports, not 8192", port_lines_compared));
     else
       fail($sformatf("the model vectors are for TAPS %0d and the lane has TAPS %0d, so the ports were not compared with them",
                      VECTOR_TAPS, TAPS));
