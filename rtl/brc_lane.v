@@ -159,6 +159,7 @@ module brc_lane #(
 
     // WEIGHTS, E+12
     wire [127:0] product;
+    wire [127:0] product_next;
 
     genvar j;
     generate
@@ -166,8 +167,9 @@ module brc_lane #(
             brc_lane_weight u_weight (
                 .clk_s   (clk_s),
                 .sample  (corrected),
-                .weight  (weight[16*j +: 16]),
-                .product (product[32*j +: 32])
+                .weight       (weight[16*j +: 16]),
+                .product_next (product_next[32*j +: 32]),
+                .product      (product[32*j +: 32])
             );
         end
     endgenerate
@@ -180,8 +182,9 @@ module brc_lane #(
         .rst_h_n   (rst_h_n),
         .scan_en   (scan_en),
         .odd_phase (phase[0]),
-        .product   (product),
-        .prod_data (prod_data)
+        .product      (product),
+        .product_next (product_next),
+        .prod_data    (prod_data)
     );
 
     // CAPTURE
@@ -190,6 +193,9 @@ module brc_lane #(
     wire [63:0] capture_word;
 
     brc_lane_capture u_capture (
+        .clk_s            (clk_s),
+        .rst_s_n          (rst_s_n),
+        .phase            (phase),
         .clk_q            (clk_q),
         .rst_q_n          (rst_q_n),
         .scan_en          (scan_en),

@@ -7,13 +7,12 @@ module brc_lane_input #(
     input  wire                        smp_ovr,
     output wire [13*(TAPS-TAPS/2)-1:0] pre_even,      // s_k, then x[n-H] at an odd TAPS
     output wire [13*(TAPS/2)-1:0]      pre_odd,       // t_k
-    output wire [47:0]                 recent_data,   // last four samples, oldest in [11:0]
+    output wire [47:0]                 recent_data,   // three held samples and the one at the port, oldest in [11:0]
     output wire [3:0]                  recent_ovr     // their flags, oldest in [0]
 );
 
     localparam HALF = TAPS / 2;
-    // The capture word needs three earlier samples even when the filter needs two.
-    localparam DEPTH = (TAPS > 4) ? TAPS - 1 : 3;
+    localparam DEPTH = TAPS - 1;
 
     // INPUT REGISTER
     reg [11:0] sample;
@@ -26,17 +25,19 @@ module brc_lane_input #(
 
     // DELAY LINE
     reg [12*DEPTH-1:0] delayed;     // x[n-1] in [11:0], x[n-DEPTH] at the top
-    reg [2:0]          delayed_ovr;
+    reg [1:0]          delayed_ovr;
 
     always @(posedge clk_s) begin
         delayed <= {delayed[12*DEPTH-13:0], sample};
-        delayed_ovr <= {delayed_ovr[1:0], sample_ovr};
+        delayed_ovr <= {delayed_ovr[0], sample_ovr};
     end
 
     wire [12*(DEPTH+1)-1:0] window = {delayed, sample};
 
-    assign recent_data = {sample, window[23:12], window[35:24], window[47:36]};
-    assign recent_ovr = {sample_ovr, delayed_ovr[0], delayed_ovr[1], delayed_ovr[2]};
+    // The capture group ends with the sample at the port, which the input register takes at
+    // the coming edge, so a register loading the group at that edge holds all four samples.
+    assign recent_data = {smp_data, window[11:0], window[23:12], window[35:24]};
+    assign recent_ovr = {smp_ovr, sample_ovr, delayed_ovr[0], delayed_ovr[1]};
 
     // PRE-ADDERS
     genvar k;

@@ -3,6 +3,7 @@ module brc_lane_weight (
     input  wire        clk_s,
     input  wire [15:0] sample,
     input  wire [15:0] weight,
+    output wire [31:0] product_next,   // the sum the product register takes at the coming edge
     output reg  [31:0] product
 );
 
@@ -40,8 +41,10 @@ module brc_lane_weight (
     end
 
     // STAGE 2, SUM
+    assign product_next = first_q[31:0] + first_q[63:32] + first_q[95:64];
+
     always @(posedge clk_s) begin
-        product <= first_q[31:0] + first_q[63:32] + first_q[95:64];
+        product <= product_next;
     end
 
 endmodule
