@@ -80,7 +80,7 @@ Scan ports
 Lane outline
 ------------
 
-The lane is sized from its first synthesis at TAPS = 4, with the scan flops
+The lane is sized from its first synthesis at TAPS = 5, with the scan flops
 counted, so that its cells fill 58% of the rows that can take them. Row
 stretches under the SRAMs and their 2 um halos are left out, as the
 utilization script does.
@@ -88,11 +88,11 @@ utilization script does.
 ==========================================  ===========  ============
 item                                        cells        area (um2)
 ==========================================  ===========  ============
-synthesized standard cells                  27,217       3,348.4
-scan flops, SDFHx1 in place of DFFHQNx1     (2,136)      +155.7
-taps and endcaps (0.108 x 0.27 um each)     1,237        +36.1
-cells at the floorplan                      28,454       3,540.2
-rows needed at 58%                                       6,104
+synthesized standard cells                  24,366       3,204.2
+scan flops, SDFHx1 in place of DFFHQNx1     (2,631)      +191.8
+taps, endcaps and tie cells                 1,173        +34.5
+cells at the floorplan, as measured         25,538       3,430.5
+rows needed at 58%                                       5,915
 rows lost to the SRAMs and their halos                   2,605
 ==========================================  ===========  ============
 
@@ -104,12 +104,15 @@ sites short of the pin edges, which keeps the outer rails and their vias
 inside the outline. That leaves 231 rows of 62.37 um in total height, and
 the width follows from the rows needed:
 
-   (6,104 + 2,605) / 62.37 + 2 x 0.216 = 140.07 um, or 140.076 um on the
-   0.054 um site grid.
+   (5,915 + 2,605) / 62.37 + 2 x 0.216 = 137.04 um
 
-The lane is therefore 140.076 x 62.91 um (8,812 um2), against the plan's
-130 x 62 um. The difference comes from the cell count, 27,217 against the
-planned 24,000, and from the cells' mean area of 0.123 um2.
+The outline uses 137.106 um (2,539 sites of 0.054 um), one site more than
+this, because it was set from the tap estimate before the floorplan existed.
+
+The lane is therefore 137.106 x 62.91 um (8,625 um2), against the plan's
+130 x 62 um. The floorplan measures 57.96%. The difference from the plan
+comes from the cells' mean area of 0.131 um2 and the scan flops, since the
+count itself (24,366) is close to the planned 24,000.
 
 Lane floorplan
 --------------

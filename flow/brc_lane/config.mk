@@ -29,9 +29,12 @@ export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export SYNTH_HIERARCHICAL     = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# Synthesis is flat, so that the constant bits of the partial product rows
+# fold into the carry-save trees. With every module kept, they stay behind
+# the module ports and the lane grows by half (lane_synth_2).
+export SYNTH_HIERARCHICAL     = 0
 
 # CORNERS
 export CORNERS        = slow fast
@@ -40,7 +43,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # FLOORPLAN
 # The outline is derived in the implementation notes, section Lane outline.
-export LANE_WIDTH  ?= 140.076
+export LANE_WIDTH  ?= 137.106
 export LANE_HEIGHT ?= 62.910
 export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 

@@ -1,14 +1,14 @@
 read_db $::env(IMAGE_ODB)
 
 # Cells are coloured by the top-level instance that holds them, one highlight
-# group per block (u_branch0 to u_branch2 share one), at most eight.
+# group per block (u_branch0 to u_branch2 share one), at most eight. A flat
+# netlist keeps the block in register names only, before the first dot.
 proc colour_blocks {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[string first / $name] < 0} continue
-        regsub {(_first|_second|[0-9]+|\\\[[0-9]+\\\])?$} [lindex [split $name /] 0] {} block
-        regsub {\\\[[0-9]+\\\]\..*$} $block {} block
+        if {![regexp {^([^./]+)[./]} $name -> block]} continue
+        regsub {(_first|_second|[0-9]+|\\\[[0-9]+\\\])?$} $block {} block
         if {![dict exists $groups $block]} {
             if {[dict size $groups] == 8} continue
             dict set groups $block [dict size $groups]
