@@ -41,6 +41,9 @@ make and ORFS start-up                      17
 total                                       340
 ==========================================  =========
 
+With the carry-save RTL at TAPS 5 and flat synthesis (lane_synth_2), the
+same target passed in 312 s, most of the gain in global placement.
+
 Each check was seen to fail on a bad input: an SDC with a misspelled port and
 no output delay on ``prod_data`` (STA-366, one input and 256 outputs without
 a delay, 256 unconstrained endpoints), a database with the coefficient SRAM
