@@ -168,3 +168,34 @@ Well taps stand 25 um apart in a checkerboard, so a row has one every 50 um
 and no cell is more than 25 um from a tap in its own row, inside the kit's
 30 um. Endcaps close every row segment, including the short rows beside the
 SRAMs.
+
+Lane checks
+-----------
+
+CI runs ``make lane-ci``, which builds the lane through global placement in
+a variant of its own and then runs three checks on that database. It takes
+about five minutes with 8 threads.
+
+- ``scripts/lane_place_checks.tcl`` reads the constraints as the flow does
+  and fails on any warning while they are read, such as a name that matches
+  nothing, and on any finding of ``check_timing`` (unconstrained endpoints,
+  ports without a delay, registers without a clock, loops). It also fails on
+  an SRAM that is not fixed, lies outside the rows, is off the manufacturing
+  grid, is turned by 90 degrees or overlaps a row, a cell or the other SRAM,
+  on a supply pin that is not on its net, on a grid that is not one piece,
+  and on an SRAM whose supply pins take no via from the M5 straps.
+- ``scripts/lane_floorplan_rules.tcl`` holds the placed database to this
+  floorplan. The utilization must lie between 55% and 61% at global
+  placement, since the outline is sized for 58% and placement adds and
+  removes a few buffers, and a larger change means the outline no longer
+  fits the RTL. The SRAMs must face their sides and sit flush with the north
+  edge with their pins on the M4 tracks. No row may lie in a halo, and once
+  cells are legalized no cell either. Each SRAM needs its hold buffer strip,
+  the pins their sides and layers, and the flow its top routing layer, which
+  is the one in the lane's sign-off limits. Every register must be a scan flop
+  whose SE comes from ``scan_en``.
+- The early sign-off run (``signoff run --early``) must reach SIGNOFF
+  PARTIAL in both modes.
+
+``scripts/lane_utilization.tcl`` measures the utilization for the rules and
+also prints the SLVT share of the cells.

@@ -53,8 +53,8 @@ export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 CORE_LEFT   = 0.216
 CORE_BOTTOM = 0.27
 export CORE_AREA = $(CORE_LEFT) $(CORE_BOTTOM) \
-                   $(shell echo "$(LANE_WIDTH) - $(CORE_LEFT)" | bc) \
-                   $(shell echo "$(LANE_HEIGHT) - $(CORE_BOTTOM)" | bc)
+                   $(shell awk 'BEGIN { printf "%.3f", $(LANE_WIDTH) - $(CORE_LEFT) }') \
+                   $(shell awk 'BEGIN { printf "%.3f", $(LANE_HEIGHT) - $(CORE_BOTTOM) }')
 
 export FOOTPRINT_TCL       = $(LANE_HOOKS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/lane_scan_swap.tcl
