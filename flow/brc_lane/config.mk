@@ -93,6 +93,9 @@ export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 
 # RUN TIME
+# The machine is shared, so the lane flow takes 8 threads at most.
+export NUM_CORES ?= 8
+
 # The lane's own timing report replaces the stock metrics, which cost about
 # half a minute a stage.
 export SKIP_REPORT_METRICS = 1
