@@ -67,6 +67,14 @@ path of another kind is ``rst_s_n`` into the active tap registers (5 cells,
 and clk_q paths are clk_s registers into the capture word and ``ctl_ovr``
 (up to three cells).
 
+SRAM hold
+---------
+
+With the FF libraries and ideal clocks, 312 of the 340 SRAM inputs miss hold,
+by 16.5 ps at worst (coefficient SRAM 261 of 265, capture SRAM 51 of 75).
+One or two buffers an input would mend that before the tree's skew, well
+inside the room kept for five.
+
 Checks
 ------
 

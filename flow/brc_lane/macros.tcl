@@ -37,10 +37,10 @@ proc snap_up {value grid} {
 }
 
 # SRAM PLACEMENT
-# Both SRAMs sit flush with the north edge of the rows, back to back. The capture SRAM
-# keeps its pins on the west side (R0), facing the input register that writes
-# it. The coefficient SRAM is mirrored (MY) so that its pins face east, to the
-# configuration slave, the staging and the shadow registers.
+# Both SRAMs sit flush with the north edge of the rows, back to back. The
+# capture SRAM keeps its pins on the west side (R0), facing the input register
+# that writes it. The coefficient SRAM is mirrored (MY) so that its pins face
+# east, to the configuration slave, the staging and the shadow registers.
 set capture [sram $block fakeram_256x64]
 set coef [sram $block fakeram7_64x256]
 lassign [size_of $capture] capture_width capture_height
