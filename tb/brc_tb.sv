@@ -48,6 +48,7 @@ module brc_tb;
   logic clk_s = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic presetn = 1'b0;
   logic [11:0] band_data [4];
   logic band_ovr [4];
@@ -90,7 +91,7 @@ module brc_tb;
     .prdata(prdata),
     .pready(pready),
     .pslverr(pslverr),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(20'd0),
     .scan_out(scan_out)
@@ -368,6 +369,8 @@ module brc_tb;
 
   stimulus_t stimulus = STIM_ZERO;
   bit rst_hold = 1'b1;
+  bit test_hold = 1'b0;
+  bit ports_free = 1'b0;                         // ports unchecked until the next rst_n
   int ovr_rate = 0;                              // one over-range sample in ovr_rate, 0 for none
   bit [3:0] ovr_force = '0;
   longint impulse_edge = -1;
@@ -401,6 +404,7 @@ module brc_tb;
     next_edge = t + 1;
     slot = int'(next_edge % RING);
     rst_n = !rst_hold;
+    test_mode = test_hold;
     ovr_allowed = !rst_hold && !in_reset && have_release && next_edge >= release_edge + FIRST_FRAME_EDGES;
     for (int b = 0; b < 4; b++) begin
       int x;
@@ -482,7 +486,8 @@ module brc_tb;
   endfunction
 
   function automatic void enter_reset(longint t);
-    old_valid = have_release && resets_seen > 0;
+    old_valid = have_release && resets_seen > 0 && !ports_free;
+    ports_free = 1'b0;
     old_release = release_edge;
     old_first_frame = first_frame;
     in_reset = 1'b1;
@@ -736,7 +741,7 @@ module brc_tb;
     bit acq_known;
     string where;
 
-    if (resets_seen == 0)
+    if (resets_seen == 0 || ports_free)
       return;
     where = $sformatf("at edge %0d (R+%0d)", t, t - release_edge);
 
@@ -1632,13 +1637,38 @@ module brc_tb;
     read_set(2, 9);
     read_registers();
 
-    // one-cycle rst_n pulse in mid-traffic
+    // one-cycle rst_n pulses in mid-traffic, each with a write waiting across
+    // it, which must end with PSLVERR and write nothing
+    for (int w = 0; w < 7; w++)
+      apb_write(coef_addr(3, 12, w), test_random());
+    apb_write(coef_addr(3, 12, 7), test_random());
+    for (int w = 0; w < 7; w++)
+      apb_write(coef_addr(3, 12, w), test_random());
     wait_edge(first_frame + 700);
-    pulse_reset(1);
-    apb_expect(1'b0, ADDR_STATUS, '0, 1'b1, result);
+    fork
+      apb(1'b1, coef_addr(3, 12, 7), test_random(), result);
+      begin
+        wait (apb_active);
+        pulse_reset(1);
+      end
+    join
+    require(result.error, "store waiting across a one-cycle rst_n pulse ended without PSLVERR");
+    read(ADDR_STATUS);
     wait_ready();
     read_registers();
+    read_set(3, 12);
     read_set(0, 0);
+    wait_edges(300);
+    fork
+      apb(1'b1, ADDR_SWITCH, 32'h0101_0101, result);
+      begin
+        wait (apb_active);
+        pulse_reset(1);
+      end
+    join
+    require(result.error, "SWITCH write waiting across a one-cycle rst_n pulse ended without PSLVERR");
+    wait_ready();
+    read_registers();
     wait_edge(first_frame + 1200);
     request_switch(6'd1, 6'd0, 6'd1, 6'd0);
     wait_frame(frame_index(cycle) + 2, 100);
@@ -1828,7 +1858,27 @@ module brc_tb;
     for (int b = 1; b < 4; b++)
       for (int i = 0; i < 24; i++)
         read(capture_addr(b, (i * 37 + b * 11) % 256, i % 2));
-    require(reads_checked > 500, "too few APB reads checked");
+
+    // test_mode high: the design runs on clk_s alone and a capture and a
+    // store are attempted, but the SRAMs are disabled and keep their contents
+    wait_edges(100);
+    ports_free = 1'b1;
+    test_hold = 1'b1;
+    wait_edges(200);
+    apb_request(1'b1, ADDR_CAPTURE, 32'h1, 1'b1, result);
+    for (int w = 0; w < 8; w++)
+      apb_request(1'b1, coef_addr(1, 1, w), test_random(), 1'b1, result);
+    wait_edges(3000);
+    test_hold = 1'b0;
+    wait_edges(20);
+    pulse_apb_reset(3);
+    pulse_reset(10);
+    wait_ready();
+    read(ADDR_STATUS);
+    read_set(1, 1);
+    for (int i = 0; i < 64; i++)
+      read(capture_addr(i % 4, (i * 53) % 256, i % 2));
+    require(reads_checked > 600, "too few APB reads checked");
   endtask
 
   // TEST: SATURATE
@@ -1890,6 +1940,18 @@ module brc_tb;
     read(capture_addr(3, 255, 1));
     apb_write(ADDR_OVR, 32'h0000_000F);
     read(ADDR_OVR);
+
+    // the last capture word, read as soon as the capture lets it, at an offset
+    // that moves from capture to capture
+    ovr_rate = 8;
+    for (int i = 0; i < 10; i++) begin
+      wait_frame(frame_index(cycle) + 1, 300);
+      apb_write(ADDR_CAPTURE, 32'h1);
+      apb_wait_edge(capture_start + FRAME_EDGES - 50 + 5 * i);
+      for (int r = 0; r < 4; r++)
+        read(capture_addr(i % 4, 255, 1));
+    end
+    ovr_rate = 0;
     wait_edges(600);
 
     $display("saturation counts, high and low: branch %0d %0d, Horner %0d %0d, corrected %0d %0d, output %0d %0d",
