@@ -18,12 +18,19 @@ if { [catch { read_db $::env(UTIL_DB) } message] } {
 set block [ord::get_db_block]
 
 # KEEP-OUTS
-# Every placement blockage counts, soft or hard, because the floorplan keeps
-# logic out of both.
+# Every placement blockage counts, soft or hard, and every exclusive region,
+# because the floorplan keeps logic out of them.
 set blocked {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+  if { [$region getRegionType] == "EXCLUSIVE" } {
+    foreach box [$region getBoundaries] {
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
 }
 
 proc overlap { low_a high_a low_b high_b } {
@@ -31,19 +38,31 @@ proc overlap { low_a high_a low_b high_b } {
 }
 
 # ROWS THAT CAN TAKE CELLS
-# Rows under macros were cut at the floorplan. What a blockage covers is
-# taken off each row, and so are the cells placed there.
+# Rows under macros were cut at the floorplan. What the keep-outs cover is
+# taken off each row, counting overlapping keep-outs once, and so are the
+# cells placed there.
 set row_area 0.0
 set rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set free [expr { double([$box xMax] - [$box xMin]) }]
+  set spans {}
   foreach area $blocked {
     lassign $area x0 y0 x1 y1
     if { [overlap [$box yMin] [$box yMax] $y0 $y1] > 0 } {
-      set free [expr { $free - [overlap [$box xMin] [$box xMax] $x0 $x1] }]
+      lappend spans [list [expr { max($x0, [$box xMin]) }] [expr { min($x1, [$box xMax]) }]]
     }
   }
+  set covered 0
+  set reach [$box xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    set x0 [expr { max($x0, $reach) }]
+    if { $x1 > $x0 } {
+      set covered [expr { $covered + $x1 - $x0 }]
+      set reach $x1
+    }
+  }
+  set free [expr { double([$box xMax] - [$box xMin] - $covered) }]
   set row_area [expr { $row_area + $free * ([$box yMax] - [$box yMin]) }]
   incr rows
 }

@@ -1,7 +1,8 @@
 # The dividers and bypass muxes sit at the west side of the column, level
-# with the middle channel that carries the clk_s trunk, so the divided
-# clocks start at the middle of the die. Ten sites at each end of the rows
-# are left for the end taps.
+# with the midpoint of the four lanes' clk_s pins, so that the branches from
+# the generator to lanes 0 and 3, and to lanes 1 and 2, are of equal length.
+# The clk_s trunk reaches it from the middle channel. Ten sites at each end
+# of the rows are left for the end taps.
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set column_left 0
@@ -10,8 +11,12 @@ foreach lane {0 1 2 3} {
   set column_left [expr { max($column_left, [ord::dbu_to_microns [$box xMax]]) }]
 }
 set column_left [expr { 0.054 * ceil($column_left / 0.054 - 1e-6) }]
-set middle [ord::dbu_to_microns [expr { ([[[$block findInst u_lane1] getBBox] yMax]
-  + [[[$block findInst u_lane2] getBBox] yMin]) / 2 }]]
+set pin_sum 0
+foreach lane {0 1 2 3} {
+  set box [[[$block findInst u_lane$lane] findITerm clk_s] getBBox]
+  set pin_sum [expr { $pin_sum + ([$box yMin] + [$box yMax]) / 2 }]
+}
+set generator_y [ord::dbu_to_microns [expr { $pin_sum / 4 }]]
 
 set generator {}
 foreach inst [$block getInsts] {
@@ -30,7 +35,7 @@ set site [ord::microns_to_dbu 0.054]
 set row_height [ord::microns_to_dbu 0.27]
 set x_start [expr { [ord::microns_to_dbu $column_left] + 10 * $site }]
 set x_end [expr { [ord::microns_to_dbu $die_width] - 10 * $site }]
-set y [expr { [ord::microns_to_dbu $middle] / $row_height * $row_height }]
+set y [expr { [ord::microns_to_dbu $generator_y] / $row_height * $row_height }]
 set x $x_start
 foreach name [lsort $generator] {
   set inst [$block findInst $name]

@@ -44,6 +44,24 @@ if { [dict size $free_left] == 0 } {
   utl::error FLW 931 "No rows in the west strip."
 }
 
+# KEEP-OUT REGION
+# The soft blockages of the floorplan become one exclusive region, so that
+# the detailed placer and later legalization keep every other cell out. Its
+# group holds the buffers fixed there. The global placer diverges on a
+# region with no movable member, so the region is made only now.
+set region [odb::dbRegion_create $block keep_out]
+$region setRegionType EXCLUSIVE
+set keep_out [odb::dbGroup_create $region keep_out]
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    set box [$blockage getBBox]
+    odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+if { [llength [$region getBoundaries]] == 0 } {
+  utl::error FLW 936 "No keep-out blockages in the database."
+}
+
 # WEST INPUT BUFFERS
 set half_row [expr { [ord::microns_to_dbu 0.27] / 2 }]
 set moved 0
@@ -84,6 +102,7 @@ foreach bterm [$block getBTerms] {
   $buffer setOrient [dict get $orient $chosen]
   $buffer setLocation $x $chosen
   $buffer setPlacementStatus FIRM
+  $keep_out addInst $buffer
   dict set free_left $chosen [expr { $x + $width }]
   incr moved
 }

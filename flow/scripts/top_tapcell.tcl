@@ -11,12 +11,19 @@ tapcell \
   -row_min_width 1.0
 
 # KEEP-OUTS
-# The strip and the channels hold only taps and the port and trunk buffers
-# that later scripts fix there. The blockages are soft, because the detailed
-# placer counts a fixed cell under a hard blockage as out of its row. They
-# are made after the taps because tapcell removes the rows under a blockage.
+# The strip, the channels and the slivers below lane 0 and above lane 3 hold
+# only taps and the port and trunk buffers that later scripts fix there.
+# Soft blockages keep global placement out of them, and after global
+# placement top_port_buffers.tcl turns them into an exclusive region for the
+# detailed placer. A hard blockage would not do, because the placement check
+# counts every cell under one as out of its row, the fixed ones included.
+# The keep-outs are made after the taps because tapcell removes the rows
+# under a blockage.
 set block [ord::get_db_block]
 set strip $::env(TOP_STRIP_WIDTH)
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
 
 set column_left 0
 for { set lane 0 } { $lane < 4 } { incr lane } {
@@ -26,18 +33,19 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   set lane_bottom($lane) [ord::dbu_to_microns [$box yMin]]
 }
 
-set core [$block getCoreArea]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_top [ord::dbu_to_microns [$core yMax]]
-
-create_blockage -soft -region [list 0 $core_bottom $strip $core_top]
-create_blockage -soft -region [list $strip $core_bottom $column_left $lane_bottom(0)]
+set keep_outs [list \
+  [list 0 $core_bottom $strip $core_top] \
+  [list $strip $core_bottom $column_left $lane_bottom(0)] \
+  [list $strip $lane_top(3) $column_left $core_top]]
 for { set lane 0 } { $lane < 3 } { incr lane } {
-  create_blockage -soft -region [list $strip $lane_top($lane) \
-    $column_left $lane_bottom([expr { $lane + 1 }])]
+  lappend keep_outs [list $strip $lane_top($lane) $column_left $lane_bottom([expr { $lane + 1 }])]
 }
-if { $lane_top(3) < $core_top } {
-  create_blockage -soft -region [list $strip $lane_top(3) $column_left $core_top]
+
+foreach area $keep_outs {
+  lassign $area x0 y0 x1 y1
+  if { $y1 > $y0 } {
+    create_blockage -soft -region $area
+  }
 }
 
 # TAP COVERAGE
