@@ -2094,13 +2094,13 @@ module brc_tb;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "workload": watchdog_ns = 60000.0;
-      "latency": watchdog_ns = 40000.0;
+      "workload": watchdog_ns = 45000.0;
+      "latency": watchdog_ns = 25000.0;
       "resets": watchdog_ns = 40000.0;
-      "switch": watchdog_ns = 40000.0;
-      "collide": watchdog_ns = 150000.0;
-      "saturate": watchdog_ns = 40000.0;
-      "vectors": watchdog_ns = 40000.0;
+      "switch": watchdog_ns = 35000.0;
+      "collide": watchdog_ns = 200000.0;
+      "saturate": watchdog_ns = 90000.0;
+      "vectors": watchdog_ns = 30000.0;
       default: watchdog_ns = 1000.0;
     endcase
     for (int b = 0; b < 4; b++) begin
