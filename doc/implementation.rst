@@ -80,7 +80,7 @@ Scan ports
 Lane outline
 ------------
 
-The lane is sized from its first synthesis at TAPS = 5, with the scan flops
+The lane is sized from its synthesis at TAPS = 5, with the scan flops
 counted, so that its cells fill 58% of the rows that can take them. Row
 stretches under the SRAMs and their 2 um halos are left out, as the
 utilization script does.
@@ -88,11 +88,11 @@ utilization script does.
 ==========================================  ===========  ============
 item                                        cells        area (um2)
 ==========================================  ===========  ============
-synthesized standard cells                  24,366       3,204.2
-scan flops, SDFHx1 in place of DFFHQNx1     (2,631)      +191.8
-taps, endcaps and tie cells                 1,173        +34.5
-cells at the floorplan, as measured         25,538       3,430.5
-rows needed at 58%                                       5,915
+synthesized standard cells                  24,919       3,277.7
+scan flops, SDFHx1 in place of DFFHQNx1     (2,810)      +204.9
+taps, endcaps and tie cells                 1,264        +37.2
+cells at the floorplan, as measured         26,182       3,519.7
+rows needed at 58%                                       6,068
 rows lost to the SRAMs and their halos                   2,605
 ==========================================  ===========  ============
 
@@ -104,15 +104,14 @@ sites short of the pin edges, which keeps the outer rails and their vias
 inside the outline. That leaves 231 rows of 62.37 um in total height, and
 the width follows from the rows needed:
 
-   (5,915 + 2,605) / 62.37 + 2 x 0.216 = 137.04 um
+   (6,068 + 2,605) / 62.37 + 2 x 0.216 = 139.49 um
 
-The outline uses 137.106 um (2,539 sites of 0.054 um), one site more than
-this, because it was set from the tap estimate before the floorplan existed.
-
-The lane is therefore 137.106 x 62.91 um (8,625 um2), against the plan's
-130 x 62 um. The floorplan measures 57.96%. The difference from the plan
-comes from the cells' mean area of 0.131 um2 and the scan flops, since the
-count itself (24,366) is close to the planned 24,000.
+The outline uses 139.428 um (2,582 sites of 0.054 um), one site less,
+because it was set before the floorplan counted its taps. The lane is
+therefore 139.428 x 62.91 um (8,771 um2), against the plan's 130 x 62 um,
+and the floorplan measures 58.05%. The count itself (24,919) is close to
+the planned 24,000. The difference comes from the cells' mean area of
+0.132 um2 and from the scan flops.
 
 Lane floorplan
 --------------

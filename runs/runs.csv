@@ -6,3 +6,4 @@ lane_ci_1,brc_lane,global place,,,,,,3520.1,28385,CI gate passed in 340 s with 8
 lane_synth_2,brc_lane,synth,,,,,,3204.2,24366,carry-save RTL at TAPS 5; flat; kept hierarchy gave 38307 cells
 lane_place_2,brc_lane,place,0.0764,0.0,0.0148,,,3429.3,25356,SS ideal clocks; clk_h +0.465 clk_q +0.450; 137.106 x 62.91 um; 57.9% utilization; SLVT 6.3%
 lane_ci_2,brc_lane,global place,,,,,,3429.3,25356,CI gate passed in 312 s with 8 threads on the TAPS 5 lane (record lane_ci_1)
+lane_place_3,brc_lane,place,0.1463,0.0,0.0165,,,3508.5,25919,RTL with held clk_s sources; 24919 synthesized cells; 139.428 x 62.91 um; 57.9% utilization; SLVT 9.3%

@@ -43,7 +43,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # FLOORPLAN
 # The outline is derived in the implementation notes, section Lane outline.
-export LANE_WIDTH  ?= 137.106
+export LANE_WIDTH  ?= 139.428
 export LANE_HEIGHT ?= 62.910
 export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 
