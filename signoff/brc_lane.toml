@@ -13,3 +13,50 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brc_lane_shift.sdc"]
+
+# Lane port budgets, derived from the top's in the implementation notes
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["rst_*", "ctl_frame", "ctl_switch", "ctl_set*", "ctl_capture"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["cfg_*", "ctl_capture_busy", "ctl_ovr"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["prod_*"]
+modes = ["func"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
