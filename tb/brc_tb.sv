@@ -1669,6 +1669,26 @@ module brc_tb;
     require(result.error, "SWITCH write waiting across a one-cycle rst_n pulse ended without PSLVERR");
     wait_ready();
     read_registers();
+
+    // stores waiting across one-cycle pulses, rst_n falling 2 to 11 edges
+    // after the setup, before the request can reach clk_q. Each must write
+    // nothing, also when the request is still high as rst_q_n is released.
+    for (int i = 0; i < 4; i++) begin
+      wait_ready();
+      for (int w = 0; w < 7; w++)
+        apb_write(coef_addr(i, 20 + i, w), test_random());
+      fork
+        apb(1'b1, coef_addr(i, 20 + i, 7), test_random(), result);
+        begin
+          wait (apb_active);
+          wait_edges(2 + 3 * i);
+          pulse_reset(1);
+        end
+      join
+      require(result.error, "store waiting across a one-cycle rst_n pulse ended without PSLVERR");
+      wait_ready();
+      read_set(i, 20 + i);
+    end
     wait_edge(first_frame + 1200);
     request_switch(6'd1, 6'd0, 6'd1, 6'd0);
     wait_frame(frame_index(cycle) + 2, 100);
@@ -1866,16 +1886,18 @@ module brc_tb;
     test_hold = 1'b1;
     wait_edges(200);
     apb_request(1'b1, ADDR_CAPTURE, 32'h1, 1'b1, result);
-    for (int w = 0; w < 8; w++)
-      apb_request(1'b1, coef_addr(1, 1, w), test_random(), 1'b1, result);
-    wait_edges(3000);
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 8; w++)
+        apb_request(1'b1, coef_addr(b, 1, w), test_random(), 1'b1, result);
+    wait_edges(1000);
     test_hold = 1'b0;
     wait_edges(20);
     pulse_apb_reset(3);
     pulse_reset(10);
     wait_ready();
     read(ADDR_STATUS);
-    read_set(1, 1);
+    for (int b = 0; b < 4; b++)
+      read_set(b, 1);
     for (int i = 0; i < 64; i++)
       read(capture_addr(i % 4, (i * 53) % 256, i % 2));
     require(reads_checked > 600, "too few APB reads checked");
@@ -2096,7 +2118,7 @@ module brc_tb;
     case (test_name)
       "workload": watchdog_ns = 45000.0;
       "latency": watchdog_ns = 25000.0;
-      "resets": watchdog_ns = 40000.0;
+      "resets": watchdog_ns = 55000.0;
       "switch": watchdog_ns = 35000.0;
       "collide": watchdog_ns = 200000.0;
       "saturate": watchdog_ns = 90000.0;
