@@ -37,7 +37,7 @@ TOP_LANE_VIEWS = $(if $(wildcard $(LANE_WORK)/brc_lane.lef),$(LANE_WORK),$(TOP_W
 
 top-lane-abstract:
 	mkdir -p $(TOP_WORK)/lane_abstract
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  LANE_ODB=$(LANE_WORK)/$(LANE_STAGE).odb LANE_SDC=$(LANE_WORK)/$(LANE_STAGE).sdc \
 	  LANE_CORNER=$$corner OUT_DIR=$(TOP_WORK)/lane_abstract \
 	  openroad -exit -no_init -threads $(TOP_THREADS) $(ROOT)/flow/scripts/top_lane_abstract.tcl \

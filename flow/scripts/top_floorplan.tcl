@@ -55,18 +55,21 @@ place_pin -pin_name rst_n -layer M4 -location [list 0 [expr { $middle - 0.24 }]]
   -pin_size {0.3 0.024} -force_to_die_boundary
 
 # EAST PINS
-# Trigger pins sit at the middle beside the summation, and the acquisition
-# pins, which have the looser budget, above and below them.
+# Bit i of the summed word reaches three pins, trig_data[i] and
+# acq_data[i] through the trigger register and acq_data[96 + i] directly,
+# so those three pins stand together, sample by sample from the south. The
+# summation of a sample can then sit beside its own pins, and no output bit
+# crosses the die to reach them.
 set east_pins {}
-for { set bit 0 } { $bit < 96 } { incr bit } {
-  lappend east_pins "acq_data\[$bit\]"
-}
-for { set bit 0 } { $bit < 96 } { incr bit } {
-  lappend east_pins "trig_data\[$bit\]"
-}
-lappend east_pins trig_phase acq_phase
-for { set bit 96 } { $bit < 192 } { incr bit } {
-  lappend east_pins "acq_data\[$bit\]"
+for { set sample 0 } { $sample < 8 } { incr sample } {
+  for { set bit 0 } { $bit < 12 } { incr bit } {
+    lappend east_pins "trig_data\[[expr { 12 * $sample + $bit }]\]" \
+      "acq_data\[[expr { 12 * $sample + $bit }]\]" \
+      "acq_data\[[expr { 12 * ($sample + 8) + $bit }]\]"
+  }
+  if { $sample == 3 } {
+    lappend east_pins trig_phase acq_phase
+  }
 }
 set east_step [expr { $die_height / [llength $east_pins] }]
 set y [expr { $east_step / 2 }]

@@ -15,7 +15,7 @@ foreach file [list $::env(LANE_ODB) $::env(LANE_SDC)] {
 # A session with both corners would give the fast view the slow
 # clock-to-output, so each corner is written in its own session.
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set letter [dict get {slow SS fast FF} $::env(LANE_CORNER)]
+set letter [dict get {slow SS typical TT fast FF} $::env(LANE_CORNER)]
 foreach vt {LVT RVT SLVT} {
   foreach file [glob $platform/asap7sc7p5t_*_${vt}_${letter}_nldm_*.lib*] {
     if { ![string match "*FAKE*" $file] && ![string match "*250407*" $file] } {

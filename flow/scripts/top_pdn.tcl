@@ -18,13 +18,18 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-# Default via arrays break the V6 and V8 spacing rules, so those cut
-# pitches are set as the deck requires.
+# One cut a layer from each rail up to M7, because a full via array would
+# leave a 0.8 um wall of landing pads on M3 to M6 down the column.
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 1
 add_pdn_connect -grid top -layers {M7 M8}
+# The default via array breaks the V8 spacing rule.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRID
+# Two rows of cuts at each crossing of a lane strap and an M8 strap. A full
+# array would fill the 1.6 um of the M8 strap with landing pads on M6 and
+# M7, which the top needs over the lanes for its own wires. The cut pitch
+# keeps the V6 cuts 45 nm apart, as the deck requires.
 define_pdn_grid -name lanes -macro -cells brc_lane -voltage_domains CORE \
   -grid_over_pg_pins -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
