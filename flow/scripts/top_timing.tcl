@@ -33,17 +33,26 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
 # REPORTS
+# Placement targets a worst setup slack no worse than 5% of each period.
 set summary [open $::env(REPORT_DIR)/summary.txt w]
-foreach clock {clk_s clk_h clk_q pclk} {
+set failed {}
+foreach {clock period} {clk_s 888.89 clk_h 1777.78 clk_q 3555.56 pclk 10000} {
   set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
-  set worst [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
+  if { [llength $paths] == 0 } {
+    lappend failed "$clock has no timed path"
+    continue
+  }
+  set worst [get_property [lindex $paths 0] slack]
   set total 0.0
   foreach path [find_timing_paths -path_group $clock -sort_by_slack \
                   -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set total [expr { $total + [get_property $path slack] }]
   }
-  puts $summary [format "%-6s worst setup slack %s ps, total negative %.1f ps" \
+  puts $summary [format "%-6s worst setup slack %.1f ps, total negative %.1f ps" \
     $clock $worst $total]
+  if { $worst < -0.05 * $period } {
+    lappend failed [format "%s worst slack %.1f ps is below -5%% of %s ps" $clock $worst $period]
+  }
 }
 close $summary
 
@@ -58,3 +67,8 @@ report_tns > $::env(REPORT_DIR)/tns.txt
 report_wns >> $::env(REPORT_DIR)/tns.txt
 check_setup -verbose > $::env(REPORT_DIR)/check_setup.txt
 puts [exec cat $::env(REPORT_DIR)/summary.txt]
+if { [llength $failed] > 0 } {
+  puts "TIMING FAIL: [join $failed {; }]"
+  exit 1
+}
+puts "TIMING PASS"
