@@ -198,3 +198,214 @@ about five minutes with 8 threads.
 
 ``scripts/lane_utilization.tcl`` measures the utilization for the rules and
 also prints the SLVT share of the cells.
+
+Top floorplan
+-------------
+
+The top is the lane stack on the west and a logic column on the east. The
+lanes are hardened blocks in R0, lane 0 at the south, and the column holds
+every standard cell of the top. A strip of the channels' width runs along
+the west edge for the band inputs' port buffers.
+
+==============================  =====================  =========================
+item                            size (um)              from
+==============================  =====================  =========================
+die                             146.286 x 259.740      the items below
+west strip                      1.08 wide (20 sites)   the planned channel width
+lane                            137.106 x 62.91        the lane's abstract
+lane pitch                      64.80                  233 + 4 rows, rounded up
+channels between lanes          1.89 (7 rows)          pitch less lane height
+logic column                    8.10 x 259.20          utilization below
+rows                            0.27 to 259.47         one row clear of each edge
+==============================  =====================  =========================
+
+Each lane starts at a multiple of 2.16 um, which is 8 rows and 45 M4 tracks,
+so that every lane starts on a row and its M4 pins lie on the top's tracks.
+The lane's 233 rows and the planned four-row channel give 237 rows, which
+round up to 240 (64.80 um), so the channels are 1.89 um high. The rows keep
+one row clear of the north and south edges, because pdngen trims a rail that
+lies on the die edge and leaves it unconnected. Lane 0 therefore starts at
+2.16 um, the first step above the lowest row.
+
+The column is sized so that the top's cells fill 52% of the rows that can
+take them, measured at placement:
+
+==========================================  ===========  ============
+item                                        cells        area (um2)
+==========================================  ===========  ============
+synthesized standard cells                  7,281        926.9
+scan flops, SDFHx1 in place of DFFHQNx1     (708)        +51.6
+taps and endcaps in the column              1,892        +55.2
+port buffers in the column                  398          +29.0
+repair buffers at placement                 466          +43.2
+logic removed or resized at placement       -178         -11.8
+cells in the column after placement         9,859        1,094.1
+rows needed at 52%                                       2,104
+==========================================  ===========  ============
+
+The column's rows are 259.20 um high (960 rows), so it needs 2,104 / 259.20 =
+8.12 um, and we take 8.10 um (150 sites). The placed top measures 52.1%. The
+plan's 13 um came from 11,000 cells, against 7,281 at the first synthesis.
+
+The strip, the channels and the slivers below lane 0 and above lane 3 are
+keep-outs. Soft placement blockages keep the global placer out of them, and
+after global placement the same areas become one exclusive region, so that
+the detailed placer and all later legalization keep other cells out. A hard
+blockage cannot serve, because the placement check counts every cell under
+one as out of its row, fixed taps and port buffers included. The keep-outs
+hold only taps and the 53 port buffers of ``band*`` and ``rst_n``, which our
+script fixes in the strip beside their pins.
+
+Rows are cut at the lanes with a minimum length of 0.5 um, so that the
+strip keeps its 1.08 um rows, and every row segment gets a tap at each end.
+No cell in the column is more than 4.05 um from a tap in its own row.
+
+Pins are placed by script:
+
+=====  =====================================  =====  ==========================================
+edge   ports                                  layer  arrangement
+=====  =====================================  =====  ==========================================
+west   ``band0`` to ``band3`` (13 each)       M4     level with each lane's ``smp_*`` pins
+west   ``clk_s``, ``rst_n``                   M4     middle channel, 0.48 um apart
+east   ``trig_*``, ``acq_*`` (290)            M4     even pitch of 0.896 um, see below
+north  APB (87)                               M5     over the column
+south  ``test_mode``, ``scan_en``, scan (42)  M5     over the column
+=====  =====================================  =====  ==========================================
+
+Bit i of the summed clk_h word reaches three pins: ``trig_data[i]`` and
+``acq_data[i]`` through the trigger register, and ``acq_data[96 + i]``
+directly. These three pins stand together, samples 0 to 7 from the south,
+with the two phase pins between samples 3 and 4. The summation of a sample
+then sits beside its own pins, and no output bit crosses the die (see the
+run record top_place_2).
+
+The placer puts the APB slave, the bridge, the registers and the frame
+control at the north end beside the APB pins. The summation, trigger and
+acquisition registers spread along the east half of the column, each sample
+beside its pins. The clock generator is fixed (see the clock plan).
+
+Utilization is measured by ``scripts/top_utilization.tcl`` as the lane's
+script does: standard-cell area with taps and buffers, over the rows that
+can take cells. Rows under lanes are cut, and row stretches under a
+keep-out, with the cells on them, are left out. The check fails at more than
+3 points from 52%.
+
+Top clock plan
+--------------
+
+==========  =========  =================================  ==================================
+clock       period     defined on                         reaches
+==========  =========  =================================  ==================================
+clk_s       888.89 ps  port ``clk_s``                     lanes, reset and clock generators
+clk_h       1777.78    ``u_clock_gen.u_mux_h.u_mux/Y``    lanes, summation, trigger output
+clk_q       3555.56    ``u_clock_gen.u_mux_q.u_mux/Y``    lanes, control, acquisition output
+pclk        10 ns      port ``pclk``                      APB slave and its bridge half
+==========  =========  =================================  ==================================
+
+clk_h and clk_q are generated clocks, divide by 2 and 4 from the ``clk_s``
+port, on the AO22 outputs of the clock muxes. A generated clock on a divider
+flop's output stops the tree builder, and each mux output carries one
+clock, so the tree builder's CTS-0114 does not arise. The mux's other input
+is ``test_mode``, not a register, so OpenSTA traces the divided clocks'
+latency only through the divider flops.
+
+The clk_s trunk enters on the west pin at the middle channel and runs along
+it to the column. The clock generator is fixed at the west side of the
+column, level with the midpoint of the four lanes' ``clk_s`` pins (y = 138.8
+um). From there the branches to lanes 0 and 3 are 97 um long and those to
+lanes 1 and 2 are 32 um, so the tree can balance the lanes in pairs. The
+lanes' clock pins sit on their east edges, 39.5 um to 44.6 um above each
+lane's origin.
+
+The tree is not built yet. It must meet these targets:
+
+==========================================  =================
+figure                                      limit
+==========================================  =================
+skew within clk_s, clk_h or clk_q           100 ps
+insertion delay, clk_s                      595 ps
+insertion delay, clk_h and clk_q            714 ps
+clk_s to clk_h or clk_q at a crossing       100 ps
+==========================================  =================
+
+The tree step must read the constraints again after the tree is built (set
+``::clock_tree_built``), so that the port budgets take the mean clock
+arrival as their reference pin.
+
+Scan chains 16 to 19 are the top's own, one for each functional clock: 16 on
+clk_s (13 flops), 17 on clk_h (195), 18 on clk_q (413) and 19 on pclk (87).
+In shift mode the first three all shift on clk_s through the bypass muxes,
+but each chain stays within one clock tree. Chains are stitched by
+placement after global placement and never end on a synchronizer's first
+stage or a divider flop.
+
+The only asynchronous crossings are the APB bridge's. Every crossing
+between pclk and clk_q, and the ready level from clk_s into pclk, is bounded
+to one clk_q period (3555.56 ps) with clock latency left out, and has no
+hold check. ``presetn`` enters a clk_q synchronizer straight from its pin
+and gets one pclk period, because its 4 ns input budget is spent outside.
+
+Top constraints
+---------------
+
+``constraints/metope_brc_func.sdc`` holds the four clocks above, with
+``test_mode`` and ``scan_en`` at 0. ``constraints/metope_brc_shift.sdc``
+holds clk_s and pclk at 10 ns, with both at 1. Both have 5% derates early
+and late on cells and nets, 3% of each period as setup uncertainty and 8 ps
+for hold. Every input is driven by BUFx2_ASAP7_75t_L and every output
+drives 5 fF. Port delays count from the mean clock arrival
+(``at_mean_arrival``).
+
+==============================  ======  ==========  ==========  ==========
+ports                           mode    clock       input (ps)  output (ps)
+==============================  ======  ==========  ==========  ==========
+``band*``, ``rst_n``            func    clk_s       350
+``trig_*``                      func    clk_h                   800
+``acq_*``                       func    clk_q                   1780
+APB ``p*``                      func    pclk        4000        4000
+``scan_*`` chains 0 to 16       func    clk_s       350         350
+``scan_*`` chain 17             func    clk_h       350         350
+``scan_*`` chain 18             func    clk_q       350         350
+``scan_*`` chain 19             func    pclk        350         350
+``scan_*`` chains 0 to 18       shift   clk_s       4000        4000
+``scan_*`` chain 19             shift   pclk        4000        4000
+every other port                shift   clk_s/pclk  4000        4000
+==============================  ======  ==========  ==========  ==========
+
+Minimum delays are 0. The scan ports keep delays in functional mode, and the
+functional ports in shift mode, because the scan flops' setup arcs on D and
+SI do not depend on ``scan_en``, so those paths exist in both modes.
+
+In shift mode OpenSTA passes no clock through a clock gate whose test enable
+is held at 1, so the flow's own reports leave the registers behind the eight
+gates untimed there (about 275 endpoints). Sign-off times them.
+
+Top power grid
+--------------
+
+=====  ==========  ===========  =========  =======================================
+layer  width (um)  spacing      pitch      use
+=====  ==========  ===========  =========  =======================================
+M1/M2  0.018       rows         0.54       rails on every row
+M7     0.288       0.2          5.4        vertical straps over the whole die
+M8     1.6         1.6          10.8       horizontal straps over the whole die
+M9     1.6         1.6          21.6       vertical straps, the supply pins
+=====  ==========  ===========  =========  =======================================
+
+The rails of the column, the strip and the channels rise straight to M7,
+one cut on each layer, so their landing pads leave the column's M3 to M6
+tracks free. The lanes block M5, and straps there would break into pieces
+too short to connect the channels' rails. One M7 pair lies inside the 1.08
+um strip (x = 0.15 to 0.93 um) and one in the column. M7 meets M8, and M8
+meets M9 with a 0.114 um cut pitch.
+
+The lanes' supply pins are their M5 straps. The top joins them to each M8
+strap that crosses them with two rows of cuts through M6 and M7, at a cut
+pitch of 0.34 by 0.08 um, which keeps V6 cuts 45 nm apart. A full via array
+would fill the 1.6 um of each M8 strap with landing pads on M6 and M7, where
+the top routes over the lanes.
+
+``check_power_grid`` finds every shape of VDD and VSS connected on the placed
+top. Static IR drop has not been analysed yet. The top's share of the limit
+is 2%, and M8 and M9 need a ``set_layer_rc`` before the flow's own drop
+analysis will run.
