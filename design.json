@@ -75,7 +75,8 @@
       "+test=switch",
       "+test=collide",
       "+test=saturate",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=rounding"
     ]
   },
   "spec": "doc/spec.rst",

@@ -87,7 +87,8 @@
       "+test=switch",
       "+test=collide",
       "+test=saturate",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=rounding"
     ]
   },
   "spec": "doc/spec.rst",

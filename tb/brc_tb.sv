@@ -148,8 +148,8 @@ module brc_tb;
   int unsigned apb_refused = 0;
   int unsigned vector_lines_compared = 0;
   int unsigned port_lines_compared = 0;
-  int unsigned clamp_high [4];
-  int unsigned clamp_low [4];
+  int unsigned clamp_high [4] = '{default: 0};
+  int unsigned clamp_low [4] = '{default: 0};
 
   function automatic void fail(string message);
     error_count++;
@@ -290,6 +290,20 @@ module brc_tb;
     set[74 +: 18] = 18'h0C000 + 18'(test_random() % 18'h2000);
     for (int i = 1; i < 2 * ((TAPS + 1) / 2) + TAPS / 2; i++)
       set[74 + 18 * i +: 18] = 18'(int'(test_random() % 4096) - 2048);
+    return set;
+  endfunction
+
+  // mu at -1 or just under +1 and full-scale weights carry a change of one in
+  // a branch sum through Horner to the output, and small taps keep the
+  // output mostly clear of saturation.
+  function automatic logic [255:0] rounding_set(int lane);
+    logic [255:0] set;
+    set = random_bits256();
+    for (int j = 0; j < 4; j++)
+      set[16 * j +: 16] = test_random() % 2 != 0 ? 16'h7FFF : 16'h8000;
+    set[73:64] = lane % 2 != 0 ? 10'd1023 : 10'd0;
+    for (int i = 0; i < 2 * ((TAPS + 1) / 2) + TAPS / 2; i++)
+      set[74 + 18 * i +: 18] = 18'(int'(test_random() % 6000) - 3000);
     return set;
   endfunction
 
@@ -1986,6 +2000,31 @@ module brc_tb;
     require(clamp_high[STAGE_OUTPUT] > 0 && clamp_low[STAGE_OUTPUT] > 0, "output did not saturate both ways");
   endtask
 
+  // TEST: ROUNDING
+
+  task automatic test_rounding();
+    logic [255:0] set0 [4];
+    logic [255:0] set1 [4];
+    int unsigned clamped;
+    boot();
+    stimulus = STIM_RANDOM;
+    for (int b = 0; b < 4; b++) begin
+      set0[b] = rounding_set(b);
+      set1[b] = rounding_set(b + 1);
+    end
+    write_set_all(0, set0);
+    write_set_all(1, set1);
+    pulse_reset(4);
+    wait_ready();
+    wait_frame(50, 100);
+    request_switch(6'd1, 6'd1, 6'd1, 6'd1);
+    wait_frame(100, 0);
+    clamped = clamp_high[STAGE_OUTPUT] + clamp_low[STAGE_OUTPUT];
+    $display("rounding: %0d output samples saturated", clamped);
+    require(words_compared > 2 * 100000, "too few output words compared");
+    require(clamped < 100000 / 10, "more than a tenth of the output saturated");
+  endtask
+
   // TEST: VECTORS
 
   string vector_folder = "tests/cases";
@@ -2123,6 +2162,7 @@ module brc_tb;
       "collide": watchdog_ns = 200000.0;
       "saturate": watchdog_ns = 90000.0;
       "vectors": watchdog_ns = 30000.0;
+      "rounding": watchdog_ns = 180000.0;
       default: watchdog_ns = 1000.0;
     endcase
     for (int b = 0; b < 4; b++) begin
@@ -2151,6 +2191,7 @@ module brc_tb;
       "collide": test_collide();
       "saturate": test_saturate();
       "vectors": test_vectors();
+      "rounding": test_rounding();
       default: fail({"unknown test ", test_name});
     endcase
     wait_edges(40);
