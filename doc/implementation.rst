@@ -352,7 +352,8 @@ Top constraints
 ``test_mode`` and ``scan_en`` at 0. ``constraints/metope_brc_shift.sdc``
 holds clk_s and pclk at 10 ns, with both at 1. Both have 5% derates early
 and late on cells and nets, 3% of each period as setup uncertainty and 8 ps
-for hold. Every input is driven by BUFx2_ASAP7_75t_L and every output
+for hold. The SRAMs' 10% derate stays in the lane's constraints, because at
+the top the SRAMs are inside the lane's views. Every input is driven by BUFx2_ASAP7_75t_L and every output
 drives 5 fF. Port delays count from the mean clock arrival
 (``at_mean_arrival``).
 

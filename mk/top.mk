@@ -45,7 +45,7 @@ top-lane-abstract:
 	done
 
 # CHECKS
-top-early:
+top-early: top-synth
 	signoff run signoff/metope_brc.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD)/signoff_early_top
 

@@ -7,3 +7,7 @@ lane_synth_2,brc_lane,synth,,,,,,3204.2,24366,carry-save RTL at TAPS 5; flat; ke
 lane_place_2,brc_lane,place,0.0764,0.0,0.0148,,,3429.3,25356,SS ideal clocks; clk_h +0.465 clk_q +0.450; 137.106 x 62.91 um; 57.9% utilization; SLVT 6.3%
 lane_ci_2,brc_lane,global place,,,,,,3429.3,25356,CI gate passed in 312 s with 8 threads on the TAPS 5 lane (record lane_ci_1)
 lane_place_3,brc_lane,place,0.1463,0.0,0.0165,,,3508.5,25919,RTL with held clk_s sources; 24919 synthesized cells; 139.428 x 62.91 um; 57.9% utilization; SLVT 9.3%
+top_floorplan_1,metope_brc,floorplan,,,,,,926.9,7281,lanes on 2.16 um steps; M7/M8/M9 grid; soft keep-outs and exclusive region; rows clear of die edges
+top_early_1,metope_brc,synth,,,,,,926.9,7281,early sign-off PARTIAL in 40 s with an own configuration; periods written out for the uncertainty
+top_place_1,metope_brc,place,0.2249,0.0,,1397,,1105.5,10010,SS ideal clocks; 52.7% utilization; global route probe did not converge (M6 997)
+top_place_2,metope_brc,place,0.2213,0.0,,0,,1094.1,9859,SS ideal clocks; east pins grouped by summed bit; grid vias trimmed; 52.1% utilization; 209 mm routed globally
