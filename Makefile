@@ -25,15 +25,21 @@ cases-check:
 	done
 
 # BENCH
+# The bench, then mutants at both levels. SIGNOFF_THREADS pins the core count,
+# since a run repeats exactly only at a fixed count.
+SIGNOFF_THREADS ?= 4
+
 bench-top:
-	signoff run signoff/metope_brc.toml --only lock,design,bench --out $(BUILD)/signoff_bench_top
+	signoff run signoff/metope_brc.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	    --out $(BUILD)/signoff_bench_top
 
 bench-lane:
-	signoff run signoff/brc_lane.toml --only lock,design,bench --out $(BUILD)/signoff_bench_lane
+	signoff run signoff/brc_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	    --out $(BUILD)/signoff_bench_lane
 
 bench: bench-top bench-lane
 
--include mk/lane.mk
--include mk/top.mk
+include mk/lane.mk
+include mk/top.mk
 
-ci: model-check cases-check bench
+ci: model-check cases-check bench lane-ci
