@@ -210,9 +210,9 @@ the west edge for the band inputs' port buffers.
 ==============================  =====================  =========================
 item                            size (um)              from
 ==============================  =====================  =========================
-die                             146.286 x 259.740      the items below
+die                             148.608 x 259.740      the items below
 west strip                      1.08 wide (20 sites)   the planned channel width
-lane                            137.106 x 62.91        the lane's abstract
+lane                            139.428 x 62.91        the lane's abstract
 lane pitch                      64.80                  233 + 4 rows, rounded up
 channels between lanes          1.89 (7 rows)          pitch less lane height
 logic column                    8.10 x 259.20          utilization below
@@ -237,13 +237,13 @@ synthesized standard cells                  7,281        926.9
 scan flops, SDFHx1 in place of DFFHQNx1     (708)        +51.6
 taps and endcaps in the column              1,892        +55.2
 port buffers in the column                  398          +29.0
-repair buffers at placement                 466          +43.2
-logic removed or resized at placement       -178         -11.8
-cells in the column after placement         9,859        1,094.1
-rows needed at 52%                                       2,104
+repair buffers at placement                 470          +43.9
+logic removed or resized at placement       -178         -12.1
+cells in the column after placement         9,863        1,094.4
+rows needed at 52%                                       2,105
 ==========================================  ===========  ============
 
-The column's rows are 259.20 um high (960 rows), so it needs 2,104 / 259.20 =
+The column's rows are 259.20 um high (960 rows), so it needs 2,105 / 259.20 =
 8.12 um, and we take 8.10 um (150 sites). The placed top measures 52.1%. The
 plan's 13 um came from 11,000 cells, against 7,281 at the first synthesis.
 

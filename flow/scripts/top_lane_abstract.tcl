@@ -45,6 +45,12 @@ read_sdc $sdc_copy
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
+
+# A database from the clock tree stage on has a built tree, so its clocks
+# are propagated. The views leave out the source latency either way.
+if { [regexp {^([0-9])_} [file tail $::env(LANE_ODB)] -> stage] && $stage >= 4 } {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name brc_lane_$::env(LANE_CORNER) \
