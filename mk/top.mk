@@ -29,8 +29,9 @@ top-place: top-floorplan
 	$(TOP_FLOW) place
 
 # LANE ABSTRACT
-# Views of the lane from its placed database, for the top to start before
-# the lane flow writes its own. One session for each corner.
+# Views of the lane from the lane flow's placed database, or its clock tree
+# database with LANE_STAGE=4_cts, for the top to start before the lane flow
+# writes its own. One session for each corner.
 LANE_WORK    := $(BUILD)/brc_lane/results/asap7/brc_lane/base
 LANE_STAGE   ?= 3_place
 TOP_LANE_VIEWS = $(if $(wildcard $(LANE_WORK)/brc_lane.lef),$(LANE_WORK),$(TOP_WORK)/lane_abstract)

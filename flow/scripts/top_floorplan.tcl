@@ -119,7 +119,8 @@ foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] != "SIGNAL" } {
     continue
   }
-  if { [[lindex [$bterm getBPins] 0] getPlacementStatus] == "NONE" } {
+  set pins [$bterm getBPins]
+  if { [llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] == "NONE" } {
     lappend unplaced [$bterm getName]
   }
 }

@@ -1,6 +1,3 @@
-# The top's scan flops form one chain for each functional clock, stitched by
-# their global placement: chain 16 on clk_s, 17 on clk_h, 18 on clk_q and
-# 19 on pclk. Chains 0 to 15 run inside the lanes and are wired in the RTL.
 set block [ord::get_db_block]
 
 # CLOCK OF EACH FLOP
@@ -36,6 +33,8 @@ proc clock_source { net } {
   return ""
 }
 
+# One chain for each functional clock, so that no chain crosses from one
+# clock tree to another. Chains 0 to 15 are the lanes' own.
 set chain_of_clock {clk_s 16 clk_h 17 clk_q 18 pclk 19}
 set flops [dict create]
 foreach inst [$block getInsts] {
