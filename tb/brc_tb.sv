@@ -1707,6 +1707,38 @@ module brc_tb;
     request_switch(6'd1, 6'd0, 6'd1, 6'd0);
     wait_frame(frame_index(cycle) + 2, 100);
     read_registers();
+
+    // over-range in every band up to rst_n, so that the last samples before
+    // the reset carry the flag; OVR must read clear once the side is ready
+    for (int i = 0; i < 3; i++) begin
+      wait_ready();
+      ovr_force = 4'b1111;
+      wait_edges(OVR_DELAY + 5 * i);
+      pulse_reset(1 + 4 * i);
+      ovr_force = 4'b0000;
+      wait_ready();
+      read(ADDR_OVR);
+      read(ADDR_STATUS);
+    end
+
+    // SWITCH writes set up around a one-cycle rst_n pulse, the pulse swept
+    // edge by edge over two pclk periods. A request issued just as the ready
+    // level falls at pclk reaches clk_q in the last clk_q cycle of the
+    // domain reset; it must be dropped like any other, so SWITCH reads 0.
+    for (int i = 0; i < 24; i++) begin
+      wait_ready();
+      @(negedge pclk);
+      fork
+        apb(1'b1, ADDR_SWITCH, 32'h0102_0304 + 32'(i), result);
+        begin
+          wait_edges(i);
+          pulse_reset(1);
+        end
+      join
+      wait_ready();
+      read(ADDR_SWITCH);
+      read(ADDR_STATUS);
+    end
     require(words_compared > 8000, "too few output words compared");
   endtask
 
@@ -2157,7 +2189,7 @@ module brc_tb;
     case (test_name)
       "workload": watchdog_ns = 45000.0;
       "latency": watchdog_ns = 25000.0;
-      "resets": watchdog_ns = 55000.0;
+      "resets": watchdog_ns = 75000.0;
       "switch": watchdog_ns = 35000.0;
       "collide": watchdog_ns = 200000.0;
       "saturate": watchdog_ns = 90000.0;
