@@ -5,6 +5,9 @@ export PLATFORM        = asap7
 export TOP_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export TOP_SCRIPTS  = $(TOP_ROOT)/flow/scripts
 
+# The machine is shared, so a direct ORFS call stays at four threads too.
+export NUM_CORES = 4
+
 # HARDENED LANE
 # The lane flow's abstract is used once it exists, else the one that
 # top-lane-abstract writes from the lane's placed database.
