@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-lane-abstract top-early \
-	top-utilization top-timing top-clean
+	top-utilization top-timing top-image top-clean
 
 $(TOP_WORK)/brc_lane_ports.v: $(ROOT)/rtl/brc_lane.v
 	mkdir -p $(TOP_WORK)
@@ -58,6 +58,15 @@ top-timing:
 	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(ROOT)/constraints/metope_brc_func.sdc \
 	REPORT_DIR=$(TOP_WORK)/timing LANE_LIB_SLOW=$(TOP_LANE_VIEWS)/brc_lane_slow.lib \
 	openroad -exit -no_init -threads $(TOP_THREADS) $(ROOT)/flow/scripts/top_timing.tcl
+
+# PICTURES
+# make top-image TOP_STAGE=3_place TOP_IMAGE=runs/top_place_N.png
+TOP_STAGE ?= 3_place
+TOP_IMAGE ?= $(TOP_WORK)/$(TOP_STAGE).png
+
+top-image:
+	IMAGE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb IMAGE_OUT=$(TOP_IMAGE) QT_QPA_PLATFORM=offscreen \
+	openroad -gui -exit -no_init $(ROOT)/flow/scripts/top_layout_image.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
