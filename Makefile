@@ -42,4 +42,4 @@ bench: bench-top bench-lane
 include mk/lane.mk
 include mk/top.mk
 
-ci: model-check cases-check bench lane-ci
+ci: model-check cases-check bench lane-ci top-early

@@ -13,3 +13,28 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+
+# Views are added once the lane's routed abstract and timing views exist.
+[[macro]]
+name = "brc_lane"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/metope_brc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/metope_brc_shift.sdc"]
+
+# Scan ports carry no data in func but stay timed; every port is timed in shift.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
