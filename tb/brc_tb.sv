@@ -1708,8 +1708,8 @@ module brc_tb;
     wait_frame(frame_index(cycle) + 2, 100);
     read_registers();
 
-    // over-range in every band up to rst_n, so that the last samples before
-    // the reset carry the flag; OVR must read clear once the side is ready
+    // over-range in every band up to rst_n, so that the samples just before
+    // the reset carry the flag. OVR must read clear once the side is ready.
     for (int i = 0; i < 3; i++) begin
       wait_ready();
       ovr_force = 4'b1111;
@@ -1724,7 +1724,7 @@ module brc_tb;
     // SWITCH writes set up around a one-cycle rst_n pulse, the pulse swept
     // edge by edge over two pclk periods. A request issued just as the ready
     // level falls at pclk reaches clk_q in the last clk_q cycle of the
-    // domain reset; it must be dropped like any other, so SWITCH reads 0.
+    // domain reset. It must be dropped like any other, so SWITCH reads 0.
     for (int i = 0; i < 24; i++) begin
       wait_ready();
       @(negedge pclk);
