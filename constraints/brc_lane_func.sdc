@@ -13,6 +13,22 @@ foreach clock {clk_s clk_h clk_q} {
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
+# DIVIDER DELAY
+# clk_h and clk_q leave the top's divider flip-flops and clock muxes, so they
+# reach the lane's pins later than clk_s by that delay, and the lane builds
+# their trees shorter by as much. Sign-off and the lane's own reports time one
+# corner at a time and take its delay. The flow holds both corners in one
+# session and takes the fast corner's, because hold across the domains binds
+# there, while setup across them has some 200 ps to spare at the slow corner.
+set divider_delay [dict create slow 120 typical 85 fast 65]
+set divider_role fast
+foreach name {SIGNOFF_ROLE LANE_CORNER} {
+    if {[info exists ::env($name)]} {
+        set divider_role $::env($name)
+    }
+}
+set_clock_latency -source [dict get $divider_delay $divider_role] [get_clocks {clk_h clk_q}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
@@ -37,7 +53,11 @@ if {![info exists ::env(LANE_SCAN_EN_FREE)]} {
 }
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The lane's views are written without the driver, because write_timing_model
+# would count it into every arc.
+if {![info exists ::env(LANE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the lane's registers.

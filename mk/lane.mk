@@ -23,7 +23,9 @@ LANE_FLOW_OPENROAD = openroad -no_init -threads $(LANE_FLOW_THREADS) -exit
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-clean \
         lane-clean-synth lane-clean-floorplan lane-clean-place \
-        lane-checks lane-rules lane-timing lane-early lane-ci
+        lane-cts lane-global-route lane-route lane-final lane-gds \
+        lane-clean-cts lane-clean-route lane-clean-finish \
+        lane-checks lane-rules lane-timing lane-clocks lane-scan lane-early lane-ci
 
 lane-synth:
 	$(LANE_FLOW_ORFS) synth
@@ -37,10 +39,30 @@ lane-global-place:
 lane-place:
 	$(LANE_FLOW_ORFS) place
 
+# From the tree on, each stage runs as an ORFS do- step on the database that
+# the stage before it left. Plain targets would go back to synthesis whenever
+# the constraints change, since synthesis copies them.
+lane-cts:
+	$(LANE_FLOW_ORFS) do-cts
+
+lane-global-route:
+	$(LANE_FLOW_ORFS) do-5_1_grt
+
+lane-route:
+	$(LANE_FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, extraction and the final report
+lane-final:
+	$(LANE_FLOW_ORFS) do-finish
+
+lane-gds:
+	$(LANE_FLOW_ORFS) do-gds
+
 # ORFS does not track the hook scripts, so a changed hook needs a restart
 # from its stage, for example lane-clean-place then lane-place. Earlier
 # stages' databases stay.
-lane-clean-synth lane-clean-floorplan lane-clean-place: lane-clean-%:
+lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts \
+lane-clean-route lane-clean-finish: lane-clean-%:
 	$(LANE_FLOW_ORFS) clean_$*
 
 lane-clean:
@@ -49,12 +71,41 @@ lane-clean:
 	       $(LANE_FLOW_WORK)/reports/asap7/brc_lane/$(LANE_FLOW_VARIANT) \
 	       $(LANE_FLOW_WORK)/objects/asap7/brc_lane/$(LANE_FLOW_VARIANT)
 
+# LANE VIEWS
+# The abstract and the Liberty views of the routed lane go where the top's
+# flow looks for them. Each corner is written in a session of its own.
+LANE_VIEW_DIR ?= $(LANE_FLOW_RESULTS)
+LANE_VIEW_LIBS_slow    = $(call lane_flow_setting,SLOW_LIB_FILES)
+LANE_VIEW_LIBS_fast    = $(call lane_flow_setting,FAST_LIB_FILES)
+LANE_VIEW_LIBS_typical = $(call lane_flow_setting,TC_NLDM_LIB_FILES) $(call lane_flow_setting,ADDITIONAL_LIBS)
+
+.PHONY: lane-views lane-view-slow lane-view-typical lane-view-fast
+
+lane-views: lane-view-slow lane-view-typical lane-view-fast
+
+lane-view-slow lane-view-typical lane-view-fast: lane-view-%:
+	LANE_ODB=$(LANE_FLOW_RESULTS)/6_final.odb LANE_SPEF=$(LANE_FLOW_RESULTS)/6_final.spef \
+	    LANE_SDC=constraints/brc_lane_func.sdc LANE_CORNER=$* LANE_LIBS="$(LANE_VIEW_LIBS_$*)" \
+	    LANE_VIEW_DIR=$(LANE_VIEW_DIR) \
+	    $(LANE_FLOW_OPENROAD) flow/scripts/lane_views.tcl
+
 # CHECKS
 # The checks read the global placement, as CI does, unless LANE_FLOW_ODB
 # names another database.
 LANE_FLOW_ODB ?= $(LANE_FLOW_RESULTS)/3_3_place_gp.odb
 
-lane-checks lane-rules lane-timing: export LANE_LIBS = $(call lane_flow_setting,SLOW_LIB_FILES)
+lane-checks lane-rules: export LANE_LIBS = $(call lane_flow_setting,SLOW_LIB_FILES)
+
+# Timing and clock reports take one corner, slow or fast. From the tree on,
+# clocks are propagated, and the final database brings its own SPEF.
+LANE_CORNER ?= slow
+LANE_FLOW_STAGE = $(notdir $(LANE_FLOW_ODB))
+LANE_FLOW_SPEF = $(if $(filter 6_final.odb,$(LANE_FLOW_STAGE)),$(LANE_FLOW_RESULTS)/6_final.spef)
+lane-timing lane-clocks: export LANE_LIBS = $(call lane_flow_setting,$(if $(filter fast,$(LANE_CORNER)),FAST,SLOW)_LIB_FILES)
+lane-timing lane-clocks: export LANE_CORNER := $(LANE_CORNER)
+lane-timing lane-clocks: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+lane-timing: export LANE_CLOCKS_BUILT = $(if $(filter 4_% 5_% 6_%,$(LANE_FLOW_STAGE)),1)
+lane-timing lane-clocks: export LANE_SPEF = $(LANE_FLOW_SPEF)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and open
 # supplies, with the SDC as the flow reads it
@@ -73,9 +124,22 @@ lane-rules:
 
 lane-timing:
 	LANE_ODB=$(LANE_FLOW_ODB) LANE_SDC=constraints/brc_lane_func.sdc LANE_PATHS=20 \
-	    LANE_TIMING_REPORT=$(LANE_FLOW_REPORTS)/lane_timing.rpt \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    LANE_TIMING_REPORT=$(LANE_FLOW_REPORTS)/lane_timing_$(LANE_CORNER).rpt \
 	    $(LANE_FLOW_OPENROAD) flow/scripts/lane_timing_report.tcl
+
+# Insertion and skew of each clock, and the divider alignment at the
+# crossings, with scan_en held low as in functional mode
+lane-clocks:
+	LANE_ODB=$(LANE_FLOW_ODB) LANE_SDC=constraints/brc_lane_func.sdc \
+	    LANE_CLOCK_REPORT=$(LANE_FLOW_REPORTS)/lane_clocks_$(LANE_CORNER).rpt \
+	    $(LANE_FLOW_OPENROAD) scripts/lane_clock_report.tcl
+
+# Four chains shifted end to end in the final netlist, with cell models from
+# the kit's Liberty
+LANE_SCAN_NETLIST ?= $(LANE_FLOW_RESULTS)/6_final.v
+
+lane-scan:
+	scripts/lane_scan_sim.sh $(LANE_SCAN_NETLIST) $(LANE_FLOW_WORK)/scan_sim
 
 LANE_FLOW_SIGNOFF ?= signoff/brc_lane.toml
 

@@ -86,6 +86,25 @@ export POST_DETAIL_PLACE_TCL = $(LANE_HOOKS)/detail_place.tcl
 export VT_SLVT_TARGET_PCT   = 30
 export VT_RECOVER_MARGIN_PS = 150
 
+# CLOCK TREE
+# The lane's constraints are read again after the tree, when the port budgets
+# can count from the registers' clock arrival, and timing is repaired then.
+export PRE_CTS_TCL            = $(LANE_HOOKS)/pre_cts.tcl
+export POST_CTS_TCL           = $(LANE_HOOKS)/post_cts.tcl
+export LANE_SDC_FILE          = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree takes no non-default rule, because timing repair after a tree
+# with one can stop with ODB-0445.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Hold inside the lane reads a few ps worse in the flat timing of the whole
+# design than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_HOOKS)/pre_global_route.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -2,9 +2,27 @@ foreach lib $::env(LANE_LIBS) {
     read_liberty $lib
 }
 read_db $::env(LANE_ODB)
+
+# Once the tree is built, clocks are propagated. The constraints take the
+# divider delay of LANE_CORNER. Parasitics come from a SPEF where one is
+# given, and are in place before the constraints ask for clock arrivals; they
+# are read again after them, as sign-off does, because a load set later is
+# not seen until then.
+proc lane_parasitics {} {
+    if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+        read_spef $::env(LANE_SPEF)
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+}
+if {[info exists ::env(LANE_CLOCKS_BUILT)]} {
+    set ::clock_tree_built 1
+}
+lane_parasitics
 read_sdc $::env(LANE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+lane_parasitics
 
 set report [open $::env(LANE_TIMING_REPORT) w]
 set depth $::env(LANE_PATHS)

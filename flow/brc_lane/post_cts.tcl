@@ -1,0 +1,13 @@
+# SCAN CHAINS
+# Chains are stitched along the leaves of the finished tree.
+source $::env(FLOW_SCRIPTS)/lane_scan_stitch.tcl
+
+# TIMING REPAIR
+# Port budgets count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(LANE_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect

@@ -1,0 +1,145 @@
+proc tree_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Recursive bisection at the median of the longer side, into compact groups
+# of at most size members. Items are {x y object}.
+proc tree_groups {items size} {
+    if {![llength $items]} {
+        return {}
+    }
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tree_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [tree_groups [lrange $sorted $half end] $size]]
+}
+
+proc tree_buffer {block master name x y} {
+    set inst [odb::dbInst_create $block $master $name]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc tree_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# One level of buffers: the loads are split into groups of at most size, and
+# each group is moved onto a net of its own, driven by a buffer at the
+# group's centre. Returns the new buffers' inputs, still unconnected.
+proc tree_level {block master loads name size} {
+    set items [lmap iterm $loads {concat [tree_centre $iterm] [list $iterm]}]
+    set inputs {}
+    foreach group [tree_groups $items $size] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+        set index [llength $inputs]
+        set buffer [tree_buffer $block $master clkbuf_${name}$index $x $y]
+        set net [tree_net $block clknet_${name}$index]
+        [$buffer findITerm Y] connect $net
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend inputs [$buffer findITerm A]
+    }
+    return $inputs
+}
+
+proc tree_connect {inputs net} {
+    foreach iterm $inputs {
+        $iterm connect $net
+    }
+}
+
+# Behind a clock gate a single buffer drives the leaves, so that the gate,
+# which is weak, sees one input. A gate whose registers spread over much of
+# the lane gets middle buffers under that buffer as well.
+proc build_gate_branch {gate prefix leaf_sinks middle_fanout} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ stem
+    set leaves [tree_level $block $master $sinks ${prefix}_${stem}_leaf $leaf_sinks]
+    if {[llength $leaves] > $middle_fanout} {
+        set leaves [tree_level $block $master $leaves ${prefix}_${stem}_middle $middle_fanout]
+    }
+    set gate_box [$gate getBBox]
+    set gate_buffer [tree_buffer $block $master clkbuf_${prefix}_${stem}_drive [$gate_box xMax] [$gate_box yMin]]
+    set gate_net [tree_net $block clknet_${prefix}_${stem}_drive]
+    [$gate_buffer findITerm A] connect $gated_net
+    [$gate_buffer findITerm Y] connect $gate_net
+    tree_connect $leaves $gate_net
+    puts "lane_clock_tree: [$gate getName] drives [llength $leaves] buffers for [llength $sinks] registers"
+}
+
+# A root buffer at the pin drives the clock gates, the middle buffers of the
+# ungated registers and a buffer for each SRAM clock pin.
+proc build_clock_tree {port_name leaf_sinks middle_fanout} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set port_net [[$block findBTerm $port_name] getNet]
+
+    set gates {}
+    set srams {}
+    set registers {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams $iterm
+        } elseif {[string match ICG* $cell]} {
+            lappend gates $inst
+        } elseif {[string match SDFH* $cell]} {
+            lappend registers $iterm
+        } else {
+            error "lane_clock_tree: $port_name drives [$inst getName] ($cell)"
+        }
+    }
+
+    # ROOT
+    # The root buffer stands at the pin, so that the port drives one input.
+    set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set root [tree_buffer $block $master clkbuf_${port_name}_root \
+                  [expr {[$pin_box xMin] - [ord::microns_to_dbu 2.0]}] [$pin_box yMin]]
+    set root_net [tree_net $block clknet_${port_name}_root]
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $root_net
+
+    # CLOCK GATES
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $root_net
+        build_gate_branch $gate $port_name $leaf_sinks $middle_fanout
+    }
+
+    # SRAMS
+    tree_connect [tree_level $block $master $srams ${port_name}_sram 1] $root_net
+
+    # UNGATED REGISTERS
+    # Where the clock has gates, the ungated registers take one buffer more,
+    # which brings them level with the gated ones.
+    set leaves [tree_level $block $master $registers ${port_name}_leaf $leaf_sinks]
+    set middles [tree_level $block $master $leaves ${port_name}_middle $middle_fanout]
+    if {[llength $gates]} {
+        set middles [tree_level $block $master $middles ${port_name}_trunk $middle_fanout]
+    }
+    tree_connect $middles $root_net
+    puts "lane_clock_tree: $port_name root drives [llength $gates] clock gates, [llength $srams] SRAMs and [llength $middles] middle buffers for [llength $leaves] leaves and [llength $registers] registers"
+}
