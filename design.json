@@ -83,7 +83,8 @@
   "model": "model/brc_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "brc_lane"
   ],
   "platform": "asap7",
   "flow": {
