@@ -292,8 +292,19 @@ band's sticky bit in OVR. It does not change the filter's arithmetic.
 Sizing
 ------
 
-TAPS is set to the value that brings a lane nearest 24,000 cells at the first
-synthesis, within 3 to 6. The counts are recorded in the run records.
+TAPS is set to the value that brings a lane nearest 24,000 cells at
+synthesis, within 3 to 6. With the lane's multiplies written as carry-save
+trees and the design synthesized flat, the lane came to 19,270, 20,781,
+24,468 and 25,655 cells at TAPS 3, 4, 5 and 6 (run record lane_synth_2 and
+the RTL's own synthesis), so TAPS is 5. The lane as placed holds 24,919
+synthesized cells after the capture and packing changes (lane_place_3).
+
+The top was planned at about 11,000 cells and synthesizes to 7,281
+(top_floorplan_1). The estimate is corrected to that figure, because the
+plan counted a separate acquisition hold register and a larger control
+block. The trigger output register holds the first half of each acquisition
+word, and the control registers need 708 flops in all. The column is sized
+from the real count (implementation notes, "Top floorplan").
 
 Floorplan and clocking
 ----------------------
