@@ -25,16 +25,16 @@ cases-check:
 	done
 
 # BENCH
-# The bench, then mutants at both levels. SIGNOFF_THREADS pins the core count,
+# The bench, its coverage and its mutants at both levels. SIGNOFF_THREADS pins the core count,
 # since a run repeats exactly only at a fixed count.
 SIGNOFF_THREADS ?= 4
 
 bench-top:
-	signoff run signoff/metope_brc.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	signoff run signoff/metope_brc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	    --out $(BUILD)/signoff_bench_top
 
 bench-lane:
-	signoff run signoff/brc_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	signoff run signoff/brc_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	    --out $(BUILD)/signoff_bench_lane
 
 bench: bench-top bench-lane

@@ -28,7 +28,7 @@ stage of work.
 | specification, interface, design review | written (`doc/`) |
 | reference model, Farrow check at TAPS 3 to 6 | passes (`make model-check`) |
 | RTL, both levels, TAPS 5 | complete, bench passes |
-| bench and mutants, both levels | pass (`signoff --only lock,design,bench,mutants`) |
+| bench, coverage and mutants, both levels | pass (bench_1); coverage 99.7% of lines and 99.2% of branches at the top, 100% in the lane; mutants 28/30 and 20/20 (control) at the top, 30/30 and 16/20 in the lane |
 | lane placed | meets clk_s by +146 ps at SS, ideal clocks (lane_place_3) |
 | top placed on a lane abstract | meets every clock (top_place_3), global route without overflow (top_place_2) |
 | clock trees, routing, GDS, views | open |
@@ -78,7 +78,7 @@ and runs `make ci`, which takes about 25 minutes on 15 cores:
   against direct convolution at TAPS 3, 4, 5 and 6;
 - `make cases-check`: the committed test cases equal a fresh run of their
   generator;
-- `make bench`: `signoff run --only lock,design,bench,mutants` at both
+- `make bench`: `signoff run --only lock,design,bench,coverage,mutants` at both
   levels (the lane is tested where it stands, as `dut.u_lane0`);
 - `make lane-ci`: the lane flow through global placement, its constraint,
   macro and supply checks, the floorplan rules and the early sign-off;
