@@ -42,4 +42,5 @@ bench: bench-top bench-lane
 include mk/lane.mk
 include mk/top.mk
 
-ci: model-check cases-check bench lane-ci top-early
+ci: model-check cases-check bench-top bench-lane lane-ci top-early
+	@echo "ci: $(words $^) passed, 0 failed"

@@ -72,7 +72,7 @@ only). None of them is copied into the repository.
     bash .ci/run
 
 `.ci/run` checks that the tools are present, installs missing Debian basics
-and runs `make ci`, which takes about 25 minutes on 15 cores:
+and runs `make ci`, which takes about a quarter of an hour on this machine:
 
 - `make model-check`: the model's own cases and the Farrow symmetry check
   against direct convolution at TAPS 3, 4, 5 and 6;
