@@ -73,6 +73,13 @@ scan_out           out    4       clk_s    four chains
 ``prod_data[32j+31:32j]`` is P_j of the earlier sample of the pair and
 ``prod_data[128+32j+31:128+32j]`` is P_j of the later one.
 
+The lane answers every configuration request with exactly one ``cfg_ready``
+pulse and gives none while ``cfg_sel`` is low, and a new request may be raised
+in the cycle after ``cfg_ready``. ``ctl_frame`` and ``ctl_capture`` change at
+the clk_q edge F_k that captures the first sample of frame k, and
+``ctl_capture_busy`` falls at F_c + 1028, when the last capture word is
+written.
+
 Lane configuration address
 --------------------------
 

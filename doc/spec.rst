@@ -280,7 +280,9 @@ samples of the next frame that starts after the write takes effect, in all
 four lanes together. Lane SRAM word i/4 holds sample i of the frame in bits
 16(i mod 4) + 15 to 16(i mod 4), as ``{3'b000, ovr, data[11:0]}``. STATUS
 shows the capture busy from the arming write until the last word is written,
-and done once it has completed. A write to CAPTURE while busy is ignored. An
+and done once it has completed. Busy clears and done is set at F_c + 1032,
+where F_c is the start of the captured frame, one clk_q cycle after the last
+word is written at F_c + 1028. A write to CAPTURE while busy is ignored. An
 APB read of capture memory while busy is refused with PSLVERR.
 
 Over-range

@@ -60,3 +60,26 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# The lane driven at its own ports
+[[extra_bench]]
+top = "brc_lane_tb"
+files = [
+  "rtl/brc_lane.v",
+  "rtl/brc_lane_branch.v",
+  "rtl/brc_lane_capture.v",
+  "rtl/brc_lane_coef.v",
+  "rtl/brc_lane_config.v",
+  "rtl/brc_lane_csa_tree.v",
+  "rtl/brc_lane_horner.v",
+  "rtl/brc_lane_input.v",
+  "rtl/brc_lane_pack.v",
+  "rtl/brc_lane_partial.v",
+  "rtl/brc_lane_phase.v",
+  "rtl/brc_lane_weight.v",
+  "rtl/brc_coef_ram.v",
+  "rtl/brc_capture_ram.v",
+  "rtl/brc_clock_gate.v",
+  "tb/brc_lane_tb.sv",
+]
+plusargs = ["+test=config", "+test=products", "+test=capture"]

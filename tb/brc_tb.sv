@@ -12,6 +12,7 @@ module brc_tb;
   localparam int READY_EDGES = 32;
   localparam int FIRST_FETCH_EDGES = 40;
   localparam int FIRST_FRAME_EDGES = 64;
+  localparam int CAPTURE_END_EDGES = 1032;       // busy clears and done is set at F_c + 1032
   localparam int TRIG_LATENCY = 18;
   localparam int ACQ_LATENCY = 20;
   localparam logic [31:0] ID_VALUE = 32'h4D42_5243;
@@ -101,6 +102,7 @@ module brc_tb;
 
   real period_ns = 0.88889;
   realtime clk_s_half;
+  realtime pclk_stretch = 0.0;                   // added once to a low phase of pclk
   longint cycle = 0;                             // number of the last clk_s rising edge
 
   initial begin
@@ -127,7 +129,8 @@ module brc_tb;
           pclk = 1'b1;
           #5.0;
           pclk = 1'b0;
-          #5.0;
+          #(5.0 + pclk_stretch);
+          pclk_stretch = 0.0;
         end
       end
     join_none
@@ -360,7 +363,6 @@ module brc_tb;
   bit capture_done_before = 1'b0;
   bit capture_done = 1'b0;
   bit capture_valid = 1'b0;
-  longint capture_end = -100000;
   logic [12:0] capture_expect [4][1024];
 
   // over-range
@@ -527,7 +529,6 @@ module brc_tb;
     capture_armed = 1'b0;
     capture_done = 1'b0;
     capture_done_before = 1'b0;
-    capture_end = -100000;
   endfunction
 
   function automatic void fetch_sets(longint t, bit initial_fetch);
@@ -587,8 +588,7 @@ module brc_tb;
     if (t >= capture_start && t < capture_start + FRAME_EDGES)
       for (int b = 0; b < 4; b++)
         capture_expect[b][int'(t - capture_start)] = {sample_ovr[int'(t % RING)][b], 12'(sample_x[int'(t % RING)][b])};
-    if (t == capture_start + FRAME_EDGES - 1) begin
-      capture_end = t;
+    if (t == capture_start + CAPTURE_END_EDGES) begin
       capture_armed = 1'b0;
       capture_done = 1'b1;
       capture_valid = 1'b1;
@@ -620,10 +620,6 @@ module brc_tb;
     flags[2 * FLAG_PENDING +: 2] = running() && t < first_frame ? 2'b11 : exact(requested || fetched);
     flags[2 * FLAG_BUSY +: 2] = exact(capture_armed);
     flags[2 * FLAG_DONE +: 2] = capture_armed && capture_done_before ? 2'b11 : exact(capture_done);
-    if (t >= capture_end && t < capture_end + CAPTURE_SLACK) begin
-      flags[2 * FLAG_BUSY +: 2] = 2'b11;
-      flags[2 * FLAG_DONE +: 2] = 2'b11;
-    end
     for (int b = 0; b < 4; b++)
       flags[2 * (FLAG_OVR + b) +: 2] = t < ovr_either_until[b] ? 2'b11 : exact(ovr_sticky[b]);
     history_flags[slot] = flags;
@@ -864,6 +860,7 @@ module brc_tb;
     logic [31:0] rdata;
     bit error;
     bit abandoned;
+    realtime start_time;
     longint start_edge;
     longint end_edge;
     int waits;
@@ -1064,7 +1061,6 @@ module brc_tb;
     capture_armed = 1'b1;
     capture_start = next_frame_after(result.end_edge);
     capture_done_before = capture_done;
-    capture_end = -100000;
   endfunction
 
   function automatic void model_ovr_write(apb_result_t result);
@@ -1121,6 +1117,7 @@ module brc_tb;
     pwrite = write;
     paddr = addr;
     pwdata = write ? wdata : test_random();
+    result.start_time = $realtime;
     result.start_edge = cycle;
     apb_active = 1'b1;
     @(negedge pclk);
@@ -1389,6 +1386,32 @@ module brc_tb;
 
   task automatic wait_frame(longint k, longint offset);
     wait_edge(frame_start(k) + offset);
+  endtask
+
+  function automatic realtime edge_time(longint e);
+    return (2 * e - 1) * clk_s_half;
+  endfunction
+
+  // The next transfer is set up at start_time, within 0.1 ns, by lengthening
+  // one low phase of pclk. Only the phase of the asynchronous clock moves, and
+  // its edges stay on odd multiples of 100 fs.
+  task automatic align_apb_start(realtime start_time);
+    realtime now;
+    longint rise;
+    longint fall;
+    longint stretch;
+    @(posedge pclk);
+    now = $realtime;
+    rise = longint'(now * 10000.0);
+    fall = longint'((start_time - 1.0) * 10000.0) | 1;
+    stretch = fall - rise - 150000;
+    if (stretch < 0) begin
+      fail($sformatf("bench: a transfer cannot be set up at %0.1f ns, the time is %0.1f ns", start_time, $realtime));
+      return;
+    end
+    pclk_stretch = real'(stretch % 100000) / 10000.0;
+    while ($realtime < real'(fall - 50000) / 10000.0 - 0.05)
+      @(posedge pclk);
   endtask
 
   // OUTPUTS OF THE RUN
@@ -1813,7 +1836,101 @@ module brc_tb;
     read(ADDR_STATUS);
     read(ADDR_FRAME);
     wait_frame(base + 7, 300);
+
+    sweep_capture_end(8);
     require(words_compared > 14000, "too few output words compared");
+  endtask
+
+  // STATUS ACROSS THE END OF A CAPTURE
+
+  // A read samples STATUS at the first clk_q edge after a fixed delay from its
+  // setup, so it shows the state after edge e when it is set up less than that
+  // delay before e. Reads across a frame start, where pending falls, and across
+  // F_c + 1032, where busy falls, must agree on one delay. Busy falling a clk_q
+  // cycle early or late leaves two reads that no single delay explains.
+  realtime delay_low = 0.0;
+  realtime delay_high = 0.0;
+  int delay_reads = 0;
+
+  function automatic bit bracket_delay(string flag, longint e, apb_result_t result, bit after);
+    realtime lead;
+    string side;
+    lead = edge_time(e) - result.start_time;
+    side = after ? "after" : "before";
+    delay_reads++;
+    if (verbose)
+      $display("STATUS %h set up %0.2f ns before edge %0d: %s %s", result.rdata, lead, e, flag, side);
+    if (after && lead < delay_high) begin
+      if (lead > delay_low)
+        delay_low = lead;
+      return 1'b1;
+    end
+    if (!after && lead > delay_low) begin
+      if (lead < delay_high)
+        delay_high = lead;
+      return 1'b1;
+    end
+    fail($sformatf("STATUS read set up %0.2f ns before edge %0d showed %s as %s that edge; the reads before it put the sampling delay between %0.2f and %0.2f ns",
+                   lead, e, flag, side, delay_low, delay_high));
+    return 1'b0;
+  endfunction
+
+  task automatic read_status_at(realtime start_time, output apb_result_t result);
+    align_apb_start(start_time);
+    apb(1'b0, ADDR_STATUS, '0, result);
+    if (result.start_time < start_time - 0.15 || result.start_time > start_time + 0.15)
+      fail($sformatf("bench: STATUS read set up at %0.2f ns, not at %0.2f ns", result.start_time, start_time));
+    if (result.error)
+      fail("STATUS read in the sweep ended with PSLVERR");
+  endtask
+
+  // Each round takes two frames: a switch and a capture arm in frame k, a read
+  // across F_(k+1), where pending falls, and one across F_(k+1) + 1032. The
+  // leads halve the bracket until it is narrow. After that each flag is read
+  // just outside it, pending on one side and busy on the other, so that
+  // neither flag alone can set the bracket.
+  task automatic sweep_capture_end(int rounds);
+    apb_result_t result;
+    longint k;
+    delay_low = 0.0;
+    delay_high = 2.0 * clk_s_half * (apb_duration + 12);
+    k = frame_index(cycle) + 1;
+    for (int r = 0; r < rounds; r++) begin
+      longint pending_edge;
+      longint busy_edge;
+      realtime lead;
+      realtime margin;
+      wait_frame(k, 150);
+      request_switch(6'(r % 2), 6'(r % 2), 6'(r % 2), 6'(r % 2));
+      apb_write(ADDR_CAPTURE, 32'h1);
+      pending_edge = frame_start(k + 1);
+      busy_edge = frame_start(k + 1) + CAPTURE_END_EDGES;
+
+      // pending falls at F_(k+1)
+      margin = 0.3 + 0.8 * (r % 4);
+      if (delay_high - delay_low > 0.6)
+        lead = (delay_low + delay_high) / 2.0;
+      else
+        lead = r % 2 == 0 ? delay_high + margin : delay_low - margin;
+      read_status_at(edge_time(pending_edge) - lead, result);
+      if (!bracket_delay("pending", pending_edge, result, !result.rdata[0]))
+        break;
+
+      // busy falls at F_c + 1032 and done is set with it
+      if (delay_high - delay_low > 0.6)
+        lead = (delay_low + delay_high) / 2.0;
+      else
+        lead = r % 2 == 0 ? delay_low - margin : delay_high + margin;
+      read_status_at(edge_time(busy_edge) - lead, result);
+      if (!result.rdata[1] && !result.rdata[2])
+        fail($sformatf("STATUS %h across the end of a capture: neither busy nor done", result.rdata));
+      if (!bracket_delay("capture busy", busy_edge, result, !result.rdata[1]))
+        break;
+      k += 2;
+    end
+    $display("STATUS sampling delay %0.2f to %0.2f ns after the setup, from %0d reads", delay_low, delay_high,
+             delay_reads);
+    require(delay_high - delay_low < 1.0, "bench: the STATUS sweep left the sampling delay open by 1 ns or more");
   endtask
 
   // TEST: COLLIDE
@@ -2190,7 +2307,7 @@ module brc_tb;
       "workload": watchdog_ns = 45000.0;
       "latency": watchdog_ns = 25000.0;
       "resets": watchdog_ns = 75000.0;
-      "switch": watchdog_ns = 35000.0;
+      "switch": watchdog_ns = 50000.0;
       "collide": watchdog_ns = 200000.0;
       "saturate": watchdog_ns = 90000.0;
       "vectors": watchdog_ns = 30000.0;
