@@ -28,7 +28,7 @@ stage of work.
 | specification, interface, design review | written (`doc/`) |
 | reference model, Farrow check at TAPS 3 to 6 | passes (`make model-check`) |
 | RTL, both levels, TAPS 5 | complete, bench passes |
-| bench, coverage and mutants, both levels | pass (bench_1); coverage 99.7% of lines and 99.2% of branches at the top, 100% in the lane; mutants 28/30 and 20/20 (control) at the top, 30/30 and 16/20 in the lane |
+| bench, coverage and mutants, both levels | pass (bench_2); coverage 99.7% of lines and 99.2% of branches at the top, 100% in the lane; mutants 29/30 and 20/20 (control) at the top, 30/30 and 17/20 in the lane |
 | lane placed | meets clk_s by +146 ps at SS, ideal clocks (lane_place_3) |
 | top placed on a lane abstract | meets every clock (top_place_3), global route without overflow (top_place_2) |
 | clock trees, routing, GDS, views | open |
