@@ -1,4 +1,4 @@
-foreach name {CHECK_ODB CHECK_LIBS CHECK_NETLIST CHECK_SPEF} {
+foreach name {CHECK_ODB CHECK_NETLIST CHECK_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "estimate_inputs: FAIL $name is not set"
         exit 1
@@ -9,9 +9,22 @@ if {![file exists $::env(CHECK_ODB)]} {
     exit 1
 }
 
-foreach lib $::env(CHECK_LIBS) {
-    read_liberty $lib
+# LIBERTY
+# Wire estimates do not depend on the corner, so the slow one serves.
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set files [lsearch -all -inline -not [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] *250407*]
+        if {[llength $files] != 1} {
+            puts "estimate_inputs: FAIL expected one $group $vt SS library in $library_dir, found [llength $files]"
+            exit 1
+        }
+        read_liberty [lindex $files 0]
+    }
 }
+read_liberty $library_dir/fakeram7_64x256.lib
+read_liberty $library_dir/fakeram_256x64.lib
+
 read_db $::env(CHECK_ODB)
 file mkdir [file dirname $::env(CHECK_NETLIST)] [file dirname $::env(CHECK_SPEF)]
 

@@ -93,6 +93,17 @@ class Spef:
         return name_map[key] + colon + rest
 
 
+UNITS = {"*C_UNIT": {"UF": 1e-6, "NF": 1e-9, "PF": 1e-12, "FF": 1e-15},
+         "*R_UNIT": {"OHM": 1.0, "KOHM": 1e3}}
+
+
+def unit_value(spef, unit):
+    words = spef.units.get(unit, "").split()
+    if len(words) != 2 or words[1] not in UNITS[unit]:
+        sys.exit(f"spef_stitch: FAIL {unit} of {spef.path} is '{' '.join(words)}'")
+    return float(words[0]) * UNITS[unit][words[1]]
+
+
 def split_node(token):
     match = NODE.match(token)
     if not match:
@@ -111,9 +122,12 @@ def main():
 
     top = Spef(args.top)
     lane = Spef(args.lane)
-    for unit in ("*T_UNIT", "*C_UNIT", "*R_UNIT"):
-        if top.units.get(unit) != lane.units.get(unit):
-            sys.exit(f"spef_stitch: FAIL {unit} differs: top {top.units.get(unit)}, lane {lane.units.get(unit)}")
+
+    # UNITS
+    # The lane's values are written in the top's units.
+    scale = {}
+    for unit in ("*C_UNIT", "*R_UNIT"):
+        scale[unit] = unit_value(lane, unit) / unit_value(top, unit)
 
     # LANE PORT NETS
     port_net = {}
@@ -178,7 +192,7 @@ def main():
 
         def write_net(name, parts):
             nonlocal nets_written
-            total = sum(part[0]["cap"] for part in parts)
+            total = sum(part[0]["cap"] * (1.0 if part[1] is top_node else scale["*C_UNIT"]) for part in parts)
             out.write(f"\n*D_NET {name} {total:.6g}\n*CONN\n")
             for net, node in parts:
                 for entry in net["conn"]:
@@ -192,15 +206,19 @@ def main():
             out.write("*CAP\n")
             index = 0
             for net, node in parts:
+                factor = 1.0 if node is top_node else scale["*C_UNIT"]
                 for entry in net["cap_lines"]:
                     index += 1
-                    out.write(" ".join([str(index)] + [node(token) for token in entry[:-1]] + [entry[-1]]) + "\n")
+                    value = entry[-1] if factor == 1.0 else f"{float(entry[-1]) * factor:.6g}"
+                    out.write(" ".join([str(index)] + [node(token) for token in entry[:-1]] + [value]) + "\n")
             out.write("*RES\n")
             index = 0
             for net, node in parts:
+                factor = 1.0 if node is top_node else scale["*R_UNIT"]
                 for entry in net["res"]:
                     index += 1
-                    out.write(" ".join([str(index)] + [node(token) for token in entry[:-1]] + [entry[-1]]) + "\n")
+                    value = entry[-1] if factor == 1.0 else f"{float(entry[-1]) * factor:.6g}"
+                    out.write(" ".join([str(index)] + [node(token) for token in entry[:-1]] + [value]) + "\n")
             out.write("*END\n")
             nets_written += 1
 

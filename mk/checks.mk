@@ -1,0 +1,123 @@
+# OWN CHECKS OF THE WHOLE DESIGN
+# They read the routed results of both levels unless a stage is named, for
+# example CHECK_LANE_STAGE=4_cts CHECK_TOP_STAGE=3_place before routing. A
+# stage other than 6_final gets its netlist and placement-estimated SPEF
+# written from the database, and every report then says that its parasitics
+# are estimated. CHECK_PARASITICS=none runs without any SPEF, and says so.
+CHECK_DIR          := $(BUILD)/checks
+CHECK_INPUTS       := $(CHECK_DIR)/inputs
+CHECK_LANE_RESULTS ?= $(BUILD)/brc_lane/results/asap7/brc_lane/base
+CHECK_TOP_RESULTS  ?= $(BUILD)/metope_brc/results/asap7/metope_brc/base
+CHECK_LANE_STAGE   ?= 6_final
+CHECK_TOP_STAGE    ?= 6_final
+CHECK_THREADS      ?= 3
+CHECK_CORNERS      ?= slow fast
+CHECK_MODES        ?= func shift
+
+check_netlist = $(if $(filter 6_final,$(2)),$(1)/6_final.v,$(CHECK_INPUTS)/$(3)_$(2).v)
+check_spef    = $(if $(filter 6_final,$(2)),$(1)/6_final.spef,$(CHECK_INPUTS)/$(3)_$(2).spef)
+
+CHECK_LANE_NETLIST ?= $(call check_netlist,$(CHECK_LANE_RESULTS),$(CHECK_LANE_STAGE),brc_lane)
+CHECK_TOP_NETLIST  ?= $(call check_netlist,$(CHECK_TOP_RESULTS),$(CHECK_TOP_STAGE),metope_brc)
+CHECK_LANE_SPEF    ?= $(call check_spef,$(CHECK_LANE_RESULTS),$(CHECK_LANE_STAGE),brc_lane)
+CHECK_TOP_SPEF     ?= $(call check_spef,$(CHECK_TOP_RESULTS),$(CHECK_TOP_STAGE),metope_brc)
+CHECK_PARASITICS   ?= $(if $(filter-out 6_final,$(CHECK_LANE_STAGE) $(CHECK_TOP_STAGE)),estimated,extracted)
+CHECK_FLAT_SPEF     = $(if $(filter none,$(CHECK_PARASITICS)),,$(CHECK_INPUTS)/flat_$(CHECK_LANE_STAGE)_$(CHECK_TOP_STAGE).spef)
+
+# Limits, which a failure test may tighten
+CHECK_SKEW_LIMIT        ?= 100
+CHECK_INSERTION_CLK_S   ?= 595
+CHECK_INSERTION_DIVIDED ?= 714
+CHECK_ALIGNMENT_LIMIT   ?= 100
+CHECK_SLVT_LIMIT        ?= 32
+
+.PHONY: checks check-inputs check-flat-timing check-divider check-clock-tree check-vt check-four-state
+
+# INPUTS
+$(CHECK_INPUTS)/brc_lane_%.v $(CHECK_INPUTS)/brc_lane_%.spef &: $(CHECK_LANE_RESULTS)/%.odb
+	mkdir -p $(CHECK_INPUTS)
+	CHECK_ODB=$< CHECK_NETLIST=$(CHECK_INPUTS)/brc_lane_$*.v CHECK_SPEF=$(CHECK_INPUTS)/brc_lane_$*.spef \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/scripts/check_estimate_inputs.tcl \
+	    > $(CHECK_INPUTS)/brc_lane_$*.log 2>&1 || { tail -5 $(CHECK_INPUTS)/brc_lane_$*.log; exit 1; }
+	grep '^estimate_inputs' $(CHECK_INPUTS)/brc_lane_$*.log
+
+$(CHECK_INPUTS)/metope_brc_%.v $(CHECK_INPUTS)/metope_brc_%.spef &: $(CHECK_TOP_RESULTS)/%.odb
+	mkdir -p $(CHECK_INPUTS)
+	CHECK_ODB=$< CHECK_NETLIST=$(CHECK_INPUTS)/metope_brc_$*.v CHECK_SPEF=$(CHECK_INPUTS)/metope_brc_$*.spef \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/scripts/check_estimate_inputs.tcl \
+	    > $(CHECK_INPUTS)/metope_brc_$*.log 2>&1 || { tail -5 $(CHECK_INPUTS)/metope_brc_$*.log; exit 1; }
+	grep '^estimate_inputs' $(CHECK_INPUTS)/metope_brc_$*.log
+
+# One SPEF of the whole design, since read_spef -path loses the wire on one
+# side of every lane pin.
+$(CHECK_INPUTS)/flat_$(CHECK_LANE_STAGE)_$(CHECK_TOP_STAGE).spef: $(CHECK_LANE_SPEF) $(CHECK_TOP_SPEF)
+	python3 $(ROOT)/scripts/check_spef_stitch.py --top $(CHECK_TOP_SPEF) --lane $(CHECK_LANE_SPEF) --out $@
+
+check-inputs: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_FLAT_SPEF)
+	ls -l $^
+
+# FLAT SESSIONS
+# One sta session for each mode and corner; the report and its log go to
+# build/checks/CHECK/MODE_CORNER.
+CHECK_STA = CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+            CHECK_SPEF=$(CHECK_FLAT_SPEF) CHECK_PARASITICS=$(CHECK_PARASITICS) \
+            CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) CHECK_INSERTION_CLK_S=$(CHECK_INSERTION_CLK_S) \
+            CHECK_INSERTION_DIVIDED=$(CHECK_INSERTION_DIVIDED) CHECK_ALIGNMENT_LIMIT=$(CHECK_ALIGNMENT_LIMIT) \
+            timeout 3600 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# check_session NAME SCRIPT MODE CORNER CLOCKS
+define check_session
+	mkdir -p $(CHECK_DIR)/$(1)
+	rm -f $(CHECK_DIR)/$(1)/$(3)_$(4).rpt
+	status=0; \
+	CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_CLOCKS=$(5) CHECK_SDC=$(ROOT)/constraints/metope_brc_$(3).sdc \
+	    CHECK_REPORT=$(CHECK_DIR)/$(1)/$(3)_$(4).rpt $(CHECK_STA) $(ROOT)/scripts/$(2) \
+	    > $(CHECK_DIR)/$(1)/$(3)_$(4).log 2>&1 || status=$$?; \
+	if [ -f $(CHECK_DIR)/$(1)/$(3)_$(4).rpt ]; then cat $(CHECK_DIR)/$(1)/$(3)_$(4).rpt; fi; \
+	grep -E '^[a-z_]+: (PASS|FAIL) ' $(CHECK_DIR)/$(1)/$(3)_$(4).log | tail -1 || tail -5 $(CHECK_DIR)/$(1)/$(3)_$(4).log; \
+	grep -q '^[a-z_]*: PASS ' $(CHECK_DIR)/$(1)/$(3)_$(4).log && [ $$status -eq 0 ]
+endef
+
+# The flat timing takes propagated clocks; CHECK_CLOCKS=ideal times a design
+# whose top has no tree yet.
+CHECK_CLOCKS ?= propagated
+CHECK_TIMING_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner)))
+
+check-flat-timing: $(CHECK_TIMING_RUNS)
+
+check-flat-timing-%: check-inputs
+	$(call check_session,flat_timing,check_flat_timing.tcl,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECK_CLOCKS))
+
+check-divider: $(foreach corner,$(CHECK_CORNERS),check-divider-$(corner))
+
+check-divider-%: check-inputs
+	$(call check_session,divider_alignment,check_divider_alignment.tcl,func,$*,propagated)
+
+check-clock-tree: $(foreach corner,$(CHECK_CORNERS),check-clock-tree-$(corner))
+
+check-clock-tree-%: check-inputs
+	$(call check_session,clock_tree,check_clock_tree.tcl,func,$*,propagated)
+
+# SLVT SHARE
+check-vt: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	python3 $(ROOT)/scripts/check_vt_share.py --lane $(CHECK_LANE_NETLIST) --top $(CHECK_TOP_NETLIST) \
+	    --limit $(CHECK_SLVT_LIMIT)
+
+# FOUR-STATE RUN
+check-four-state: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(ROOT)/scripts/check_four_state.sh $(CHECK_DIR)/four_state/rtl rtl
+	$(ROOT)/scripts/check_four_state.sh $(CHECK_DIR)/four_state/netlist netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
+# ALL
+# Every check runs, failing or not, and the summary names the ones that
+# failed.
+CHECK_ALL = check-vt check-four-state check-flat-timing check-divider check-clock-tree
+
+checks:
+	@failed=""; \
+	for target in $(CHECK_ALL); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS $(CHECK_ALL)"
