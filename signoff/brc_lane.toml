@@ -1,6 +1,9 @@
 include = "signoff/brc_lane.limits.toml"
 design = "designs/brc_lane.json"
 
+# clk_h and clk_q come from dividers on clk_s in the top, at a fixed phase.
+related_clocks = [["clk_s", "clk_h", "clk_q"]]
+
 [files]
 synth = "build/brc_lane/results/asap7/brc_lane/base/1_2_yosys.v"
 odb = "build/brc_lane/results/asap7/brc_lane/base/6_final.odb"
@@ -83,3 +86,9 @@ files = [
   "tb/brc_lane_tb.sv",
 ]
 plusargs = ["+test=config", "+test=products", "+test=capture"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains stitched after placement; the RTL declares the scan ports with outputs tied low"
