@@ -565,13 +565,20 @@ module brc_tb;
       ref_out[slot][j] = 0;
     if (!running() || t < first_frame)
       return;
+
+    // A set that was never written holds whatever the SRAM came up with. Its
+    // words are left unknown and kept out of the saturation counts.
+    for (int b = 0; b < 4; b++)
+      if (!active_known[b]) begin
+        ref_known[slot] = 1'b0;
+        return;
+      end
+
     for (int j = 0; j < 4; j++)
       product_sum[j] = 0;
     for (int b = 0; b < 4; b++) begin
       int x [MAX_TAPS];
       longint product [4];
-      if (!active_known[b])
-        ref_known[slot] = 1'b0;
       for (int k = 0; k < MAX_TAPS; k++)
         x[k] = sample_x[int'((t - k) % RING)][b];
       lane_products(TAPS, active_coef[b], x, product);
@@ -756,6 +763,7 @@ module brc_tb;
     where = $sformatf("at edge %0d (R+%0d)", t, t - release_edge);
 
     // reset entry, where the old word or zero may show
+    // An old word of a never-written set is unknown, so it is not compared.
     if (t < reset_edge + RESET_GRACE) begin
       logic [95:0] old_trig;
       logic [191:0] old_acq;
@@ -765,9 +773,9 @@ module brc_tb;
         return;
       expected_trig(t, old_release, old_first_frame, old_trig, old_trig_phase, trig_known);
       expected_acq(t, old_release, old_first_frame, old_acq, old_acq_phase, acq_known);
-      if (trig_data !== '0 && (!trig_known || trig_data !== old_trig))
+      if (trig_known && trig_data !== '0 && trig_data !== old_trig)
         report_mismatch("trig_data", t, 192'(trig_data), 192'(old_trig), 8, {where, " entering reset"});
-      if (acq_data !== '0 && (!acq_known || acq_data !== old_acq))
+      if (acq_known && acq_data !== '0 && acq_data !== old_acq)
         report_mismatch("acq_data", t, acq_data, old_acq, 16, {where, " entering reset"});
       if (trig_phase !== 1'b0 && trig_phase !== old_trig_phase)
         fail($sformatf("trig_phase %b entering reset %s", trig_phase, where));
