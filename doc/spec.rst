@@ -208,7 +208,10 @@ block falls one clk_h cycle later.
 
 After ``rst_n``, the set selections return to 0, the active coefficient
 registers are cleared, and set 0 is fetched before frame 0. SRAM contents are
-kept. ``presetn`` alone clears the APB slave and both halves of the bridge.
+kept. The SRAMs are not initialized, so a set that was never written holds
+unknown coefficients, and the output words computed from it (set 0 after
+power-up, until it is written and fetched again) are unknown as well.
+``presetn`` alone clears the APB slave and both halves of the bridge.
 It leaves the sample side, the status registers and the SRAMs alone.
 
 Modes:
