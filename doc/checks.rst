@@ -31,9 +31,201 @@ check                                  holds                                    
                                        within 3 points                            floorplan database); a 40% target
 ``flow/scripts/top_timing.tcl``        every clock timed, worst setup within      clk_s set to 500 ps: ``TIMING FAIL:
                                        5% of its period                           clk_s worst slack -167.6 ps``
+``scripts/check_flat_timing.tcl``      the whole design flat in both modes at SS  a SPEF missing; the top's SPEF alone
+                                       and FF: no negative setup or hold slack    (107,162 drivers not annotated); an SDC
+                                       in any path group, no finding of           without the ``trig_phase`` output delay;
+                                       ``check_setup``, every driver annotated    the placed top without its tree
+``scripts/check_spef_stitch.py``       one SPEF of the whole design, each lane    a SPEF cut short in mid-net (unparsed
+                                       pin joining the two sides of its net       line)
+``check_divider_alignment.tcl``        clk_s against clk_h or clk_q at every      the limit tightened to 40 ps (-62.8 and
+                                       register pair of a crossing, within        -49.6 ps at FF); -114.0 ps at SS as
+                                       100 ps at SS and FF                        found
+``scripts/check_clock_tree.tcl``       skew within 100 ps in each domain,         clk_q skew of 109.3 ps at SS as found;
+                                       insertion within 595 ps (clk_s) and        insertion limits of 300 ps (355.3 and
+                                       714 ps (clk_h, clk_q), lanes included      378.9 ps at FF)
+``scripts/check_vt_share.py``          SLVT at most 32% of the logic cells of     a limit of 15% (top 15.6%); a netlist
+                                       the lane, the top and the whole design     that does not exist
+``scripts/check_four_state.sh``        no unknown control output after reset,     ``+plant_unknown`` (band0_ovr unknown
+                                       from an all-unknown start, in RTL and      for four cycles): lane 0's ``ctl_ovr``
+                                       netlist                                    unknown at R+704 to R+711; a netlist
+                                                                                  that does not exist
 =====================================  =========================================  ==========================================
 
 The lane checks are described in the implementation notes ("Lane checks")
-and the failures in the run record lane_ci_1. The scan shift simulation,
-the flat timing, the skew, insertion and divider-alignment scripts and the
-four-state run belong to the routed design and are not written yet.
+and the failures in the run record lane_ci_1. The scan shift simulation of
+the whole design is not written yet.
+
+Checks of the whole design
+--------------------------
+
+The flat checks time the whole design as one netlist: the top's netlist with
+the lane's netlist linked into ``u_lane0`` to ``u_lane3``, one SPEF of the
+whole design, and the top's committed constraints. They run in OpenSTA, one
+session for each mode and corner, with the SS or FF Liberty of the LVT, RVT
+and SLVT cells and the typical views of the two SRAMs. The lane's own
+Liberty view is never read, so every path through a lane is timed on its
+cells. ``make checks`` runs all of them on the routed results of both levels
+(``6_final``), carries on past a failure and names the targets that failed.
+
+=======================  ==============================================  ==================================
+target                   runs                                            report
+=======================  ==============================================  ==================================
+``check-flat-timing``    ``check_flat_timing.tcl``, func and shift,      ``build/checks/flat_timing``
+                         SS and FF
+``check-divider``        ``check_divider_alignment.tcl``, func, SS, FF   ``build/checks/divider_alignment``
+``check-clock-tree``     ``check_clock_tree.tcl``, func, SS and FF       ``build/checks/clock_tree``
+``check-vt``             ``check_vt_share.py`` on both netlists          printed
+``check-four-state``     ``check_four_state.sh``, RTL, then netlists     ``build/checks/four_state``
+=======================  ==============================================  ==================================
+
+Before routing, ``CHECK_LANE_STAGE`` and ``CHECK_TOP_STAGE`` name the
+database of each level (``4_cts``, ``3_place``), and
+``scripts/check_estimate_inputs.tcl`` writes its netlist and a SPEF of
+placement estimates, with clock wires on M5 as the flows set them. The first
+line of every report then says that the parasitics are estimated.
+``CHECK_PARASITICS=none`` runs without any SPEF and says so in the same
+place. The limits are make variables (``CHECK_SKEW_LIMIT``,
+``CHECK_INSERTION_CLK_S``, ``CHECK_INSERTION_DIVIDED``,
+``CHECK_ALIGNMENT_LIMIT``, ``CHECK_SLVT_LIMIT``), so that a test can tighten
+them.
+
+Joined SPEF
+   OpenSTA keeps one parasitic network for each net. With ``read_spef -path``
+   for each lane, every net that crosses a lane pin keeps only the wire on one
+   side, and ``report_parasitic_annotation`` found 1,345 drivers partly
+   annotated on the placed design. The lanes' ``prod_data`` outputs, for
+   example, lost their wire to the summation. ``scripts/check_spef_stitch.py``
+   therefore joins the top's and the lane's network of each such net at the
+   lane pin, for each of the four instances, and writes the lane's values in
+   the top's units. The flat checks fail when a driver with a net is not fully
+   annotated. Note that coupling between the top's wires over a lane and the
+   lane's own wires is in neither SPEF.
+
+Constraints
+   ``::clock_tree_built`` is set before the SDC is read, so the port budgets
+   count from the mean arrival over every register of the flat design. The
+   SRAMs' 10% derate, which the top's SDC leaves to the lane's, is applied by
+   the scripts.
+
+Shift mode
+   OpenSTA passes no clock through an ICG whose SE or ENA is held at a
+   constant. With ``scan_en`` at 1 the registers behind the 68 clock gates
+   (eight at the top, 15 in each lane) have no clock, which showed as 6,798
+   unconstrained endpoints. In shift mode the script releases ``scan_en``
+   from case analysis and holds the scan flops' SE pins at 1 instead, so the
+   gates pass their clocks. The gates' SE pins and ``scan_en`` itself are
+   then untimed, and the report counts them.
+
+Clock figures
+   Every arrival is taken at a register's clock pin and counts from the die
+   pin clk_s, so clk_h and clk_q include the divider flop and the clock mux.
+   Skew is the spread of the mean of early and late arrival over a domain's
+   registers, and insertion delay is the latest late arrival. The two divider
+   flops in ``u_clock_gen`` are left out of clk_s and named in the report.
+   The SRAMs' clock pins are listed against the clk_q mean and not judged.
+   ``all_registers -clock clk_s`` also returns the registers of clk_h and
+   clk_q, so the scripts sort registers by the clock found at each pin.
+
+Divider alignment
+   Every endpoint of a path between clk_s and clk_h or clk_q, in either
+   direction, is taken from the timer, and every register of the launching
+   clock in its fan-in makes a pair with it. The capture arrival less the
+   launch arrival must lie within 100 ps. An enable into a clock gate is
+   captured at the gate's clock pin, which sits ahead of the registers below
+   it. Those pairs are shown on rows of their own and are not held to the
+   limit, while the flat timing still checks their setup and hold.
+
+Four-state run
+   ``scripts/check_four_state.sh`` simulates the top in Icarus Verilog 13,
+   once as RTL (the files of ``design.json`` and the models in ``sim/``) and
+   once as the top's and the lane's netlists. The kit's Verilog models cover
+   RVT only, so the script writes renamed copies for the LVT and SLVT cells
+   into ``build/``. The copies give every flip-flop and latch output 10 ps,
+   because in a zero-delay run a flop behind a deeper clock branch would
+   otherwise see its source change in the same step. No register or SRAM
+   word is initialized. ``rst_n`` and ``presetn`` are low from the start,
+   ``rst_n`` rises after 20 clk_s cycles and ``presetn`` at R+48. The
+   dividers have no reset and stay unknown until they load phase 0 at R+15,
+   so nothing is judged before the release sequence has ended:
+
+   - ``trig_phase``, ``acq_phase`` and each lane's ``cfg_ready``,
+     ``ctl_capture_busy`` and ``ctl_ovr``, at every clk_s cycle from R+40 to
+     R+1200, which covers frame 0, its fetch window and the start of frame 1;
+   - ``pready`` and ``pslverr``, from three pclk cycles after ``presetn``;
+   - ``prdata`` of reads of ID, STATUS and FRAME. A read of a lane's
+     coefficient word, whose SRAM was never written, is judged by its
+     ``pready`` and ``pslverr`` only.
+
+   The data outputs are reported and not judged. They become unknown at
+   F_0+18 = R+82, with the first trigger word computed from coefficient set
+   0, which was never written.
+
+Results on the current design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is not routed yet, so the checks ran with ``CHECK_LANE_STAGE=6_final
+CHECK_TOP_STAGE=4_cts`` on copies of the routed lane and of the top's clock
+tree database. The lane's SPEF is extracted and the top's is a placement
+estimate, so every figure below is an estimate and its report says
+"ESTIMATED". The routed lane predates the lane's current clock tree.
+
+Worst slack by clock (ps), setup and hold:
+
+==============  ================  ================  ================  ================  =======
+mode, corner    clk_s             clk_h             clk_q             pclk              verdict
+==============  ================  ================  ================  ================  =======
+func, SS        +20.9, +32.7      +607.3, +30.1     +296.4, +4.9      +5318.5, +27.7    pass
+func, FF        +185.6, +8.0      +704.2, +8.9      +469.0, -2.8      +5499.6, +6.3     fail
+shift, SS       +5231.8, +7.5                                         +5324.1, +25.3    pass
+shift, FF       +5390.3, -16.7                                        +5501.9, +5.4     fail
+==============  ================  ================  ================  ================  =======
+
+The bounded crossings (path delay group) keep at least +3,343 ps. Clock
+trees, with skew and insertion delay in ps:
+
+=======  ==============  ==============  ==============  =======
+corner   clk_s           clk_h           clk_q           verdict
+=======  ==============  ==============  ==============  =======
+SS       80.3, 525.5     52.0, 503.0     109.3, 594.3    fail
+FF       69.8, 355.3     25.8, 295.0     92.4, 378.9     pass
+=======  ==============  ==============  ==============  =======
+
+Divider alignment, worst capture less launch arrival over the register
+pairs (ps). No path runs from clk_h to clk_s.
+
+=======  ===============  ===============  ===============  =======
+corner   clk_s to clk_h   clk_s to clk_q   clk_q to clk_s   verdict
+=======  ===============  ===============  ===============  =======
+SS       -9.5             +74.9            -114.0           fail
+FF       -18.6            -49.6            -62.8            pass
+=======  ===============  ===============  ===============  =======
+
+The SLVT share is 9.3% in the lane, 15.6% at the top and 9.8% over the whole
+design. The four-state run passes in RTL and on the netlists, with every
+control output known at 1,160 clk_s cycles.
+
+The failures are these:
+
+- Hold at FF, func: the scan path from ``u_pack.hold_first[77]`` (clk_s) to
+  ``u_config.g_stage[3].stage_q[14]/SI`` (clk_q) in lane 0 misses by 2.8 ps,
+  and seven endpoints fail in all. In the flat design clk_q reaches the lane's pins
+  86 ps after clk_s on these early and late paths, where the lane's
+  constraints take 65 ps of divider delay at FF.
+- Hold at FF, shift: 287 output ports miss, ``acq_data[77]`` worst by
+  16.7 ps.
+- clk_q skew at SS: the lanes' own clk_q registers spread from 444 to
+  549 ps, against 440 to 458 ps at the top.
+- Alignment at SS: ``u_config.shadow[210]`` (clk_q) into
+  ``u_coef.tap[136]`` (clk_s) in lane 0 differs by 114.0 ps. The enables
+  from ``u_frame_ctrl.ctl_frame`` into the lanes' tap clock gates differ by
+  up to 143.4 ps, on the rows that are not judged.
+
+Not yet run or still open:
+
+- every check on the routed top with its extracted SPEF, which is the
+  default of ``make checks``;
+- timing between the top's wires and the lane's wires that cross them;
+- the SRAMs' timing, which rests on typical views with a 10% derate;
+- the 69 pins that shift mode leaves untimed (``scan_en`` and the clock
+  gates' SE pins);
+- a scan shift simulation through the top's chains.

@@ -73,8 +73,11 @@ define check_session
 	CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_CLOCKS=$(5) CHECK_SDC=$(ROOT)/constraints/metope_brc_$(3).sdc \
 	    CHECK_REPORT=$(CHECK_DIR)/$(1)/$(3)_$(4).rpt $(CHECK_STA) $(ROOT)/scripts/$(2) \
 	    > $(CHECK_DIR)/$(1)/$(3)_$(4).log 2>&1 || status=$$?; \
-	if [ -f $(CHECK_DIR)/$(1)/$(3)_$(4).rpt ]; then cat $(CHECK_DIR)/$(1)/$(3)_$(4).rpt; fi; \
-	grep -E '^[a-z_]+: (PASS|FAIL) ' $(CHECK_DIR)/$(1)/$(3)_$(4).log | tail -1 || tail -5 $(CHECK_DIR)/$(1)/$(3)_$(4).log; \
+	if [ -f $(CHECK_DIR)/$(1)/$(3)_$(4).rpt ]; then \
+	  cat $(CHECK_DIR)/$(1)/$(3)_$(4).rpt; grep -E '^[a-z_]+: PASS ' $(CHECK_DIR)/$(1)/$(3)_$(4).log || true; \
+	else \
+	  grep -E '^[a-z_]+: FAIL ' $(CHECK_DIR)/$(1)/$(3)_$(4).log || tail -5 $(CHECK_DIR)/$(1)/$(3)_$(4).log; \
+	fi; \
 	grep -q '^[a-z_]*: PASS ' $(CHECK_DIR)/$(1)/$(3)_$(4).log && [ $$status -eq 0 ]
 endef
 
@@ -117,7 +120,7 @@ checks:
 	@failed=""; \
 	for target in $(CHECK_ALL); do \
 	  echo "== $$target"; \
-	  $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory --keep-going --file=$(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
 	echo "checks: PASS $(CHECK_ALL)"

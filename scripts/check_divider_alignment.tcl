@@ -35,55 +35,66 @@ foreach clock {clk_s clk_h clk_q} {
 # REGISTER PAIRS
 # Every endpoint of a crossing is taken from the timer, and every register of
 # the other clock in its fan-in makes a pair with it, so pairs that no worst
-# path shows are measured too.
-puts $report [format "%-6s %-6s %9s %7s %12s  %s" launch capture endpoints pairs worst_ps pair]
+# path shows are measured too. An enable into a clock gate is captured at the
+# gate's own clock pin, ahead of the registers below it. Those pairs are
+# listed on rows of their own and not held to the limit, which is set for
+# registers. The flat timing still checks the enable's setup and hold.
+puts $report [format "%-6s %-6s %-9s %9s %7s %12s  %s" launch capture kind endpoints pairs worst_ps pair]
 set total 0
 foreach {launch capture} {clk_s clk_h clk_h clk_s clk_s clk_q clk_q clk_s} {
     set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
                   -group_path_count 1000000 -endpoint_path_count 1]
     set end_names [lmap path_end $ends {get_full_name [get_property $path_end endpoint]}]
-    set endpoints 0
-    set pairs 0
-    set worst 0.0
-    set worst_pair ""
+    foreach kind {register gate} {
+        dict set endpoints $kind 0
+        dict set pairs $kind 0
+        dict set worst $kind 0.0
+        dict set worst_pair $kind ""
+    }
     foreach end_name $end_names {
         if {[llength [get_ports -quiet $end_name]]} continue
         set end_pin [get_pins $end_name]
         set end_cell [regsub {/[^/]+$} $end_name {}]
         if {[dict exists $owner $end_cell]} {
-            set end_arrival [dict get $arrivals [dict get $owner $end_cell]]
+            set kind register
             set end_clock_pin [dict get $owner $end_cell]
+            set end_arrival [dict get $arrivals $end_clock_pin]
         } elseif {[string match ICG* [get_property [get_cells $end_cell] ref_name]]} {
-            # A clock gate's enable check is captured at the gate's own clock pin.
+            set kind gate
             set end_clock_pin $end_cell/CLK
             set end_arrival [lindex [check_arrival [get_pins $end_clock_pin]] 2]
         } else {
             lappend failures "endpoint $end_cell of $launch to $capture has no clock arrival"
             continue
         }
-        incr endpoints
+        dict incr endpoints $kind
         foreach start [get_fanin -to $end_pin -startpoints_only -flat] {
             set start_cell [regsub {/[^/]+$} [get_full_name $start] {}]
             if {![dict exists $owner $start_cell]} continue
             set start_clock_pin [dict get $owner $start_cell]
             if {[dict get $clock_of $start_clock_pin] ne $launch} continue
             set apart [expr {$end_arrival - [dict get $arrivals $start_clock_pin]}]
-            incr pairs
-            if {abs($apart) > abs($worst) || $worst_pair eq ""} {
-                set worst $apart
-                set worst_pair "$start_clock_pin -> $end_clock_pin"
+            dict incr pairs $kind
+            if {abs($apart) > abs([dict get $worst $kind]) || [dict get $worst_pair $kind] eq ""} {
+                dict set worst $kind $apart
+                dict set worst_pair $kind "$start_clock_pin -> $end_clock_pin"
             }
         }
     }
-    if {!$pairs} {
-        puts $report [format "%-6s %-6s %9d %7d %12s" $launch $capture $endpoints $pairs none]
-        continue
+    foreach kind {register gate} {
+        if {![dict get $pairs $kind]} {
+            puts $report [format "%-6s %-6s %-9s %9d %7d %12s" $launch $capture $kind \
+                              [dict get $endpoints $kind] 0 none]
+            continue
+        }
+        puts $report [format "%-6s %-6s %-9s %9d %7d %+12.1f  %s" $launch $capture $kind \
+                          [dict get $endpoints $kind] [dict get $pairs $kind] [dict get $worst $kind] \
+                          [dict get $worst_pair $kind]]
     }
-    puts $report [format "%-6s %-6s %9d %7d %+12.1f  %s" $launch $capture $endpoints $pairs $worst $worst_pair]
-    incr total $pairs
-    if {abs($worst) > $limit} {
+    incr total [dict get $pairs register]
+    if {abs([dict get $worst register]) > $limit} {
         lappend failures [format "%s to %s: capture minus launch arrival %+.1f ps, over %s ps (%s)" \
-                              $launch $capture $worst $limit $worst_pair]
+                              $launch $capture [dict get $worst register] $limit [dict get $worst_pair register]]
     }
 }
 if {!$total} {

@@ -36,7 +36,7 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 # LIBERTY
 # One corner a session, so that generated clocks take that corner's divider
 # delay alone. The SRAMs have a typical view only, which stands in at both.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set library_dir [check_setting FLOW_HOME]/platforms/asap7/lib/NLDM
 set corner_tag [dict get {slow SS fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -128,7 +128,7 @@ if {$parasitics ne "none"} {
         check_fail "no annotation summary in $annotation_file"
     }
     if {[llength $missing]} {
-        check_fail "[llength $missing] drivers with loads are not fully annotated by $spef, first [lindex $missing 0]"
+        check_fail "[llength $missing] drivers on a net are not fully annotated by $spef, first [lindex $missing 0]"
     }
 }
 

@@ -9,8 +9,8 @@ puts $report "flat_timing: [check_inputs]"
 set failures {}
 
 # CONSTRAINT CHECKS
-# Every finding of check_setup fails, except the clock gates' SE pins that
-# shift mode leaves free on purpose.
+# Every finding of check_setup fails, except scan_en and the clock gates' SE
+# pins, which shift mode leaves free on purpose.
 set setup_file [file rootname $report_file].check_setup
 check_setup -verbose > $setup_file
 set findings [dict create]

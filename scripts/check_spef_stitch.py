@@ -80,6 +80,8 @@ class Spef:
                     net["res"].append(nodes + [words[3]])
                 else:
                     sys.exit(f"spef_stitch: FAIL unparsed line {number} of {self.path}: {line}")
+        if net is not None:
+            sys.exit(f"spef_stitch: FAIL {self.path} ends inside net {self.order[-1]}")
         if not self.nets:
             sys.exit(f"spef_stitch: FAIL no nets in {self.path}")
 
