@@ -31,7 +31,8 @@ CHECK_INSERTION_DIVIDED ?= 714
 CHECK_ALIGNMENT_LIMIT   ?= 100
 CHECK_SLVT_LIMIT        ?= 32
 
-.PHONY: checks check-inputs check-flat-timing check-divider check-clock-tree check-vt check-four-state
+.PHONY: checks check-inputs check-flat-timing check-divider check-clock-tree check-vt check-four-state \
+        check-four-state-rtl check-four-state-netlist
 
 # INPUTS
 $(CHECK_INPUTS)/brc_lane_%.v $(CHECK_INPUTS)/brc_lane_%.spef &: $(CHECK_LANE_RESULTS)/%.odb
@@ -107,8 +108,12 @@ check-vt: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	    --limit $(CHECK_SLVT_LIMIT)
 
 # FOUR-STATE RUN
-check-four-state: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
 	$(ROOT)/scripts/check_four_state.sh $(CHECK_DIR)/four_state/rtl rtl
+
+check-four-state-netlist: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(ROOT)/scripts/check_four_state.sh $(CHECK_DIR)/four_state/netlist netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 # ALL
