@@ -14,3 +14,4 @@ top_place_2,metope_brc,place,0.2213,0.0,,0,,1094.1,9859,SS ideal clocks; east pi
 top_place_3,metope_brc,place,0.0814,0.0,,0,,1094.4,9863,lane views from its clock tree database (139.428 x 62.91 um); worst clk_s path is lane 3 scan_out; 52.1% utilization
 bench_1,both,rtl bench,,,,,,,,8 runs pass at both levels; 4.000 samples/cycle; latency 18 and 20; coverage 99.7/99.2% top and 100% lane; mutants 28/30 and 20/20 top; 30/30 and 16/20 lane
 bench_2,both,rtl bench,,,,,,,,lane-port bench added; mutants 29/30 and 20/20 top; 30/30 and 17/20 lane; coverage unchanged
+checks_1,whole,lane route + top cts,0.0209,,-0.0167,,,,,flat estimate with the top's placement parasitics; hold misses at FF in func and shift; clk_q skew 109 ps and divider alignment -114 ps at SS
