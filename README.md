@@ -19,9 +19,12 @@ The placed top: four lanes on the west, the top's logic column on the east
 ## Status
 
 The design is placed at full size at both levels and meets its clocks at
-placement. It is not routed and not signed off. The clock trees, routing,
-GDS, the lane's abstract views and the first whole sign-off run are the next
-stage of work.
+placement. It is not signed off. The back end is under way: the lane has
+been taken through its clock tree, routing and GDS, and the whole-design
+checks ran on that routed lane and on the top's clock tree (checks_1). The
+scripts of those back-end runs, their run records and the first whole
+sign-off of the lane have not landed yet, so no routed figure below comes
+from a build that `make` can repeat from this checkout.
 
 | item | state |
 |---|---|
@@ -31,15 +34,19 @@ stage of work.
 | bench, coverage and mutants, both levels | pass (bench_2); coverage 99.7% of lines and 99.2% of branches at the top, 100% in the lane; mutants 29/30 and 20/20 (control) at the top, 30/30 and 17/20 in the lane |
 | lane placed | meets clk_s by +146 ps at SS, ideal clocks (lane_place_3) |
 | top placed on a lane abstract | meets every clock (top_place_3), global route without overflow (top_place_2) |
-| clock trees, routing, GDS, views | open |
-| whole sign-off run, flat timing, own routed-design scripts | open |
+| whole-design checks (flat timing, clock tree, divider alignment, SLVT, four-state) | written; first run on estimated top parasitics misses FF hold, clk_q skew and alignment at SS (checks_1) |
+| lane clock tree, routing, GDS, views, first sign-off | in progress, not landed |
+| top clock tree, routing, GDS, sign-off | in progress, not landed |
 | phase-marker timing against a clk_s capture (review case R12) | open, see `doc/design_review.rst` |
 
 ## Targets and results
 
 Figures are from the run named beside them. Placed timing uses ideal clocks
 at SS with 5% derates and the setup uncertainty. The SRAMs have typical-only
-views, so every path through them is an estimate with a 10% derate.
+views, so every path through them is an estimate with a 10% derate. The
+checks_1 figures are flat figures on the routed lane and the top's clock
+tree with placement-estimated parasitics for the top, so they are estimates
+too.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -55,9 +62,11 @@ views, so every path through them is an estimate with a 10% derate.
 | SLVT share | at most 32% of cells | 9.3% (lane) | lane_place_3 |
 | lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | lane_place_3 |
 | top size | planned 11,000 cells | 7,281 cells | top_floorplan_1 |
-| clock skew, insertion delay, divider alignment | 100 ps, 595/714 ps, 100 ps | not measured yet | - |
-| static IR drop | 1% lane, 2% top | not measured yet | - |
-| hold at FF, routed timing, DRC, LVS | clean | not measured yet | - |
+| clock skew per domain, SS / FF (estimate) | at most 100 ps | clk_s 80 / 70, clk_h 52 / 26, clk_q 109 / 92 ps | checks_1 |
+| insertion delay from the die pin, SS (estimate) | 595 ps clk_s, 714 ps clk_h and clk_q | 526, 503, 594 ps | checks_1 |
+| divider alignment at crossings, SS / FF (estimate) | at most 100 ps | 114 / 63 ps | checks_1 |
+| flat hold, func and shift at FF (estimate) | not negative | -2.8 ps (func), -16.7 ps (shift) | checks_1 |
+| static IR drop, DRC, LVS, routed timing | 1% lane, 2% top, clean | not measured on a landed build yet | - |
 
 ## Tools
 
@@ -72,7 +81,7 @@ only). None of them is copied into the repository.
     bash .ci/run
 
 `.ci/run` checks that the tools are present, installs missing Debian basics
-and runs `make ci`, which takes about a quarter of an hour on this machine:
+and runs `make ci`, which took 13 minutes 46 seconds on a clean clone on this machine:
 
 - `make model-check`: the model's own cases and the Farrow symmetry check
   against direct convolution at TAPS 3, 4, 5 and 6;
