@@ -100,15 +100,33 @@ set_input_delay {*}$clk_q_arrival -min 0 $control_inputs
 set_output_delay {*}$clk_q_arrival -max 1200 $control_outputs
 set_output_delay {*}$clk_q_arrival -min 0 $control_outputs
 
-# TEST PORTS ON CLK_S
+# TEST PORTS
+# Every chain starts on clk_s flops and ends on clk_h flops, so scan_in
+# counts from clk_s and scan_out from clk_h.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$clk_s_arrival -max 440 $scan_inputs
 set_input_delay {*}$clk_s_arrival -min 0 $scan_inputs
-set_output_delay {*}$clk_s_arrival -max 440 $scan_outputs
-set_output_delay {*}$clk_s_arrival -min 0 $scan_outputs
+set_output_delay {*}$clk_h_arrival -max 440 $scan_outputs
+set_output_delay {*}$clk_h_arrival -min 0 $scan_outputs
 
+# FLOW ONLY
+# scan_en changes only between shift and capture, at the tester's 10 ns
+# cycle, and sign-off holds it constant in both modes. The flow leaves it
+# free so that repair buffers its tree, and gives its paths ten clk_s cycles:
+# timed in one cycle against the clock gates' early clocks, repair after
+# global route took buffers out of its tree and left 450 ps slews.
 if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
     set_input_delay {*}$clk_s_arrival -max 300 [get_ports scan_en]
     set_input_delay {*}$clk_s_arrival -min 0 [get_ports scan_en]
+    set_multicycle_path -setup -start 10 -from [get_ports scan_en]
+    set_multicycle_path -hold -start 9 -from [get_ports scan_en]
+}
+
+# Each SRAM clock buffer hangs on a long root wire, whose routed delay came
+# out up to 20 ps later than the global route's estimate, so the flow repairs
+# hold at the SRAM inputs with 20 ps more.
+if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
+    set sram_clock_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+    set_clock_uncertainty -hold 28 $sram_clock_pins
 }

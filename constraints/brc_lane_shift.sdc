@@ -2,10 +2,21 @@ set_units -time ps -capacitance fF
 
 # CLOCKS
 # In shift mode the top's bypass muxes send clk_s to all three lane clock
-# ports, so the lane sees one clock on three pins.
-create_clock -name clk_s -period 10000 [get_ports {clk_s clk_h clk_q}]
-set_clock_uncertainty -setup 300 [get_clocks clk_s]
-set_clock_uncertainty -hold 8 [get_clocks clk_s]
+# pins. Each pin keeps a clock of its own name with clk_s's period and edges,
+# so that every port budget counts from the registers that the port meets,
+# as in functional mode.
+foreach clock {clk_s clk_h clk_q} {
+    create_clock -name $clock -period 10000 [get_ports $clock]
+    set_clock_uncertainty -setup 300 [get_clocks $clock]
+    set_clock_uncertainty -hold 8 [get_clocks $clock]
+}
+
+# The chains run through their clk_s flops first, then clk_q, then clk_h, so
+# no shift path leaves a clk_q or clk_h register for clk_s. The paths that do
+# end at D inputs and clock gate enables, which shift mode never samples,
+# while the clk_q and clk_h trees, built short for the divider delay, reach
+# their registers up to about 130 ps before clk_s reaches its own.
+set_false_path -hold -from [all_registers -clock [get_clocks {clk_q clk_h}]] -to [get_clocks clk_s]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -32,26 +43,40 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set clk_s_arrival [at_mean_arrival clk_s]
+set clk_h_arrival [at_mean_arrival clk_h]
+set clk_q_arrival [at_mean_arrival clk_q]
 
 # SCAN PORTS
 # The tester's own timing sets the shift rate, so the outside takes 4 ns of
-# the 10 ns cycle on either side.
+# the 10 ns cycle on either side. Every chain starts on clk_s flops and ends
+# on clk_h flops, so scan_in counts from clk_s and scan_out from clk_h.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$clk_s_arrival -max 4000 $scan_inputs
 set_input_delay {*}$clk_s_arrival -min 0 $scan_inputs
-set_output_delay {*}$clk_s_arrival -max 4000 $scan_outputs
-set_output_delay {*}$clk_s_arrival -min 0 $scan_outputs
+set_output_delay {*}$clk_h_arrival -max 4000 $scan_outputs
+set_output_delay {*}$clk_h_arrival -min 0 $scan_outputs
 
-# FUNCTIONAL PORTS
+# FUNCTIONAL PORTS ON CLK_S
 # They are quiet during shift but still reach the SRAM pins and the reset
-# logic, so they keep the same 4 ns.
-set functional_inputs [get_ports {smp_data[*] smp_ovr rst_s_n rst_h_n rst_q_n
-                                  cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]
-                                  ctl_frame ctl_switch ctl_set[*] ctl_capture}]
-set functional_outputs [get_ports {prod_data[*] cfg_rdata[*] cfg_ready
-                                   ctl_capture_busy ctl_ovr}]
-set_input_delay {*}$clk_s_arrival -max 4000 $functional_inputs
-set_input_delay {*}$clk_s_arrival -min 0 $functional_inputs
-set_output_delay {*}$clk_s_arrival -max 4000 $functional_outputs
-set_output_delay {*}$clk_s_arrival -min 0 $functional_outputs
+# logic, so they keep the same 4 ns, each on the clock of the registers that
+# it meets. ctl_frame, a clk_q port in functional mode, is read by clk_s
+# registers alone.
+set sample_inputs [get_ports {smp_data[*] smp_ovr rst_s_n ctl_frame}]
+set_input_delay {*}$clk_s_arrival -max 4000 $sample_inputs
+set_input_delay {*}$clk_s_arrival -min 0 $sample_inputs
+
+# FUNCTIONAL PORTS ON CLK_H
+set_input_delay {*}$clk_h_arrival -max 4000 [get_ports rst_h_n]
+set_input_delay {*}$clk_h_arrival -min 0 [get_ports rst_h_n]
+set_output_delay {*}$clk_h_arrival -max 4000 [get_ports {prod_data[*]}]
+set_output_delay {*}$clk_h_arrival -min 0 [get_ports {prod_data[*]}]
+
+# FUNCTIONAL PORTS ON CLK_Q
+set control_inputs [get_ports {rst_q_n cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]
+                                ctl_switch ctl_set[*] ctl_capture}]
+set control_outputs [get_ports {cfg_rdata[*] cfg_ready ctl_capture_busy ctl_ovr}]
+set_input_delay {*}$clk_q_arrival -max 4000 $control_inputs
+set_input_delay {*}$clk_q_arrival -min 0 $control_inputs
+set_output_delay {*}$clk_q_arrival -max 4000 $control_outputs
+set_output_delay {*}$clk_q_arrival -min 0 $control_outputs

@@ -24,7 +24,8 @@ ports                               clock  dir    max (ps)   lane keeps
 ``cfg_rdata``, ``cfg_ready``        clk_q  out    1200       2249 ps
 ``ctl_*`` inputs                    clk_q  in     300        562 ps
 ``ctl_capture_busy``, ``ctl_ovr``   clk_q  out    1200       2249 ps
-``scan_in``, ``scan_out``           clk_s  both   440        422 ps
+``scan_in``                         clk_s  in     440        422 ps
+``scan_out``                        clk_h  out    440        1284 ps
 ==================================  =====  =====  =========  =============
 
 The last column is the period less the budget and the setup uncertainty
@@ -70,12 +71,31 @@ Domain resets
    gates, most tightly on clk_s.
 
 Scan ports
-   In functional mode ``scan_in`` and ``scan_out`` carry no data, and half a
-   clk_s period on each side keeps them timed. In shift mode every clock is
-   10 ns, and every port takes 4 ns outside, since the tester's own timing
-   sets the shift rate. The flow leaves ``scan_en`` free so that placement
-   and repair see its buffer tree, with a 300 ps budget on clk_s like the
-   resets. The sign-off modes hold it at 0 (func) and 1 (shift).
+   In functional mode ``scan_in`` and ``scan_out`` carry no data, and 440 ps
+   on each side keeps them timed. Every chain starts on clk_s flops and ends
+   on clk_h flops (see Lane scan chains), so ``scan_in`` counts from clk_s
+   and ``scan_out`` from clk_h. In shift mode every clock is 10 ns, and every
+   port takes 4 ns outside, since the tester's own timing sets the shift
+   rate. ``scan_en`` changes only between shift and capture, at the
+   tester's rate, and the sign-off modes hold it at 0 (func) and 1 (shift).
+   The flow leaves it free so that repair buffers its tree, and gives its
+   paths ten clk_s cycles. Timed in one cycle against the clock gates' early
+   clocks, it made repair after global route take buffers out of the tree,
+   which left 450 ps slews on its loads.
+
+Shift mode
+   The top's bypass muxes send clk_s to all three lane clock pins in shift
+   mode. The shift constraints keep a clock of its own name on each pin, with
+   clk_s's period and edges, so that each port budget still counts from the
+   registers that the port meets. The clk_h and clk_q trees reach their
+   registers up to about 130 ps before the clk_s tree at the slow corner,
+   because they are built short for the divider delay, which the top does
+   not add in shift mode. No shift path runs from their registers into
+   clk_s, because the chains never go back to clk_s, so hold from clk_q and
+   clk_h registers into clk_s is not checked in shift mode. Those paths end
+   at D inputs and clock gate enables, which no register samples while
+   ``scan_en`` is high. ``ctl_frame``, a clk_q port in functional mode that
+   only clk_s registers read, counts from clk_s in shift mode.
 
 Lane outline
 ------------
@@ -168,6 +188,134 @@ and no cell is more than 25 um from a tap in its own row, inside the kit's
 30 um. Endcaps close every row segment, including the short rows beside the
 SRAMs.
 
+Lane clock trees
+----------------
+
+clk_s, clk_h and clk_q enter on the lane's east edge. clk_h and clk_q leave
+the top's divider flip-flops and clock muxes, so they reach the lane pins
+later than clk_s by the divider delay, about 120 ps at SS and 65 ps at FF.
+At every register of a path between clk_s and a divided clock, the two
+arrivals, counted from the top's clk_s pin, may differ by 100 ps at most.
+The top delivers the three clocks to the lane pins with equal delays from
+its clock generator, so the lane builds its clk_h and clk_q trees shorter
+than its clk_s tree by the divider delay. clk_s is never delayed to match
+them. The constraints give clk_h and clk_q the divider delay as source
+latency, at the corner being timed, so the lane's own timing sees the
+crossings as the chip will.
+
+The tree builder pads ungated registers to the depth of the clock gates'
+own trees. On clk_q, where nine gates drive 494 of 539 registers, that made
+the tree longer than clk_s's. The divided clocks therefore get shallow trees
+of our own (``flow/scripts/lane_clock_tree.tcl``), all of BUFx24:
+
+- a root buffer at the pin, so that the port drives one input;
+- for ungated registers, middle buffers over leaves of at most 20 clock
+  pins, found by halving the registers' spread until the groups are small;
+  on clk_q one buffer more, which brings them level with the gated ones;
+- for each clock gate, one buffer beside it, so that the weak ICGx2 drives
+  a single input, and leaves under it, with middle buffers where the gate's
+  registers spread over much of the lane (the 218-bit shadow register);
+- for each SRAM clock pin, a buffer of its own off the root, so that the
+  SRAM hangs on the register tree and not on a macro tree.
+
+The tree builder takes clk_s alone, which it balances over 1,479 ungated
+registers and six clock gates. It must not see the divided clocks, whose
+trees it would buffer again, so they are deleted before it runs and return
+when the constraints are read after the tree. The builder times its wires as
+straight lines. The capture group's gate lies west of both SRAMs, and its
+wire must pass south of them, so the two delay buffers that the builder put
+above it came out 47 ps late after routing. A gate west of the SRAMs
+therefore hangs above every delay buffer on its way
+(``flow/scripts/lane_clock_balance.tcl``). Clock wires run on M4 and M5 and
+are estimated with M5's resistance, 19 ohm/um, in place of the platform's
+51.
+
+After the tree the constraints are read again, so that the port budgets
+count from the registers' mean arrival, the scan chains are stitched and
+timing is repaired with a hold margin of 10 ps, because hold inside the lane
+reads a few ps worse in the flat timing of the whole design. Each SRAM clock
+buffer hangs on a long root wire, whose routed delay came out up to 20 ps
+later than the global route's estimate, so the flow repairs hold at the SRAM
+inputs with 20 ps more uncertainty.
+
+The routed lane (lane_route_3) gives these tree latencies from the lane's
+pins, at the registers, with the final SPEF:
+
+=======  ========================  ========  ========================  ========
+clock    SS mean (range), ps       SS skew   FF mean (range), ps       FF skew
+=======  ========================  ========  ========================  ========
+clk_s    281 (244 to 309)          66        183 (146 to 212)          65
+clk_h    98 (96 to 100)            4         62 (60 to 65)             5
+clk_q    185 (141 to 245)          104       128 (91 to 174)           83
+=======  ========================  ========  ========================  ========
+
+The lane's clk_s insertion is therefore about 280 ps at SS, of the chip's
+595 ps. The divided clocks take the divider delay on top of their own, about
+220 ps (clk_h) and 305 ps (clk_q) from the top's clk_s pin at SS, of the
+chip's 714 ps. On every path between clk_s and a divided clock the two
+arrivals lie within 78 ps at SS and 54 ps at FF. The SRAM clock pins arrive
+at 131 ps (coefficient) and 184 ps (capture) at SS. clk_q's skew is 104 ps
+at SS, over the 100 ps of the specification: the shadow register's far
+leaves end 47 ps after its near ones, and its clock gate's branch is one
+clock gate deeper than the ungated registers.
+
+Lane scan chains
+----------------
+
+Four chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
+after the tree (``flow/scripts/lane_scan_stitch.tcl``), because flops on one
+leaf are clocked within a few ps of each other and a link between them needs
+no hold buffer. On the first routed lane, chains stitched before the tree by
+position alone needed 2,934 hold buffers, and chains that follow the leaves
+1,450.
+
+- Each chain takes an equal share of each clock domain, by height, so that
+  it covers one band of the lane, and the chains are 703, 703, 702 and 702
+  flops long.
+- In a band, the chain visits the leaves west along the northern half and
+  back east along the southern half, and the flops of a leaf each next to
+  the nearest one not yet taken. Chains start and end near the scan pins on
+  the east edge.
+- Each chain runs through its clk_s flops, then clk_q, then clk_h. In shift
+  mode the three pins carry clk_s, and the divided trees reach their
+  registers earlier than the clk_s tree, so no link goes from an earlier
+  clock to a later one.
+- A buffer at each ``scan_in`` pin drives the chain, and one at each
+  ``scan_out`` pin takes the place of the tie cell that synthesis left.
+- SDFH has only QN, so each flop inverts. A chain of N flops shows at
+  ``scan_out`` the bit shifted in N cycles earlier, inverted when N is odd.
+
+Lane routing and views
+----------------------
+
+Signals route on M2 to M5 and clocks on M4 and M5. The strip under both
+SRAMs carries the coefficient bus west and the datapath east on M2 and M4
+alone, and the via stacks from M2 to the M5 straps take M4 tracks in it. With
+the stock reserve of 25% the global router overflowed M4 there by 18, at 24%
+use over the whole lane, so M4 keeps a reserve of 20%. Repair after global
+route keeps 15% slew in hand, because the first routed lane had five long
+single-load nets up to 9% over their 320 ps limit. The kit has no antenna
+rules. Fill and decap cells fill the rows after detailed routing, and the
+GDS is merged with the kit's cells.
+
+The top reads the lane through views written from the final database and
+its SPEF by ``make lane-views``, each corner in a session of its own, because
+with several corners loaded write_timing_model gives every view the slow
+corner's clock-to-output. The constraints are read without the port driver,
+which write_timing_model would count into every arc, and with ``scan_en``
+free, so that the scan arcs are in the views. The divider delay is left
+out, because it belongs to the top.
+
+====================================================  ==========================
+file (in ``build/brc_lane/results/asap7/brc_lane/base``)  content
+====================================================  ==========================
+``brc_lane.lef``                                      abstract, as generate_abstract writes it
+``brc_lane_slow.lib``                                 Liberty at SS
+``brc_lane_typical.lib``                              Liberty at TT
+``brc_lane_fast.lib``                                 Liberty at FF
+``6_final.gds``                                       layout
+====================================================  ==========================
+
 Lane checks
 -----------
 
@@ -198,6 +346,28 @@ about five minutes with 8 threads.
 
 ``scripts/lane_utilization.tcl`` measures the utilization for the rules and
 also prints the SLVT share of the cells.
+
+On the routed lane the same rules apply, with the utilization allowed up to
+65%, because the tree and some 1,500 hold buffers add about four points.
+Once the chains are stitched, the rules also trace each chain from
+``scan_in[i]`` through buffers and scan flops to ``scan_out[i]``. Every scan
+flop must lie on exactly one chain, the chains may differ by one flop, and no
+chain may go back from a divided clock to clk_s. Three more checks read the
+routed lane:
+
+- ``make lane-clocks`` (``scripts/lane_clock_report.tcl``) times one corner
+  with the final SPEF and prints each clock's insertion and skew, by clock
+  gate, and the SRAM clock pins. It fails on a skew over 100 ps, and on any
+  path between clk_s and a divided clock whose two clock arrivals, the
+  divider delay included, lie more than 100 ps apart.
+- ``make lane-scan`` (``scripts/lane_scan_sim.sh``) shifts a flush and then
+  4,096 random bits through all four chains of the final netlist in Icarus,
+  with cell models that Yosys writes from the kit's Liberty and latch models
+  of the clock gates. It finds each chain's length and inversion from where
+  the pattern comes out, and fails unless every chain shows the whole
+  pattern, the lengths add up to the netlist's scan flops and differ by one
+  at most.
+- ``make lane-timing`` prints setup and hold by clock at one corner.
 
 Top floorplan
 -------------

@@ -114,9 +114,12 @@ lane-checks:
 	    $(LANE_FLOW_OPENROAD) scripts/lane_place_checks.tcl
 
 # The outline is sized for 58% at synthesis; global placement adds port
-# buffers and early repair.
+# buffers and early repair, and from the tree on the clock buffers and some
+# 1,500 hold buffers add four points more.
+LANE_UTIL_MAX = $(if $(filter 4_% 5_% 6_%,$(LANE_FLOW_STAGE)),65,61)
+
 lane-rules:
-	LANE_ODB=$(LANE_FLOW_ODB) LANE_UTIL_MIN=55 LANE_UTIL_MAX=61 \
+	LANE_ODB=$(LANE_FLOW_ODB) LANE_UTIL_MIN=55 LANE_UTIL_MAX=$(LANE_UTIL_MAX) \
 	    LANE_HALO=$(call lane_flow_setting,MACRO_ROWS_HALO_X) \
 	    MAX_ROUTING_LAYER=$(call lane_flow_setting,MAX_ROUTING_LAYER) \
 	    LANE_LIMITS=signoff/brc_lane.limits.toml \

@@ -15,3 +15,10 @@ top_place_3,metope_brc,place,0.0814,0.0,,0,,1094.4,9863,lane views from its cloc
 bench_1,both,rtl bench,,,,,,,,8 runs pass at both levels; 4.000 samples/cycle; latency 18 and 20; coverage 99.7/99.2% top and 100% lane; mutants 28/30 and 20/20 top; 30/30 and 16/20 lane
 bench_2,both,rtl bench,,,,,,,,lane-port bench added; mutants 29/30 and 20/20 top; 30/30 and 17/20 lane; coverage unchanged
 checks_1,whole,lane route + top cts,0.0209,,-0.0167,,,,,flat estimate with the top's placement parasitics; hold misses at FF in func and shift; clk_q skew 109 ps and divider alignment -114 ps at SS
+lane_cts_1,brc_lane,cts,0.0709,0.0,-0.0013,,,,,placement parasitics; SS setup and FF hold; own clk_h and clk_q trees; clk_s 265 clk_h 101 clk_q 172 ps mean at SS; builder alone gave clk_q 289 against clk_s 264
+lane_route_1,brc_lane,route,0.0422,0.0,0.0080,0,0,3707.1,26508,OpenRCX SPEF; FF hold; 1450 hold buffers; chains along the leaves; M4 reserve 20% after an overflow of 18
+lane_signoff_1,brc_lane,signoff,0.0422,,-0.0489,0,0,3708.1,26531,SIGNOFF FAIL; shift output hold; port skew 50 ps on clk_s; 5 slew pins; crossings and equiv want configuration; record
+lane_route_2,brc_lane,route,0.0239,0.0,-0.0066,0,0,3742.8,26961,capture group gate above its delay buffers; scan_out on clk_h; FF hold at the coefficient SRAM inputs
+lane_signoff_2,brc_lane,signoff,0.0239,,-0.0066,0,0,3743.8,26984,build/signoff_lane_trial with related clocks and inserted scan; 24 passed; fails slack electrical constrained record
+lane_route_3,brc_lane,route,0.0194,0.0,0.0076,0,0,3760.3,27196,OpenRCX SPEF; FF hold; 2105 hold buffers; 62.6% utilization; clk_q skew 103.9 ps at SS; views and scan shift simulation pass
+lane_signoff_3,brc_lane,signoff,0.0194,,0.0075,0,0,3761.3,27219,build/signoff_lane_2; 27 passed; fails record only; port skew 44.2 of 44.4 ps; IR 0.47%; 15.6 mW

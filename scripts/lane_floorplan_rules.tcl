@@ -257,13 +257,110 @@ foreach inst [$block getInsts] {
         lappend failures "scan: SI of [$inst getName] is open"
     }
 }
+
+# CHAINS
+# Once stitched, each chain runs from scan_in[i] to scan_out[i] through
+# buffers and scan flops alone, every scan flop lies on exactly one chain,
+# the chains differ by one flop at most, and each runs through its clk_s
+# flops, then clk_q, then clk_h, so that shift hold is as in functional mode.
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
+# Scan inputs and scan_out ports that a net reaches through buffers alone
+proc chain_next {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+set on_chain [dict create]
+set lengths {}
+set chain_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+    expr {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
 set stitched 0
-foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_in} [$bterm getName]] && [llength [[$bterm getNet] getITerms]]} {
-        incr stitched
+foreach port $chain_ports {
+    regexp {\[([0-9]+)\]} $port -> chain
+    set net [[$block findBTerm $port] getNet]
+    if {[llength [chain_next $net]] == 0} continue
+    incr stitched
+    set length 0
+    set rank 0
+    while 1 {
+        set next [chain_next $net]
+        if {[llength $next] != 1} {
+            lappend failures "chains: chain $chain branches or ends after $length flops ([llength $next] scan loads)"
+            break
+        }
+        set next [lindex $next 0]
+        if {[string match *dbBTerm* $next]} {
+            if {[$next getName] ne "scan_out\[$chain\]"} {
+                lappend failures "chains: chain $chain ends at [$next getName]"
+            }
+            break
+        }
+        set flop [$next getInst]
+        if {[dict exists $on_chain [$flop getName]]} {
+            lappend failures "chains: [$flop getName] is on chain $chain and chain [dict get $on_chain [$flop getName]]"
+            break
+        }
+        dict set on_chain [$flop getName] $chain
+        set domain_rank [lsearch {clk_s clk_q clk_h} [clock_domain $flop]]
+        if {$domain_rank < $rank} {
+            lappend failures "chains: chain $chain goes back to an earlier clock at [$flop getName]"
+        }
+        set rank [expr {max($rank, $domain_rank)}]
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    lappend lengths $length
+}
+if {$stitched} {
+    if {$stitched != [llength $chain_ports]} {
+        lappend failures "chains: $stitched of [llength $chain_ports] chains are stitched"
+    }
+    if {[dict size $on_chain] != $flops} {
+        lappend failures "chains: [dict size $on_chain] of $flops scan flops lie on a chain"
+    }
+    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        lappend failures "chains: lengths $lengths differ by more than one"
     }
 }
-puts "floorplan_rules: $flops scan flops, $stitched chains stitched"
+puts "floorplan_rules: $flops scan flops, $stitched chains stitched, lengths $lengths"
 
 # VERDICT
 foreach failure $failures {

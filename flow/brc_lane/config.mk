@@ -105,6 +105,11 @@ export HOLD_SLACK_MARGIN = 10
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_HOOKS)/pre_global_route.tcl
 
+# The first routed lane had five pins up to 9% over their 320 ps slew limit
+# at the slow corner, all on long nets with a single load, so repair after
+# global route keeps 15% in hand.
+export SLEW_MARGIN = 15
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -1,3 +1,6 @@
+# CLK_S CLOCK GATES WEST OF THE SRAMS
+source $::env(FLOW_SCRIPTS)/lane_clock_balance.tcl
+
 # SCAN CHAINS
 # Chains are stitched along the leaves of the finished tree.
 source $::env(FLOW_SCRIPTS)/lane_scan_stitch.tcl

@@ -2,12 +2,15 @@ read_db $::env(IMAGE_ODB)
 
 # Cells are coloured by the top-level instance that holds them, one highlight
 # group per block (u_branch0 to u_branch2 share one), at most eight. A flat
-# netlist keeps the block in register names only, before the first dot.
+# netlist keeps the block in register names only, before the first dot. The
+# clock tree's buffers carry a gated net's name after their own and are left
+# out, as are hold buffers.
 proc colour_blocks {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![regexp {^([^./]+)[./]} $name -> block]} continue
+        if {[regexp {^(clk|delay|hold)} $block]} continue
         regsub {(_first|_second|[0-9]+|\\\[[0-9]+\\\])?$} $block {} block
         if {![dict exists $groups $block]} {
             if {[dict size $groups] == 8} continue
