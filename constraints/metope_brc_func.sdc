@@ -26,8 +26,11 @@ foreach {clock period} {clk_s 888.89 clk_h 1777.78 clk_q 3555.56 pclk 10000} {
 # clocks and the SRAMs are enabled.
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is low in functional mode, so every scan flop takes its D input and
-# every clock gate follows its enable.
-set_case_analysis 0 [get_ports scan_en]
+# every clock gate follows its enable. The flow sets TOP_SCAN_EN_FREE and
+# times scan_en instead, so that its buffer tree is built and repaired.
+if {![info exists ::env(TOP_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -79,6 +82,14 @@ foreach {clock first last} {clk_s 0 16 clk_h 17 17 clk_q 18 18 pclk 19 19} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
     set_output_delay {*}[at_mean_arrival $clock] -max 350 $scan_outputs
     set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
+}
+
+# SCAN ENABLE IN THE FLOW
+# scan_en reaches every scan flop and clock gate of the top, so its tree
+# gets the scan ports' budget on clk_s.
+if {[info exists ::env(TOP_SCAN_EN_FREE)]} {
+    set_input_delay {*}[at_mean_arrival clk_s] -max 350 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports scan_en]
 }
 
 # APB BRIDGE CROSSINGS

@@ -487,7 +487,8 @@ lanes 1 and 2 are 32 um, so the tree can balance the lanes in pairs. The
 lanes' clock pins sit on their east edges, 39.5 um to 44.6 um above each
 lane's origin.
 
-The tree is not built yet. It must meet these targets:
+The tree must meet these targets at SS and FF, from the die pin to the
+registers, the lanes' registers included:
 
 ==========================================  =================
 figure                                      limit
@@ -514,6 +515,102 @@ between pclk and clk_q, and the ready level from clk_s into pclk, is bounded
 to one clk_q period (3555.56 ps) with clock latency left out, and has no
 hold check. ``presetn`` enters a clk_q synchronizer straight from its pin
 and gets one pclk period, because its 4 ns input budget is spent outside.
+
+Top clock tree
+--------------
+
+The tree builder of the flow cannot line the lanes' registers up with the
+top's, since they sit a lane's own insertion delay behind its clock pins,
+and it would delay clk_s to match the dividers. Our script
+(``flow/scripts/top_clock_tree.tcl``) therefore builds clk_s, clk_h and
+clk_q before the tree step, and the tree builder makes only pclk's, from
+BUFx8.
+
+- The clk_s trunk runs from the west pin along the middle channel through
+  three BUFx12f, which are members of the keep-out group, to a BUFx16f
+  beside the clock generator. That buffer clocks the two divider flops and
+  the bypass muxes' test inputs, and drives the clk_s root. The dividers are
+  the early branch that the clock plan calls for.
+- From that root, or from the clock mux for clk_h and clk_q, every clock has
+  the same three levels: a root level with the mean height of its four lane
+  pins, a buffer midway between each pair of lane pins, and a tap level with
+  each lane pin. Each tap drives its lane pin and a segment buffer for the
+  top's registers beside it. The generator-to-pin delay is therefore the same
+  for all lanes and clocks, and clk_h and clk_q trail clk_s at the lane pins
+  by the divider's own delay.
+- The divider flop, its inverter and the mux take 127 ps at SS and 66 ps
+  at FF, which puts clk_h and clk_q 117 ps (60 ps at FF) behind clk_s at the
+  lane pins, against the 120 ps (65 ps) that the lanes' constraints take.
+  Each divided clock has room for a delay chain in front of its root, which
+  the script lengthens until the gap at SS is within half a stage of 120 ps,
+  and which stays empty at these figures.
+- Every register and clock gate joins the tap nearest to it along the
+  column. A leaf buffer drives at most 12 registers, and a clock gate drives
+  its own registers through a buffer and leaves.
+
+The top's registers of all three clocks are aimed at one arrival, the middle
+of the range of the lanes' mean register arrivals on the three clocks at SS.
+Each lane's mean comes from the pin arrival plus the mean of the shortest and
+longest clock path of the lane's slow view, so the target follows the lane
+views that the flow reads. With the views of the routed lane:
+
+=========  ==============  ===================  ==================
+clock      lane pin (ps)   behind the pin (ps)  registers (ps)
+=========  ==============  ===================  ==================
+clk_s      210             232                  442
+clk_h      327             86                   414
+clk_q      336             177                  514
+=========  ==============  ===================  ==================
+
+The top's registers are aimed at (414 + 514) / 2 = 464 ps. Chains of BUFx4f
+in front of each segment buffer, and where a branch still falls short in
+front of the branch, reach it. The script measures each chain with
+placement parasitics and lengthens it by the missing delay over the delay
+of one stage, until no chain changes. The top's own crossings among clk_s,
+clk_h and clk_q thus see almost no skew, the clk_h to clk_q paths between
+the trigger and acquisition registers included, and each domain keeps the
+lanes' own spread and a few tens of picoseconds more.
+
+clk_s reaches the lane pins at about 210 ps at SS, and the lane's longest
+clock path of 271 ps brings its latest register to about 495 ps with the
+late derate, inside the 595 ps limit. clk_q ends near 590 ps at the latest,
+inside 714 ps. The lane's own clk_q registers spread over more than 100 ps
+(run record top_cts_2), which no tree at the top can narrow.
+
+``scan_en`` and ``test_mode`` reach the whole column from their south pins.
+Both sign-off modes hold them constant, so neither ``buffer_ports`` nor
+repair would build their trees. The same script builds them: ``scan_en``
+gets leaves of 16 pins, six middle buffers and a root at its pin, and
+``test_mode`` a buffer beside each pair of its eight pins. The flow times
+``scan_en`` with the scan ports' 350 ps on clk_s (``TOP_SCAN_EN_FREE``),
+which sign-off never sets.
+
+``scripts/top_clock_report.tcl`` (``make top-clocks``) reads one corner
+and gives insertion delay, skew and the clk_s to divided-clock alignment at
+every crossing, counting the lanes' registers from their pin arrivals and
+views with the views' 5% derates taken out. It names the dividers as left
+out of clk_s, lists the paths into them and fails on any target above. A
+lane register's place in the alignment is its lane's mean, so paths across
+the lane boundary are estimates.
+
+Top timing repair
+-----------------
+
+OpenSTA gives a generated clock the first corner's source latency at every
+corner of a session. With both corners loaded, clk_h and clk_q took the
+slow delay of the trunk, the dividers and the muxes at the fast corner,
+which showed about 120 ps of false hold miss on every path from clk_s into
+them (run record top_cts_1). The flow's sessions therefore hold the slow
+corner alone, and ``flow/scripts/top_hold.tcl`` repairs hold after the tree
+in a session of each other corner and mode: fast func, fast shift and slow
+shift, with 5 ps of margin as in the flow.
+
+In shift mode the divided-clock registers take clk_s through the bypass
+muxes, earlier than through the dividers, and the shift ports' mean clock
+arrival moves earlier with them. The band inputs then need hold buffers
+between their port buffers in the west strip and the lanes' west pins. The
+hold script adds every new buffer west of the column to the keep-out group,
+so that it stays in the strip.
 
 Top constraints
 ---------------
@@ -551,6 +648,10 @@ In shift mode OpenSTA passes no clock through a clock gate whose test enable
 is held at 1, so the flow's own reports leave the registers behind the eight
 gates untimed there (about 275 endpoints). Sign-off times them.
 
+The flow sets ``TOP_SCAN_EN_FREE``, which leaves ``scan_en`` free in the
+functional constraints and gives it 350 ps on clk_s, so that its tree is
+timed and repaired.
+
 Top power grid
 --------------
 
@@ -577,6 +678,7 @@ would fill the 1.6 um of each M8 strap with landing pads on M6 and M7, where
 the top routes over the lanes.
 
 ``check_power_grid`` finds every shape of VDD and VSS connected on the placed
-top. Static IR drop has not been analysed yet. The top's share of the limit
-is 2%, and M8 and M9 need a ``set_layer_rc`` before the flow's own drop
-analysis will run.
+top. The top's share of the static IR drop limit is 2%. The platform gives
+M8 and M9 no resistance, so the final report first sets them to the values
+of the kit's extraction rules (8.4e-3 and 8.9e-3), and the flow's own drop
+analysis then runs.

@@ -4,6 +4,9 @@ TOP_RESULTS  := $(TOP_WORK)/results/asap7/metope_brc/base
 TOP_CONFIG   := $(ROOT)/flow/metope_brc/config.mk
 TOP_THREADS  ?= 4
 
+# Hold margin of the repair sessions outside the flow (see top-cts)
+TOP_HOLD_MARGIN ?= 5
+
 # The platform overwrites DONT_USE_CELLS, so the list is given to make on its
 # command line. DFFHQx4 is barred because it has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -12,8 +15,9 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-lane-abstract top-early \
-	top-utilization top-timing top-image top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+	top-gds top-lane-abstract top-early top-utilization top-timing top-clocks \
+	top-image top-clean
 
 $(TOP_WORK)/brc_lane_ports.v: $(ROOT)/rtl/brc_lane.v
 	mkdir -p $(TOP_WORK)
@@ -28,10 +32,45 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 
+# From the tree on, each stage runs as an ORFS do- step on the database of
+# the stage before it, so that a changed hook or constraint restarts only
+# the stage that reads it.
+# The tree stage repairs the slow corner in functional mode. Sessions of one
+# corner and mode each then repair hold where the flow cannot see it: the
+# fast corner, and shift mode at both corners.
+TOP_HOLD = $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_hold.tcl
+
+top-cts:
+	$(TOP_FLOW) do-4_1_cts
+	TOP_HOLD_INPUT=4_1_cts.odb TOP_HOLD_OUTPUT=4_cts.odb TOP_HOLD_CORNER=fast \
+	  TOP_HOLD_SDC=$(ROOT)/constraints/metope_brc_func.sdc TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(TOP_HOLD) RUN_LOG_NAME_STEM=4_2_hold_fast_func
+	for corner in fast slow; do \
+	  TOP_HOLD_INPUT=4_cts.odb TOP_HOLD_OUTPUT=4_cts.odb TOP_HOLD_CORNER=$$corner \
+	  TOP_HOLD_SDC=$(ROOT)/constraints/metope_brc_shift.sdc TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(TOP_HOLD) RUN_LOG_NAME_STEM=4_3_hold_$${corner}_shift || exit 1; \
+	done
+
+top-grt:
+	$(TOP_FLOW) do-5_1_grt
+
+top-route:
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(TOP_FLOW) do-finish
+
+# The top's GDS takes the lane's as it stands in the lane flow's results.
+top-gds:
+	@test -f $(LANE_WORK)/6_final.gds || \
+	  { echo "top-gds: no lane GDS at $(LANE_WORK)/6_final.gds, which the lane flow writes"; exit 1; }
+	$(TOP_FLOW) do-gds
+
 # LANE ABSTRACT
-# Views of the lane from the lane flow's placed database, or its clock tree
-# database with LANE_STAGE=4_cts, for the top to start before the lane flow
-# writes its own. One session for each corner.
+# Views of the lane from the lane flow's placed database, its clock tree
+# database with LANE_STAGE=4_cts or its routed one with LANE_STAGE=6_final
+# and its SPEF, for the top to go on before the lane flow writes its own.
+# One session for each corner.
 LANE_WORK    := $(BUILD)/brc_lane/results/asap7/brc_lane/base
 LANE_STAGE   ?= 3_place
 TOP_LANE_VIEWS = $(if $(wildcard $(LANE_WORK)/brc_lane.lef),$(LANE_WORK),$(TOP_WORK)/lane_abstract)
@@ -40,6 +79,7 @@ top-lane-abstract:
 	mkdir -p $(TOP_WORK)/lane_abstract
 	for corner in slow typical fast; do \
 	  LANE_ODB=$(LANE_WORK)/$(LANE_STAGE).odb LANE_SDC=$(LANE_WORK)/$(LANE_STAGE).sdc \
+	  LANE_SPEF=$(if $(filter 6_final,$(LANE_STAGE)),$(LANE_WORK)/6_final.spef) \
 	  LANE_CORNER=$$corner OUT_DIR=$(TOP_WORK)/lane_abstract \
 	  openroad -exit -no_init -threads $(TOP_THREADS) $(ROOT)/flow/scripts/top_lane_abstract.tcl \
 	    2>&1 | tee $(TOP_WORK)/lane_abstract/$$corner.log; \
@@ -51,13 +91,30 @@ top-early: top-synth
 	  --out $(BUILD)/signoff_early_top
 
 top-utilization:
-	UTIL_DB=$(TOP_RESULTS)/3_place.odb UTIL_TARGET=52 \
+	UTIL_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb UTIL_TARGET=52 \
 	openroad -exit -no_init $(ROOT)/scripts/top_utilization.tcl
 
+# Timing and clock reports of one stage at one corner, for example
+# make top-timing TOP_STAGE=4_cts TOP_CORNER=fast. From global route on the
+# parasitics come from the route guides, and at the end from the SPEF.
+TOP_CORNER ?= slow
+TOP_MODE   ?= func
+TOP_CHECK_DIR = $(TOP_WORK)/checks/$(TOP_STAGE)_$(TOP_MODE)_$(TOP_CORNER)
+TOP_CHECK_ENV = TOP_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb \
+	TOP_SDC=$(ROOT)/constraints/metope_brc_$(TOP_MODE).sdc \
+	TOP_CORNER=$(TOP_CORNER) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	TOP_GUIDES=$(if $(filter 5_1_grt,$(TOP_STAGE)),$(TOP_RESULTS)/route.guide) \
+	TOP_SPEF=$(if $(filter 6_final,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef)
+
 top-timing:
-	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(ROOT)/constraints/metope_brc_func.sdc \
-	REPORT_DIR=$(TOP_WORK)/timing LANE_LIB_SLOW=$(TOP_LANE_VIEWS)/brc_lane_slow.lib \
+	$(TOP_CHECK_ENV) REPORT_DIR=$(TOP_CHECK_DIR) \
 	openroad -exit -no_init -threads $(TOP_THREADS) $(ROOT)/flow/scripts/top_timing.tcl
+
+# Insertion delay, skew and the divider alignment at the crossings
+top-clocks:
+	mkdir -p $(TOP_CHECK_DIR)
+	$(TOP_CHECK_ENV) TOP_CLOCK_REPORT=$(TOP_CHECK_DIR)/clocks.txt \
+	openroad -exit -no_init -threads $(TOP_THREADS) $(ROOT)/scripts/top_clock_report.tcl
 
 # PICTURES
 # make top-image TOP_STAGE=3_place TOP_IMAGE=runs/top_place_N.png

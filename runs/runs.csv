@@ -22,3 +22,5 @@ lane_route_2,brc_lane,route,0.0239,0.0,-0.0066,0,0,3742.8,26961,capture group ga
 lane_signoff_2,brc_lane,signoff,0.0239,,-0.0066,0,0,3743.8,26984,build/signoff_lane_trial with related clocks and inserted scan; 24 passed; fails slack electrical constrained record
 lane_route_3,brc_lane,route,0.0194,0.0,0.0076,0,0,3760.3,27196,OpenRCX SPEF; FF hold; 2105 hold buffers; 62.6% utilization; clk_q skew 103.9 ps at SS; views and scan shift simulation pass
 lane_signoff_3,brc_lane,signoff,0.0194,,0.0075,0,0,3761.3,27219,build/signoff_lane_2; 27 passed; fails record only; port skew 44.2 of 44.4 ps; IR 0.47%; 15.6 mW
+top_cts_1,metope_brc,cts,,,-0.1514,,,,,both corners in one session: 759 false hold misses between clk_s and the divided clocks at FF; RSZ-0060 after 2429 buffers
+top_cts_2,metope_brc,cts,0.0866,0.0,0.0028,,,1152.3,10261,own trees on the routed lane views; SS insertion clk_s 495 clk_h 505 clk_q 589 ps; clk_q skew 108 ps from the lane; 408 hold buffers; 54.9% utilization

@@ -32,6 +32,10 @@ export VERILOG_FILES = $(filter-out $(LANE_SOURCES),$(sort $(wildcard $(TOP_ROOT
                        $(LANE_PORTS)
 export SDC_FILE      = $(TOP_ROOT)/constraints/metope_brc_func.sdc
 
+# The flow times scan_en, which the sign-off modes hold at 0 and 1, so
+# that its 720 loads get a buffer tree.
+export TOP_SCAN_EN_FREE = 1
+
 export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export ADDER_MAP_FILE =
@@ -39,7 +43,13 @@ export SYNTH_ARGS     = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # CORNERS
-export CORNERS        = slow fast
+# The flow's sessions hold the slow corner alone. With both corners in one
+# session, OpenSTA gives clk_h and clk_q the slow corner's delay up to the
+# clock muxes at the fast corner too, which showed some 750 false hold
+# misses between clk_s and the divided clocks there and hid real ones the
+# other way. Hold at the fast corner, and in shift mode, is repaired in
+# sessions of their own after the tree (top_hold.tcl).
+export CORNERS        = slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST)
 
@@ -69,6 +79,45 @@ export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/top_port_buffers.tcl
 export PRE_RESIZE_TCL         = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 
+# CLOCK TREE
+# Our own script builds clk_s, clk_h and clk_q (see the clock plan) and the
+# tree builder only pclk. The constraints are read again after the tree,
+# when the port budgets can count from the registers' clock arrival, and
+# timing is repaired then.
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_clock_tree.tcl
+export POST_CTS_TCL           = $(TOP_ROOT)/flow/metope_brc/post_cts.tcl
+export TOP_SDC_FILE           = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The lanes' constraints take clk_h and clk_q at their pins 120 ps after
+# clk_s at the slow corner, so the top's divided clocks are held to that.
+export TOP_DIVIDER_DELAY = 120
+
+# Timing repair after a tree with a non-default rule can stop with ODB-0445.
+# Left to itself the tree builder made pclk's 87 registers a tree of 23
+# BUFx24, 1.62 um each, at the crowded north end of the column.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list BUFx8_ASAP7_75t_L
+
+# Hold repair keeps 5 ps at every corner and mode. With 20 ps the slow
+# corner alone put 80 hold buffers on the APB inputs at the north end of
+# the column, which global route could not absorb there.
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+# The overflow at the north end still fell at the stock 30th iteration.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/metope_brc/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/metope_brc/pre_final_report.tcl
+
+# The lane's GDS is merged once the lane flow has written it. Its SRAMs have
+# no layout in the kit, so their cells stay empty.
+LANE_GDS              ?= $(LANE_RESULTS)/6_final.gds
+export ADDITIONAL_GDS  = $(wildcard $(LANE_GDS))
+export GDS_ALLOW_EMPTY = fakeram.*

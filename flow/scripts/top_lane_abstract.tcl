@@ -43,8 +43,16 @@ close $source
 close $copy
 read_sdc $sdc_copy
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# A routed lane brings its SPEF. Before routing, clock wires are estimated
+# as M5, as the lane flow does, since the platform's 51 ohm/um for every
+# clock wire put about 50 ps on the lane's longest clk_q paths.
+if { [info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) != "" } {
+  read_spef $::env(LANE_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # A database from the clock tree stage on has a built tree, so its clocks
 # are propagated. The views leave out the source latency either way.

@@ -12,7 +12,7 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Nets/*" visible false
 
 # The floorplan picture shows the M7 and M8 straps, the placed one the
-# registers of each unit in its own colour.
+# registers of each unit and the clock tree buffers in their own colours.
 if { [info exists ::env(IMAGE_GRID)] } {
   foreach layer {M7 M8} {
     gui::set_display_controls "Layers/$layer" visible true
@@ -27,6 +27,7 @@ if { [info exists ::env(IMAGE_GRID)] } {
     3 {u_apb_slave.* u_bridge_q.* u_csr.* u_frame_ctrl.*}
     4 {u_clock_gen.* u_reset_gen.*}
     5 {input* scan_*_buffer}
+    6 {clk_s_* clk_h_* clk_q_*}
   }
   foreach {colour patterns} $units {
     foreach pattern $patterns {

@@ -1,67 +1,73 @@
-foreach name {TOP_DB TOP_SDC REPORT_DIR} {
-  if { ![info exists ::env($name)] } {
-    puts "Error: $name is not set."
-    exit 1
-  }
-}
-foreach file [list $::env(TOP_DB) $::env(TOP_SDC)] {
-  if { ![file exists $file] } {
-    puts "Error: $file does not exist."
-    exit 1
-  }
-}
-file mkdir $::env(REPORT_DIR)
-
-# SLOW CORNER
-set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach file [glob $platform/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
-    if { ![string match "*FAKE*" $file] && ![string match "*250407*" $file] } {
-      read_liberty $file
-    }
-  }
-}
-if { ![info exists ::env(LANE_LIB_SLOW)] || ![file exists $::env(LANE_LIB_SLOW)] } {
-  puts "Error: LANE_LIB_SLOW does not name the lane's slow view."
+if { ![info exists ::env(REPORT_DIR)] } {
+  puts "Error: REPORT_DIR is not set."
   exit 1
 }
-read_liberty $::env(LANE_LIB_SLOW)
+source [file dirname [info script]]/top_session.tcl
+file mkdir $::env(REPORT_DIR)
 
-read_db $::env(TOP_DB)
-read_sdc $::env(TOP_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# LIMITS
+# Placement, with ideal clocks, aims at a worst setup slack no worse than
+# 5% of each period. From the tree on, setup and hold must be met.
+set clocks {clk_s 888.89 clk_h 1777.78 clk_q 3555.56 pclk 10000}
+if { [llength [all_clocks]] == 2 } {
+  set clocks {clk_s 10000 pclk 10000}
+}
 
-# REPORTS
-# Placement targets a worst setup slack no worse than 5% of each period.
-set summary [open $::env(REPORT_DIR)/summary.txt w]
-set failed {}
-foreach {clock period} {clk_s 888.89 clk_h 1777.78 clk_q 3555.56 pclk 10000} {
-  set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+proc slack_figures {clock side} {
+  # Paths found by one search are gone after the next, so each result is
+  # read before the next search.
+  set paths [find_timing_paths -path_group $clock -path_delay $side -sort_by_slack -group_path_count 1]
   if { [llength $paths] == 0 } {
-    lappend failed "$clock has no timed path"
-    continue
+    return {}
   }
   set worst [get_property [lindex $paths 0] slack]
   set total 0.0
-  foreach path [find_timing_paths -path_group $clock -sort_by_slack \
-                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set failing [find_timing_paths -path_group $clock -path_delay $side -sort_by_slack \
+                 -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $failing {
     set total [expr { $total + [get_property $path slack] }]
   }
-  puts $summary [format "%-6s worst setup slack %.1f ps, total negative %.1f ps" \
-    $clock $worst $total]
-  if { $worst < -0.05 * $period } {
-    lappend failed [format "%s worst slack %.1f ps is below -5%% of %s ps" $clock $worst $period]
+  return [list $worst $total [llength $failing]]
+}
+
+# REPORTS
+set summary [open $::env(REPORT_DIR)/summary.txt w]
+puts $summary [format "%s corner, %s, %s" $::env(TOP_CORNER) [file tail $::env(TOP_DB)] [file tail $::env(TOP_SDC)]]
+puts $summary [format "%-6s %10s %10s %7s %10s %10s %7s" clock setup_wns setup_tns failing hold_wns hold_tns failing]
+set failed {}
+foreach {clock period} $clocks {
+  set setup [slack_figures $clock max]
+  set hold [slack_figures $clock min]
+  if { [llength $setup] == 0 } {
+    lappend failed "$clock has no timed path"
+    continue
+  }
+  if { [llength $hold] == 0 } {
+    set hold {0 0 0}
+  }
+  puts $summary [format "%-6s %10.1f %10.1f %7d %10.1f %10.1f %7d" $clock {*}$setup {*}$hold]
+  if { $::top_stage < 4 } {
+    if { [lindex $setup 0] < -0.05 * $period } {
+      lappend failed [format "%s worst setup slack %.1f ps is below -5%% of %s ps" $clock [lindex $setup 0] $period]
+    }
+  } else {
+    if { [lindex $setup 0] < 0 } {
+      lappend failed [format "%s worst setup slack %.1f ps" $clock [lindex $setup 0]]
+    }
+    if { [lindex $hold 0] < 0 } {
+      lappend failed [format "%s worst hold slack %.1f ps" $clock [lindex $hold 0]]
+    }
   }
 }
 close $summary
 
-set paths [open $::env(REPORT_DIR)/setup_paths.txt w]
+set paths [open $::env(REPORT_DIR)/paths.txt w]
 close $paths
-foreach clock {clk_s clk_h clk_q pclk} {
-  report_checks -path_delay max -path_group $clock -group_path_count 3 \
-    -fields {slew cap fanout} -format full_clock_expanded \
-    >> $::env(REPORT_DIR)/setup_paths.txt
+foreach {clock period} $clocks {
+  foreach side {max min} {
+    report_checks -path_delay $side -path_group $clock -group_path_count 3 \
+      -fields {slew cap fanout} -format full_clock_expanded >> $::env(REPORT_DIR)/paths.txt
+  }
 }
 report_tns > $::env(REPORT_DIR)/tns.txt
 report_wns >> $::env(REPORT_DIR)/tns.txt
