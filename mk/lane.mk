@@ -96,12 +96,12 @@ LANE_FLOW_ODB ?= $(LANE_FLOW_RESULTS)/3_3_place_gp.odb
 
 lane-checks lane-rules: export LANE_LIBS = $(call lane_flow_setting,SLOW_LIB_FILES)
 
-# Timing and clock reports take one corner, slow or fast. From the tree on,
-# clocks are propagated, and the final database brings its own SPEF.
+# Timing and clock reports take one corner: slow, typical or fast. From the
+# tree on, clocks are propagated, and the final database brings its own SPEF.
 LANE_CORNER ?= slow
 LANE_FLOW_STAGE = $(notdir $(LANE_FLOW_ODB))
 LANE_FLOW_SPEF = $(if $(filter 6_final.odb,$(LANE_FLOW_STAGE)),$(LANE_FLOW_RESULTS)/6_final.spef)
-lane-timing lane-clocks: export LANE_LIBS = $(call lane_flow_setting,$(if $(filter fast,$(LANE_CORNER)),FAST,SLOW)_LIB_FILES)
+lane-timing lane-clocks: export LANE_LIBS = $(LANE_VIEW_LIBS_$(LANE_CORNER))
 lane-timing lane-clocks: export LANE_CORNER := $(LANE_CORNER)
 lane-timing lane-clocks: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 lane-timing: export LANE_CLOCKS_BUILT = $(if $(filter 4_% 5_% 6_%,$(LANE_FLOW_STAGE)),1)

@@ -24,3 +24,4 @@ lane_route_3,brc_lane,route,0.0194,0.0,0.0076,0,0,3760.3,27196,OpenRCX SPEF; FF 
 lane_signoff_3,brc_lane,signoff,0.0194,,0.0075,0,0,3761.3,27219,build/signoff_lane_2; 27 passed; fails record only; port skew 44.2 of 44.4 ps; IR 0.47%; 15.6 mW
 top_cts_1,metope_brc,cts,,,-0.1514,,,,,both corners in one session: 759 false hold misses between clk_s and the divided clocks at FF; RSZ-0060 after 2429 buffers
 top_cts_2,metope_brc,cts,0.0866,0.0,0.0028,,,1152.3,10261,own trees on the routed lane views; SS insertion clk_s 495 clk_h 505 clk_q 589 ps; clk_q skew 108 ps from the lane; 408 hold buffers; 54.9% utilization
+lane_route_4,brc_lane,route,0.0264,0.0,0.0035,0,0,3764.2,27233,variant skew; four leaves a gated middle buffer; clk_q skew 98.2 ps but clk_s tap registers 52 ps from the mean at SS; not adopted
