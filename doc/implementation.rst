@@ -226,9 +226,9 @@ straight lines. The capture group's gate lies west of both SRAMs, and its
 wire must pass south of them, so the two delay buffers that the builder put
 above it came out 47 ps late after routing. A gate west of the SRAMs
 therefore hangs above every delay buffer on its way
-(``flow/scripts/lane_clock_balance.tcl``). Clock wires run on M4 and M5 and
-are estimated with M5's resistance, 19 ohm/um, in place of the platform's
-51.
+(``flow/scripts/lane_clock_balance.tcl``). Clock wires run on M4 and M5,
+apart from the short drops to the pins, and are estimated with M5's
+resistance, 19 ohm/um, in place of the platform's 51.
 
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean arrival, the scan chains are stitched and
@@ -257,7 +257,10 @@ arrivals lie within 78 ps at SS and 54 ps at FF. The SRAM clock pins arrive
 at 131 ps (coefficient) and 184 ps (capture) at SS. clk_q's skew is 104 ps
 at SS, over the 100 ps of the specification: the shadow register's far
 leaves end 47 ps after its near ones, and its clock gate's branch is one
-clock gate deeper than the ungated registers.
+clock gate deeper than the ungated registers. Middle buffers of four leaves
+under the shadow gate brought it to 98 ps, but the tree builder's clk_s then
+came out with its tap registers, which are port registers, 52 ps from the
+clock's mean against the 44 ps that sign-off allows (lane_route_4).
 
 Lane scan chains
 ----------------
@@ -288,9 +291,9 @@ position alone needed 2,934 hold buffers, and chains that follow the leaves
 Lane routing and views
 ----------------------
 
-Signals route on M2 to M5 and clocks on M4 and M5. The strip under both
-SRAMs carries the coefficient bus west and the datapath east on M2 and M4
-alone, and the via stacks from M2 to the M5 straps take M4 tracks in it. With
+Signals route on M2 to M5 and clocks mostly on M4 and M5. The strip under
+both SRAMs carries the coefficient bus west and the datapath east on M2 and
+M4 alone, and the via stacks from M2 to the M5 straps take M4 tracks in it. With
 the stock reserve of 25% the global router overflowed M4 there by 18, at 24%
 use over the whole lane, so M4 keeps a reserve of 20%. Repair after global
 route keeps 15% slew in hand, because the first routed lane had five long
