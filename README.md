@@ -19,12 +19,13 @@ The placed top: four lanes on the west, the top's logic column on the east
 ## Status
 
 The design is placed at full size at both levels and meets its clocks at
-placement. It is not signed off. The back end is under way: the lane has
-been taken through its clock tree, routing and GDS, and the whole-design
-checks ran on that routed lane and on the top's clock tree (checks_1). The
-scripts of those back-end runs, their run records and the first whole
-sign-off of the lane have not landed yet, so no routed figure below comes
-from a build that `make` can repeat from this checkout.
+placement. It is not signed off. The lane is routed to GDS with its views,
+and its whole sign-off run fails only the record check, which needs a
+recorded row (lane_route_3). Its clk_q skew is 103.9 ps at SS, over the
+100 ps target. The top's clock tree is built on the routed lane's views
+(top_cts_2) and its routing is under way. The whole-design checks ran on
+the routed lane and the top's clock tree with estimated top parasitics
+(checks_1).
 
 | item | state |
 |---|---|
@@ -35,8 +36,8 @@ from a build that `make` can repeat from this checkout.
 | lane placed | meets clk_s by +146 ps at SS, ideal clocks (lane_place_3) |
 | top placed on a lane abstract | meets every clock (top_place_3), global route without overflow (top_place_2) |
 | whole-design checks (flat timing, clock tree, divider alignment, SLVT, four-state) | written; first run on estimated top parasitics misses FF hold, clk_q skew and alignment at SS (checks_1) |
-| lane clock tree, routing, GDS, views, first sign-off | in progress, not landed |
-| top clock tree, routing, GDS, sign-off | in progress, not landed |
+| lane clock tree, routing, GDS, views, sign-off | routed; 27 sign-off checks pass, record fails; clk_s setup +19.4 ps at SS, hold +7.5 ps at FF; IR drop 0.47%; DRC and LVS clean (lane_route_3) |
+| top clock tree, routing, GDS, sign-off | tree built (top_cts_2); routing under way, not landed |
 | phase-marker timing against a clk_s capture (review case R12) | open, see `doc/design_review.rst` |
 
 ## Targets and results
@@ -66,7 +67,9 @@ too.
 | insertion delay from the die pin, SS (estimate) | 595 ps clk_s, 714 ps clk_h and clk_q | 526, 503, 594 ps | checks_1 |
 | divider alignment at crossings, SS / FF (estimate) | at most 100 ps | 114 / 63 ps | checks_1 |
 | flat hold, func and shift at FF (estimate) | not negative | -2.8 ps (func), -16.7 ps (shift) | checks_1 |
-| static IR drop, DRC, LVS, routed timing | 1% lane, 2% top, clean | not measured on a landed build yet | - |
+| lane static IR drop, DRC, LVS | 1%, clean | 0.47%, 0 markers, LVS passes | lane_route_3 |
+| lane clk_q skew at SS | at most 100 ps | 103.9 ps | lane_route_3 |
+| top IR drop, DRC, LVS, routed timing | 2%, clean | not measured yet | - |
 
 ## Tools
 
@@ -81,7 +84,7 @@ only). None of them is copied into the repository.
     bash .ci/run
 
 `.ci/run` checks that the tools are present, installs missing Debian basics
-and runs `make ci`, which took 13 minutes 46 seconds on a clean clone on this machine:
+and runs `make ci`, which takes about 14 minutes on a clean clone on this machine:
 
 - `make model-check`: the model's own cases and the Farrow symmetry check
   against direct convolution at TAPS 3, 4, 5 and 6;
