@@ -85,11 +85,12 @@ foreach {clock first last} {clk_s 0 16 clk_h 17 17 clk_q 18 18 pclk 19 19} {
 }
 
 # SCAN ENABLE IN THE FLOW
-# scan_en reaches every scan flop and clock gate of the top, so its tree
-# gets the scan ports' budget on clk_s.
+# scan_en reaches every scan flop and clock gate of the top, the dividers
+# included, which take clk_s 350 ps ahead of the tree. It changes only
+# between shift cycles of 10 ns, so its tree is held to the shift ports'
+# 4 ns from the pin rather than to a clk_s cycle.
 if {[info exists ::env(TOP_SCAN_EN_FREE)]} {
-    set_input_delay {*}[at_mean_arrival clk_s] -max 350 [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports scan_en]
+    set_max_delay 4000 -from [get_ports scan_en]
 }
 
 # APB BRIDGE CROSSINGS

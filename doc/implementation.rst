@@ -426,8 +426,12 @@ after global placement the same areas become one exclusive region, so that
 the detailed placer and all later legalization keep other cells out. A hard
 blockage cannot serve, because the placement check counts every cell under
 one as out of its row, fixed taps and port buffers included. The keep-outs
-hold only taps and the 53 port buffers of ``band*`` and ``rst_n``, which our
-script fixes in the strip beside their pins.
+hold only taps, the 53 port buffers of ``band*`` and ``rst_n``, which our
+script fixes in the strip beside their pins, the clk_s trunk, and the repair
+buffers of the band inputs and of ``rst_n`` along the middle channel. Those
+join the keep-out group when repair adds them
+(``flow/scripts/top_keep_out_join.tcl``), because legalization would move
+them more than 100 um into the column.
 
 Rows are cut at the lanes with a minimum length of 0.5 um, so that the
 strip keeps its 1.08 um rows, and every row segment gets a tap at each end.
@@ -456,6 +460,15 @@ The placer puts the APB slave, the bridge, the registers and the frame
 control at the north end beside the APB pins. The summation, trigger and
 acquisition registers spread along the east half of the column, each sample
 beside its pins. The clock generator is fixed (see the clock plan).
+
+Left to itself, global placement packed that north logic into the top
+30 um of the column at 74% to 90% of the row area, against 35% to 60%
+elsewhere, and global route could not pass the APB buses there once the
+trees and hold buffers were added (run record top_grt_1). A partial
+blockage holds the top 45 um of the column to 55% during global placement,
+and the port buffer script removes it afterwards, so it neither counts as a
+keep-out nor binds the detailed placer. The north end then lies at 41% to
+43%, and no 10 um of the column holds more than 67%.
 
 Utilization is measured by ``scripts/top_utilization.tcl`` as the lane's
 script does: standard-cell area with taps and buffers, over the rows that
@@ -511,7 +524,9 @@ clk_s (13 flops), 17 on clk_h (195), 18 on clk_q (413) and 19 on pclk (87).
 In shift mode the first three all shift on clk_s through the bypass muxes,
 but each chain stays within one clock tree. Chains are stitched by
 placement after global placement and never end on a synchronizer's first
-stage or a divider flop.
+stage or a divider flop. Nor do they start on a divider flop, which takes
+clk_s about 350 ps before the registers that the scan input's budget counts
+from, and left the path from ``scan_in[16]`` 3 ps at SS.
 
 The only asynchronous crossings are the APB bridge's. Every crossing
 between pclk and clk_q, and the ready level from clk_s into pclk, is bounded
@@ -547,6 +562,13 @@ BUFx8.
   Each divided clock has room for a delay chain in front of its root, which
   the script lengthens until the gap at SS is within half a stage of 120 ps,
   and which stays empty at these figures.
+- In shift mode the muxes pass clk_s from their test inputs, which skips
+  the divider's clock-to-output and inverter (94 ps at SS, 48 ps at FF). A
+  chain of four BUFx4f in front of the test inputs makes up that delay less
+  20 ps at SS, so that at FF too the divided clocks come no later in shift
+  mode than in functional mode. Without it the shift ports' mean clock
+  arrival came 40 ps earlier at FF, and the band inputs missed hold by up to
+  63 ps there.
 - Every register and clock gate joins the tap nearest to it along the
   column. A leaf buffer drives at most 12 registers, and a clock gate drives
   its own registers through a buffer and leaves.
@@ -615,6 +637,48 @@ between their port buffers in the west strip and the lanes' west pins. The
 hold script adds every new buffer west of the column to the keep-out group,
 so that it stays in the strip.
 
+Top routing
+-----------
+
+Signals route on M2 to M7 and M8 and M9 carry only the grid. The top needs
+no wire over a lane's interior, but global route takes some long column
+nets over the lanes on M7 when the column is full, which is allowed.
+
+The column's vertical layers carry the APB buses the length of its north
+end, where lane 3's configuration pins also enter it on M4. Global route
+therefore keeps less than the platform's 25% in reserve on those layers:
+
+=====  ========  ==============================================
+layer  reserve   reason
+=====  ========  ==============================================
+M3     15%       vertical, column buses
+M4     15%       lane pins into the column
+M5     10%       vertical, column buses
+M6     5%        only horizontal layer over a lane, 6% used
+M7     10%       vertical, column buses and routes over the lanes
+=====  ========  ==============================================
+
+It runs up to 50 iterations.
+
+Repair after global route puts its buffers on the nets' routes, so those of
+column nets routed over a lane land over the lane or in a channel. Within
+the stage, legalization may move a cell up to 150 um to bring them back to
+the column. The stock incremental route of their nets did not end, so our
+own script (``flow/metope_brc/post_global_route.tcl``) repairs slew and
+capacitance, then setup and slow-corner hold, and routes the whole design
+again after each. Hold at the fast corner and in shift mode is repaired
+only after the tree, on placement parasitics, and measured again on the
+routed design's SPEF. Guides read back into a session of one corner gave
+some routed clock nets no wire at all, so global route is judged by its
+own stage's reports.
+
+Detailed routing, filler cells and the final report are the platform's.
+The final report first gives M8 and M9 their resistance (see the power
+grid). ``make top-gds`` merges the lane flow's GDS
+(``build/brc_lane/results/asap7/brc_lane/base/6_final.gds``), whose SRAM
+cells have no layout in the kit and stay empty (``GDS_ALLOW_EMPTY``), and
+stops with a message while that GDS does not exist.
+
 Top constraints
 ---------------
 
@@ -671,7 +735,9 @@ The rails of the column, the strip and the channels rise straight to M7,
 one cut on each layer, so their landing pads leave the column's M3 to M6
 tracks free. The lanes block M5, and straps there would break into pieces
 too short to connect the channels' rails. One M7 pair lies inside the 1.08
-um strip (x = 0.15 to 0.93 um) and one in the column. M7 meets M8, and M8
+um strip (x = 0.05 to 0.83 um), as far west as it goes, so that the via pads of
+the strip's rails leave 0.25 um of M3 and M4 tracks free before the lanes'
+west pins, and one in the column. M7 meets M8, and M8
 meets M9 with a 0.114 um cut pitch.
 
 The lanes' supply pins are their M5 straps. The top joins them to each M8

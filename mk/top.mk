@@ -95,15 +95,16 @@ top-utilization:
 	openroad -exit -no_init $(ROOT)/scripts/top_utilization.tcl
 
 # Timing and clock reports of one stage at one corner, for example
-# make top-timing TOP_STAGE=4_cts TOP_CORNER=fast. From global route on the
-# parasitics come from the route guides, and at the end from the SPEF.
+# make top-timing TOP_STAGE=4_cts TOP_CORNER=fast. Parasitics come from
+# placement up to the tree and from the SPEF at the end. Guides read back
+# after global route gave some routed clock nets no wire at all, so global
+# route is judged by its own stage's reports.
 TOP_CORNER ?= slow
 TOP_MODE   ?= func
 TOP_CHECK_DIR = $(TOP_WORK)/checks/$(TOP_STAGE)_$(TOP_MODE)_$(TOP_CORNER)
 TOP_CHECK_ENV = TOP_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb \
 	TOP_SDC=$(ROOT)/constraints/metope_brc_$(TOP_MODE).sdc \
 	TOP_CORNER=$(TOP_CORNER) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
-	TOP_GUIDES=$(if $(filter 5_1_grt,$(TOP_STAGE)),$(TOP_RESULTS)/route.guide) \
 	TOP_SPEF=$(if $(filter 6_final,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef)
 
 top-timing:

@@ -25,3 +25,6 @@ lane_signoff_3,brc_lane,signoff,0.0194,,0.0075,0,0,3761.3,27219,build/signoff_la
 top_cts_1,metope_brc,cts,,,-0.1514,,,,,both corners in one session: 759 false hold misses between clk_s and the divided clocks at FF; RSZ-0060 after 2429 buffers
 top_cts_2,metope_brc,cts,0.0866,0.0,0.0028,,,1152.3,10261,own trees on the routed lane views; SS insertion clk_s 495 clk_h 505 clk_q 589 ps; clk_q skew 108 ps from the lane; 408 hold buffers; 54.9% utilization
 lane_route_4,brc_lane,route,0.0264,0.0,0.0035,0,0,3764.2,27233,variant skew; four leaves a gated middle buffer; clk_q skew 98.2 ps but clk_s tap registers 52 ps from the mean at SS; not adopted
+top_grt_1,metope_brc,global route,,,,417,,,,north end at 74-90% placement density; then DPL-0036 on repair buffers (unbuffered scan_en; buffers over the lanes); incremental route did not end in 50 min
+top_grt_2,metope_brc,global route,,,,0,,1169.5,10286,north end held to 55% in global placement; no overflow after 18 iterations; own repair and full reroute after it; no setup or hold violation at SS on its routes
+top_route_1,metope_brc,detailed route,,,,0,52,,,stopped: 52 markers stuck at the lanes' west pins beside the strip's M7 pair; straps moved 0.1 um west

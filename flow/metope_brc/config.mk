@@ -76,8 +76,10 @@ export PDN_TCL             = $(TOP_SCRIPTS)/top_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_ROOT)/flow/metope_brc/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/top_port_buffers.tcl
 export PRE_RESIZE_TCL         = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_keep_out_join.tcl
 
 # CLOCK TREE
 # Our own script builds clk_s, clk_h and clk_q (see the clock plan) and the
@@ -106,8 +108,12 @@ export HOLD_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
 # The overflow at the north end still fell at the stock 30th iteration.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/metope_brc/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# Repair after global route is our own (post_global_route.tcl): the stock
+# incremental route after repair had not ended after 50 minutes.
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_ROOT)/flow/metope_brc/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_ROOT)/flow/metope_brc/post_global_route.tcl
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -277,6 +277,19 @@ foreach clock {clk_h clk_q} {
     [list [[$block findInst ${clock}_root] findITerm A]]]
 }
 
+# In shift mode the muxes pass clk_s from their test inputs, ahead of the
+# divider flop's clock-to-output and inverter. The clk_h and clk_q registers
+# then took clk_s some 40 ps earlier at FF than in functional mode, and so
+# did the shift ports' mean clock arrival, which cost the band inputs up to
+# 63 ps of hold there. A chain in front of the test inputs makes up that
+# delay, less 20 ps at SS, so that the chain's larger share at FF still
+# leaves the divided clocks no later in shift mode than in functional mode.
+set test_inputs {}
+foreach mux [list $mux_h $mux_q] {
+  lappend test_inputs [$mux findITerm B1]
+}
+set test_chain [new_chain clock_test $trunk_net $test_inputs]
+
 # DELAY CHAINS
 # A chain of small buffers in front of its input pins. Setting a new length
 # removes the old chain first.
@@ -411,6 +424,17 @@ proc divider_missing {index} {
 }
 set ::chain_clock [dict create $root_chain(clk_h) clk_h $root_chain(clk_q) clk_q]
 balance [list $root_chain(clk_h) $root_chain(clk_q)] divider_missing
+
+proc midway_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
+}
+set ::test_pins [list [$mux_h findITerm A1] [$mux_h findITerm B1]]
+proc test_missing {index} {
+  lassign $::test_pins divided test
+  return [expr { [midway_arrival $divided] - 20.0 - [midway_arrival $test] }]
+}
+balance [list $test_chain] test_missing
 
 # The lanes' registers of the three clocks arrive at different times, by the
 # lanes' own trees. The top's registers of every clock are all aimed at the

@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7, M8 and M9 straps cover the whole die, and M9 carries the supply pins.
 # The rails of the column, the strip and the channels reach M7 directly,
 # because the lanes block M5 and would cut straps there into pieces too
-# short to connect the channels. One M7 pair falls inside the 1.08 um strip.
+# short to connect the channels. One M7 pair falls inside the 1.08 um strip,
+# as far west as it goes. With the pair at 0.15 um the rails' via pads
+# under it ended 0.15 um short of the lanes' west pins, and detailed routing
+# left 52 spacing markers on the band inputs' last M4 and V3 shapes there.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.2 -pitch 5.4 -offset 0.15
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.2 -pitch 5.4 -offset 0.05
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 

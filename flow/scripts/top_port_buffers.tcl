@@ -44,6 +44,14 @@ if { [dict size $free_left] == 0 } {
   utl::error FLW 931 "No rows in the west strip."
 }
 
+# NORTH END DENSITY
+# The partial blockage of global placement is no keep-out.
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # KEEP-OUT REGION
 # The soft blockages of the floorplan become one exclusive region, so that
 # the detailed placer and later legalization keep every other cell out. Its

@@ -114,6 +114,17 @@ dict for {chain insts} $flops {
   set last [lindex $order $index]
   set order [concat [lreplace $order $index $index] [list $last]]
 
+  # Nor may a chain start on a divider flop. It takes clk_s ahead of the
+  # tree, some 350 ps before the registers that the scan input's budget
+  # counts from, which left the path from scan_in 3 ps at SS.
+  for { set index 0 } { $index < [llength $order] - 1 } { incr index } {
+    if { ![string match "u_clock_gen.*" [[lindex $order $index] getName]] } {
+      break
+    }
+  }
+  set first [lindex $order $index]
+  set order [concat [list $first] [lreplace $order $index $index]]
+
   # scan_in: port, buffer, first flop
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set in_net [$in_port getNet]

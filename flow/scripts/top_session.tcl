@@ -32,31 +32,27 @@ read_liberty $lane_lib
 read_db $::env(TOP_DB)
 
 # PARASITICS
-# Extracted where a SPEF is given, from the global route where its guides
-# are given, else from placement with clock wires taken as M5. They are in
-# place before the constraints ask for clock arrivals, and are read again
-# after them, because a load set later is not seen until then.
+# Extracted where a SPEF is given, else from placement with clock wires
+# taken as M5. They are in place before the constraints ask for clock
+# arrivals, and are read again after them, because a load set later is not
+# seen until then.
 proc top_parasitics {} {
   if { [info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) != "" } {
     read_spef $::env(TOP_SPEF)
     return
   }
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  if { [info exists ::env(TOP_GUIDES)] && $::env(TOP_GUIDES) != "" } {
-    if { ![info exists ::guides_read] } {
-      read_guides $::env(TOP_GUIDES)
-      set ::guides_read 1
-    }
-    estimate_parasitics -global_routing
-  } else {
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-  }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 }
 
 # From the tree on, clocks are propagated and the port budgets count from
 # the registers' clock arrival.
 set ::top_stage [lindex [split [file tail $::env(TOP_DB)] _] 0]
+if { $::top_stage == 5 || ($::top_stage == 6 && (![info exists ::env(TOP_SPEF)] || $::env(TOP_SPEF) == "")) } {
+  puts "Error: a routed database is timed from its SPEF, which only the final stage writes."
+  exit 1
+}
 if { $::top_stage >= 4 } {
   set ::clock_tree_built 1
 }
