@@ -42,6 +42,7 @@ bench: bench-top bench-lane
 include mk/lane.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/signoff.mk
 
 ci: model-check cases-check bench-top bench-lane lane-ci top-early
 	@echo "ci: $(words $^) passed, 0 failed"

@@ -28,3 +28,4 @@ lane_route_4,brc_lane,route,0.0264,0.0,0.0035,0,0,3764.2,27233,variant skew; fou
 top_grt_1,metope_brc,global route,,,,417,,,,north end at 74-90% placement density; then DPL-0036 on repair buffers (unbuffered scan_en; buffers over the lanes); incremental route did not end in 50 min
 top_grt_2,metope_brc,global route,,,,0,,1169.5,10286,north end held to 55% in global placement; no overflow after 18 iterations; own repair and full reroute after it; no setup or hold violation at SS on its routes
 top_route_1,metope_brc,detailed route,,,,0,52,,,stopped: 52 markers stuck at the lanes' west pins beside the strip's M7 pair; straps moved 0.1 um west
+lane_signoff_4,brc_lane,signoff,0.0194,,0.0075,0,0,3761.3,27219,build/signoff_lane_3; SIGNOFF PASS with --record; 27 passed

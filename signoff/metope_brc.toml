@@ -14,9 +14,12 @@ model = ["sim/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-# Views are added once the lane's routed abstract and timing views exist.
+# The lane flow's routed abstract, GDS and one timing view for each corner.
 [[macro]]
 name = "brc_lane"
+lef = "build/brc_lane/results/asap7/brc_lane/base/brc_lane.lef"
+gds = "build/brc_lane/results/asap7/brc_lane/base/6_final.gds"
+lib = { slow = "build/brc_lane/results/asap7/brc_lane/base/brc_lane_slow.lib", typical = "build/brc_lane/results/asap7/brc_lane/base/brc_lane_typical.lib", fast = "build/brc_lane/results/asap7/brc_lane/base/brc_lane_fast.lib" }
 
 [[mode]]
 name = "func"
