@@ -1,6 +1,7 @@
 # TOP FLOW
 TOP_WORK     := $(BUILD)/metope_brc
-TOP_RESULTS  := $(TOP_WORK)/results/asap7/metope_brc/base
+TOP_VARIANT  ?= base
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/metope_brc/$(TOP_VARIANT)
 TOP_CONFIG   := $(ROOT)/flow/metope_brc/config.mk
 TOP_THREADS  ?= 4
 
@@ -12,7 +13,7 @@ TOP_HOLD_MARGIN ?= 5
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final \

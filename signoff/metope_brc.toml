@@ -1,10 +1,14 @@
 include = "signoff/metope_brc.limits.toml"
 design = "design.json"
 
+# A variant of the top flow is judged with -D variant=NAME.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/metope_brc/results/asap7/metope_brc/base/1_2_yosys.v"
-odb = "build/metope_brc/results/asap7/metope_brc/base/6_final.odb"
-gds = "build/metope_brc/results/asap7/metope_brc/base/6_final.gds"
+synth = "build/metope_brc/results/asap7/metope_brc/$variant/1_2_yosys.v"
+odb = "build/metope_brc/results/asap7/metope_brc/$variant/6_final.odb"
+gds = "build/metope_brc/results/asap7/metope_brc/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -41,3 +45,41 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# APB BRIDGE CROSSINGS
+# The only asynchronous crossings are between pclk and the sample side.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_bridge_q.acknowledge", "u_reset_gen.sample_ready"]
+reason = "four-phase request and acknowledge, and the sample side's ready level, each through a two-stage brc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_bridge_q.u_sync_presetn.stage1"]
+reason = "presetn clears the clk_q half of the bridge through a brc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_write", "u_apb_slave.hold_wdata", "u_apb_slave.hold_addr"]
+to = ["u_bridge_q.access_write", "u_bridge_q.access_wdata", "u_bridge_q.access_addr"]
+reason = "held from the request's rise until the acknowledge falls; taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_q.response_error", "u_bridge_q.response_rdata"]
+to = ["u_apb_slave.pslverr", "u_apb_slave.prdata"]
+reason = "held while the acknowledge is high; taken on the synchronized acknowledge"
+
+# The byte address's two low bits are not decoded, because every access is a
+# word.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "accesses are 32 bits wide and word aligned (interface, APB)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the top's chains stitched after global placement; the RTL declares the scan ports with the top's own outputs tied low"
