@@ -49,11 +49,16 @@ check                                  holds                                    
                                        from an all-unknown start, in RTL and      for four cycles): lane 0's ``ctl_ovr``
                                        netlist                                    unknown at R+704 to R+711; a netlist
                                                                                   that does not exist
+``scripts/top_scan_sim.sh``            every one of the 20 chains shifts 1,024    ``SCAN_SIM_BREAK``: SI of one flop of
+                                       random bits with the inversion of its      chain 18 tied low (no pattern at
+                                       length, and the chains of each block       ``scan_out[18]``); one lane flop taken
+                                       hold every scan flop of its netlist        off its chain behind a buffer (every
+                                                                                  lane 2,809 of 2,810); a netlist that
+                                                                                  does not exist
 =====================================  =========================================  ==========================================
 
 The lane checks are described in the implementation notes ("Lane checks")
-and the failures in the run record lane_ci_1. The scan shift simulation of
-the whole design is not written yet.
+and the failures in the run record lane_ci_1.
 
 Checks of the whole design
 --------------------------
@@ -76,6 +81,7 @@ target                   runs                                            report
 ``check-clock-tree``     ``check_clock_tree.tcl``, func, SS and FF       ``build/checks/clock_tree``
 ``check-vt``             ``check_vt_share.py`` on both netlists          printed
 ``check-four-state``     ``check_four_state.sh``, RTL, then netlists     ``build/checks/four_state``
+``check-scan``           ``top_scan_sim.sh``, shift through 20 chains    ``build/checks/scan``
 =======================  ==============================================  ==================================
 
 Before routing, ``CHECK_LANE_STAGE`` and ``CHECK_TOP_STAGE`` name the
@@ -160,6 +166,28 @@ Four-state run
    F_0+18 = R+82, with the first trigger word computed from coefficient set
    0, which was never written.
 
+Scan shift
+   ``scripts/top_scan_sim.sh`` shifts all 20 chains at once in Icarus
+   Verilog 13, on the top's and the lane's netlists with the same cell models
+   as the four-state run. ``test_mode`` and ``scan_en`` are 1, clk_s and pclk
+   run at 10 ns, and pclk rises 2.5 ns after clk_s, so a chain that went from
+   a clk_s flop to a pclk flop would lose one flop. Each chain takes 1,024
+   random bits with no flush ahead of them. Every flop starts unknown, so a
+   chain of N flops must show an unknown ``scan_out`` for N cycles and then
+   every bit shifted in, inverted when N is odd. N is where 64 bits first
+   agree, which limits a chain to 960 flops.
+
+   The chains of each lane must hold the lane netlist's scan flops between
+   them and differ by one flop at most, and chains 16 to 19 must hold the
+   top's. A flop taken off its chain behind a buffer keeps the chain's
+   inversion in step with its length, so only these counts find it.
+   ``SCAN_SIM_BREAK`` breaks one chain in a copy of the netlist that holds
+   the named flop: ``tie INSTANCE`` ties its SI low, and ``skip INSTANCE``
+   gives its QN a net of its own and carries its SI on through a buffer. The
+   run takes about six minutes, because every flop and its logic toggle at
+   each cycle. It has no cell or wire delays, so shift timing is left to the
+   flat timing in shift mode, and no capture cycle is simulated.
+
 Results on the current design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -204,6 +232,10 @@ The SLVT share is 9.3% in the lane, 15.6% at the top and 9.8% over the whole
 design. The four-state run passes in RTL and on the netlists, with every
 control output known at 1,160 clk_s cycles.
 
+The scan shift passes on the top's clock tree netlist and on the routed top,
+each with the routed lane. Every lane's chains hold 703, 703, 702 and 702
+flops, and chains 16 to 19 hold 13, 195, 413 and 87.
+
 The failures are these:
 
 - Hold at FF, func: the scan path from ``u_pack.hold_first[77]`` (clk_s) to
@@ -227,5 +259,4 @@ Not yet run or still open:
 - timing between the top's wires and the lane's wires that cross them;
 - the SRAMs' timing, which rests on typical views with a 10% derate;
 - the 69 pins that shift mode leaves untimed (``scan_en`` and the clock
-  gates' SE pins);
-- a scan shift simulation through the top's chains.
+  gates' SE pins).
