@@ -29,3 +29,4 @@ top_grt_1,metope_brc,global route,,,,417,,,,north end at 74-90% placement densit
 top_grt_2,metope_brc,global route,,,,0,,1169.5,10286,north end held to 55% in global placement; no overflow after 18 iterations; own repair and full reroute after it; no setup or hold violation at SS on its routes
 top_route_1,metope_brc,detailed route,,,,0,52,,,stopped: 52 markers stuck at the lanes' west pins beside the strip's M7 pair; straps moved 0.1 um west
 lane_signoff_4,brc_lane,signoff,0.0194,,0.0075,0,0,3761.3,27219,build/signoff_lane_3; SIGNOFF PASS with --record; 27 passed
+top_route_2,metope_brc,signoff,-0.0380,,-0.0010,0,0,1125,,first routed top; build signoff/metope_brc: 22 passed; failed structure equiv rtl crossings (configuration) slack electrical (194 slew) clocks (port skew 62.9 ps) record
