@@ -55,6 +55,12 @@ check                                  holds                                    
                                        hold every scan flop of its netlist        off its chain behind a buffer (every
                                                                                   lane 2,809 of 2,810); a netlist that
                                                                                   does not exist
+``scripts/check_latency_netlist.sh``   latency from a west sample to the first    ``LATENCY_TRIG_LIMIT=17`` (18 in both);
+                                       word that shows it at each port, in RTL    the input of the buffer that drives
+                                       and netlists, across three resets and a    ``trig_data[0]`` left open in the top's
+                                       switch: at most 20 clk_s cycles            netlist (bench FAIL, ports not zero in
+                                       (trigger) and 24 (acquisition)             reset, no figures); a netlist that does
+                                                                                  not exist
 =====================================  =========================================  ==========================================
 
 The lane checks are described in the implementation notes ("Lane checks")
@@ -82,6 +88,8 @@ target                   runs                                            report
 ``check-vt``             ``check_vt_share.py`` on both netlists          printed
 ``check-four-state``     ``check_four_state.sh``, RTL, then netlists     ``build/checks/four_state``
 ``check-scan``           ``top_scan_sim.sh``, shift through 20 chains    ``build/checks/scan``
+``check-latency``        ``check_latency_netlist.sh``, RTL, then         ``build/checks/latency``
+                         netlists
 =======================  ==============================================  ==================================
 
 Before routing, ``CHECK_LANE_STAGE`` and ``CHECK_TOP_STAGE`` name the
@@ -188,6 +196,28 @@ Scan shift
    each cycle. It has no cell or wire delays, so shift timing is left to the
    flat timing in shift mode, and no capture cycle is simulated.
 
+Latency run
+   ``scripts/check_latency_netlist.sh`` runs the testbench's ``latency`` run
+   twice, on the RTL and on the top's netlist with the lane's netlist in
+   ``u_lane0`` to ``u_lane3``. The run resets the design three times with
+   samples flowing and then switches every lane to coefficient set 5. After
+   each of these four events it sends an impulse into every band at each of
+   the four word positions, and it compares the output words with its own
+   model throughout. The testbench holds each impulse to the design latency,
+   and the script holds the largest figures to 20 clk_s cycles at
+   ``trig_data`` and 24 at ``acq_data`` (``LATENCY_TRIG_LIMIT``,
+   ``LATENCY_ACQ_LIMIT``). A run that stops, times out or reports fewer than
+   the four rounds fails the check.
+
+   Icarus Verilog 13 cannot parse the testbench (unpacked structs, array
+   patterns), so both builds use Verilator 5 with ``--timing``. The cell
+   models are the four-state run's renamed copies, with 10 ps on every
+   flip-flop and latch output, and Verilator runs the kit's primitives as
+   they are. Verilator has two states, so registers and SRAM words start
+   from random values (``+verilator+rand+reset+2``, seed 1) instead of
+   unknown. The netlist build takes 16 to 19 minutes with two jobs and the
+   run six to seven minutes.
+
 Results on the current design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -235,6 +265,11 @@ control output known at 1,160 clk_s cycles.
 The scan shift passes on the top's clock tree netlist and on the routed top,
 each with the routed lane. Every lane's chains hold 703, 703, 702 and 702
 flops, and chains 16 to 19 hold 13, 195, 413 and 87.
+
+The latency run passes on the routed top and on the top's clock tree
+netlist, each with the routed lane. Both give 18 clk_s cycles at
+``trig_data`` and 20 at ``acq_data`` after every reset and after the
+switch, as the RTL does, and every output word compared matches.
 
 The failures are these:
 

@@ -32,7 +32,7 @@ CHECK_ALIGNMENT_LIMIT   ?= 100
 CHECK_SLVT_LIMIT        ?= 32
 
 .PHONY: checks check-inputs check-flat-timing check-divider check-clock-tree check-vt check-four-state \
-        check-four-state-rtl check-four-state-netlist check-scan
+        check-four-state-rtl check-four-state-netlist check-scan check-latency
 
 # INPUTS
 $(CHECK_INPUTS)/brc_lane_%.v $(CHECK_INPUTS)/brc_lane_%.spef &: $(CHECK_LANE_RESULTS)/%.odb
@@ -120,10 +120,14 @@ check-four-state-netlist: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 check-scan: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(ROOT)/scripts/top_scan_sim.sh $(CHECK_DIR)/scan $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
+# LATENCY OF THE NETLISTS
+check-latency: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(ROOT)/scripts/check_latency_netlist.sh $(CHECK_DIR)/latency $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
 # ALL
 # Every check runs, failing or not, and the summary names the ones that
 # failed.
-CHECK_ALL = check-vt check-four-state check-scan check-flat-timing check-divider check-clock-tree
+CHECK_ALL = check-vt check-four-state check-scan check-latency check-flat-timing check-divider check-clock-tree
 
 checks:
 	@failed=""; \
