@@ -7,7 +7,7 @@
 CHECK_DIR          := $(BUILD)/checks
 CHECK_INPUTS       := $(CHECK_DIR)/inputs
 CHECK_LANE_RESULTS ?= $(BUILD)/brc_lane/results/asap7/brc_lane/base
-CHECK_TOP_RESULTS  ?= $(BUILD)/metope_brc/results/asap7/metope_brc/base
+CHECK_TOP_RESULTS  ?= $(BUILD)/metope_brc/results/asap7/metope_brc/$(TOP_VARIANT)
 CHECK_LANE_STAGE   ?= 6_final
 CHECK_TOP_STAGE    ?= 6_final
 CHECK_THREADS      ?= 3

@@ -16,7 +16,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco \
 	top-gds top-lane-abstract top-early top-utilization top-timing top-clocks \
 	top-image top-clean
 
@@ -60,6 +60,30 @@ top-route:
 
 top-final:
 	$(TOP_FLOW) do-finish
+
+# ECO
+# One round on the routed database of TOP_ECO_FROM, written as the variant
+# TOP_VARIANT, whose final report and GDS then follow as in the flow, for
+# example make top-eco TOP_ECO_FROM=base TOP_VARIANT=eco1 TOP_ECO_CORNER=slow.
+# A slow round repairs slew, capacitance, setup and the clk_s port
+# registers, a fast round hold.
+TOP_ECO_FROM   ?= base
+TOP_ECO_CORNER ?= slow
+TOP_ECO_SOURCE  = $(TOP_WORK)/results/asap7/metope_brc/$(TOP_ECO_FROM)
+TOP_OBJECTS     = $(TOP_WORK)/objects/asap7/metope_brc
+
+top-eco:
+	@test "$(TOP_VARIANT)" != "$(TOP_ECO_FROM)" || { echo "top-eco: TOP_VARIANT must differ from TOP_ECO_FROM"; exit 1; }
+	@test -f $(TOP_ECO_SOURCE)/6_final.odb || { echo "top-eco: no routed database in $(TOP_ECO_SOURCE)"; exit 1; }
+	mkdir -p $(TOP_RESULTS) $(TOP_OBJECTS)/$(TOP_VARIANT)
+	cp -a $(TOP_OBJECTS)/$(TOP_ECO_FROM)/. $(TOP_OBJECTS)/$(TOP_VARIANT)/
+	cp $(TOP_ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	TOP_ECO_INPUT=$(TOP_ECO_SOURCE)/6_final.odb TOP_ECO_SPEF=$(TOP_ECO_SOURCE)/6_final.spef \
+	  TOP_ECO_CORNER=$(TOP_ECO_CORNER) TOP_ECO_SDC=$(ROOT)/constraints/metope_brc_func.sdc \
+	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(TOP_ECO_CORNER)
+	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
 
 # The top's GDS takes the lane's as it stands in the lane flow's results.
 top-gds:
