@@ -660,13 +660,19 @@ M7     10%       vertical, column buses and routes over the lanes
 
 It runs up to 50 iterations.
 
-Repair after global route puts its buffers on the nets' routes, so those of
-column nets routed over a lane land over the lane or in a channel. Within
-the stage, legalization may move a cell up to 150 um to bring them back to
-the column. The stock incremental route of their nets did not end, so our
-own script (``flow/metope_brc/post_global_route.tcl``) repairs slew and
-capacitance, then setup and slow-corner hold, and routes the whole design
-again after each. Hold at the fast corner and in shift mode is repaired
+Repair after global route puts its buffers on the nets' routes, and the
+column's long vertical nets detour through the channels and over the lanes,
+so many of those buffers land in a channel, 10 to 50 um west of the
+column. Within the stage, legalization may move a cell up to 150 um to
+bring them back to the column, at their own height. The stock incremental
+route of their nets did not end, so our own script
+(``flow/metope_brc/post_global_route.tcl``) repairs slew and capacitance,
+then setup and slow-corner hold, and routes the whole design again after
+each. Each new route changes the detours, so slew repair runs again on it,
+up to four rounds, and keeps 20% of the slew and capacitance limits in
+hand. Extraction gives those nets about 0.47 fF for each micron of their
+straight length, nearly three times the platform's estimate of 0.17 fF,
+which only a global route reflects. Hold at the fast corner and in shift mode is repaired
 only after the tree, on placement parasitics, and measured again on the
 routed design's SPEF. Guides read back into a session of one corner gave
 some routed clock nets no wire at all, so global route is judged by its
@@ -678,6 +684,47 @@ grid). ``make top-gds`` merges the lane flow's GDS
 (``build/brc_lane/results/asap7/brc_lane/base/6_final.gds``), whose SRAM
 cells have no layout in the kit and stay empty (``GDS_ALLOW_EMPTY``), and
 stops with a message while that GDS does not exist.
+
+ECO on the routed top
+---------------------
+
+The last misses are repaired on the routed database by a scripted stage
+(``flow/scripts/top_eco.tcl``, ``make top-eco``), which writes a new flow
+variant and then runs the platform's final report and GDS on it. A round
+takes one corner, because a session with several mixes the generated
+clocks' latencies. ``make top-eco-rounds`` runs three on the flow's result:
+
+- slow (``eco1``): the clk_s port registers, slew and capacitance, setup
+  and hold;
+- slow again (``eco2``), for the nets that the first round's repeaters
+  leave over their limit once routed;
+- fast (``eco3``): hold. This is the top that is signed off.
+
+The port budgets count from the mean clock arrival of the top's clk_s
+registers. The top has only 13 of them, and two are the divider flops,
+which take clk_s ahead of the tree, so that mean lies about 60 ps before
+the reset generator's leaf, which holds the port registers of ``rst_n``
+and of scan chain 16. The slow round finds every clk_s register that
+captures from an input or launches to an output, and gives each one
+outside the port skew bar (5% of the period, less 5 ps) a leaf buffer of
+its own, driven from the stage of its segment's delay chain that brings it
+nearest the mean of the other registers.
+
+Every routed net keeps its extracted parasitics. A net that a round makes
+has none, so the round does not let repair buffer nets: with the SPEF read,
+repair's long-wire buffers stood beside their drivers, 110 um short of
+their loads, and a fresh global route gives no parasitics, since it leaves
+routed nets alone. Instead, a buffer or inverter that drives a net over its
+slew or capacitance limit takes the next size of its family until none is
+over, and a net still over its limit gets repeaters (BUFx6f) evenly along
+the line from its driver to its loads' centre, inside the column, one for
+each multiple of the limit that its slew reaches, at most three. Setup and
+hold repair follow.
+
+Cells that existed before and kept their size are locked during
+legalization, and every net of a new, resized or moved cell, and of a moved
+leaf, loses its wire and is routed again by the incremental global route
+and the detailed router.
 
 Top constraints
 ---------------

@@ -1,6 +1,7 @@
 # FULL REBUILD AND SIGN-OFF
 # make signoff builds the lane to GDS and its views, the top on those views
-# to GDS, then runs the sign-off command at both levels and our own checks.
+# to GDS with its two ECO rounds, then runs the sign-off command at both
+# levels and our own checks on the last round.
 # A failed build step stops the run, since every later step reads its
 # results. A failed check does not, and the summary names every step that
 # failed. Each sign-off run writes to build/signoff/NAME, where the top's
@@ -10,7 +11,7 @@ SIGNOFF_RECORD      ?=
 SIGNOFF_LOGS         = $(BUILD)/signoff_logs
 
 SIGNOFF_BUILD_STEPS = lane-place lane-cts lane-global-route lane-route lane-final lane-gds lane-views \
-                      top-place top-cts top-grt top-route top-final top-gds
+                      top-place top-cts top-grt top-route top-final top-gds top-eco-rounds
 SIGNOFF_CHECK_STEPS = signoff-lane lane-scan signoff-top checks
 
 .PHONY: signoff signoff-build signoff-lane signoff-top
@@ -29,7 +30,8 @@ signoff-build:
 signoff-lane signoff-top: signoff-%:
 	mkdir -p $(SIGNOFF_LOGS)
 	name=$(if $(filter lane,$*),brc_lane,metope_brc); \
-	signoff run signoff/$$name.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$name \
+	signoff run signoff/$$name.toml $(if $(filter top,$*),-D variant=$(TOP_FINAL_VARIANT)) \
+	    -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$name \
 	    | tee $(SIGNOFF_LOGS)/signoff_$$name.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_$$name.log
 
@@ -37,7 +39,8 @@ signoff: signoff-build
 	@failed=""; \
 	for step in $(SIGNOFF_CHECK_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) $$step TOP_VARIANT=$(TOP_FINAL_VARIANT) \
+	      || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS $(SIGNOFF_CHECK_STEPS)"
@@ -49,7 +52,8 @@ HANDOFF_DIR     = $(BUILD)/handoff
 HANDOFF_LANE    = $(LANE_WORK)/brc_lane.lef $(LANE_WORK)/brc_lane_slow.lib $(LANE_WORK)/brc_lane_typical.lib \
                   $(LANE_WORK)/brc_lane_fast.lib $(LANE_WORK)/6_final.gds $(LANE_WORK)/6_final.v \
                   $(LANE_WORK)/6_final.spef
-HANDOFF_TOP     = $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef
+HANDOFF_TOP_DIR = $(TOP_WORK)/results/asap7/metope_brc/$(TOP_FINAL_VARIANT)
+HANDOFF_TOP     = $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF_TOP_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final.spef
 
 .PHONY: handoff
 

@@ -16,7 +16,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-rounds \
 	top-gds top-lane-abstract top-early top-utilization top-timing top-clocks \
 	top-image top-clean
 
@@ -84,6 +84,18 @@ top-eco:
 	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(TOP_ECO_CORNER)
 	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
+
+# The rounds that make signoff runs after the flow: two at the slow corner,
+# since the first one's repeaters leave some nets over their limit once
+# they are routed, then one at the fast corner. eco3 is the top that is
+# signed off and handed over.
+TOP_FINAL_VARIANT = eco3
+TOP_ECO_MAKE = $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) top-eco
+
+top-eco-rounds:
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=base TOP_VARIANT=eco1 TOP_ECO_CORNER=slow
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=eco1 TOP_VARIANT=eco2 TOP_ECO_CORNER=slow
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=eco2 TOP_VARIANT=eco3 TOP_ECO_CORNER=fast
 
 # The top's GDS takes the lane's as it stands in the lane flow's results.
 top-gds:

@@ -20,10 +20,16 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_ECO_INPUT)
 set ::clock_tree_built 1
-read_spef $::env(TOP_ECO_SPEF)
 source $::env(TOP_ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# Every routed net takes its extracted parasitics. The nets that an edit
+# below makes have none, and repair's own buffering is left out for that
+# reason: with the SPEF alone its long-wire buffers stood beside their
+# drivers, 110 um short of their loads.
+read_spef $::env(TOP_ECO_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -37,10 +43,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-remove_fillers
-global_route -start_incremental
 
 # Arrival of the rising edge at an instance pin, in ps.
 proc arrival {iterm} {
@@ -54,14 +56,6 @@ proc arrival {iterm} {
 
 set touched_nets {}
 
-# The port registers are judged on the extracted parasitics. Repair takes
-# those of placement, with clock wires on M5 as in the flow: with the SPEF
-# read, the nets that repair changed had no wire, and its long-wire buffers
-# stood beside their drivers, 110 um short of their loads. The incremental
-# global route gives no parasitics of its own (EST-0005). Placement
-# parasitics take a column net at its straight length, which its route
-# over the lanes nearly triples, so repair also splits every wire over
-# 40 um.
 if { $::env(TOP_ECO_CORNER) == "slow" } {
   # CLK_S PORT REGISTERS
   # The port budgets count from the mean arrival of the top's clk_s
@@ -172,19 +166,147 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
       [$inst getName] $offset [$best_net getName]]
   }
 
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+}
 
-  # SLEW, CAPACITANCE, SETUP AND HOLD
+# INCREMENTAL ROUTE
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+if { $::env(TOP_ECO_CORNER) == "slow" } {
+  # SLEW AND CAPACITANCE
+  # A buffer or inverter that drives a net over its slew or capacitance
+  # limit takes the next size of its family, on the extracted parasitics,
+  # until none is over or it has no larger size. Buffering is left to the
+  # flow: the nets it would make here have no parasitics.
+  set sizes {
+    BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    INV {1 2 3 4 5 6 8 11 13}
+  }
+  for { set round 1 } { $round <= 16 } { incr round } {
+    set report $::env(REPORTS_DIR)/eco_limits_$round.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set drivers {}
+    set stream [open $report]
+    while { [gets $stream line] >= 0 } {
+      if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $name]]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      }
+    }
+    close $stream
+    set resized 0
+    foreach inst [lsort -unique $drivers] {
+      if { ![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> family size flavor] } {
+        continue
+      }
+      set family_sizes [dict get $sizes $family]
+      set index [lsearch $family_sizes $size]
+      if { $index < 0 || $index == [llength $family_sizes] - 1 } {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${family}x[lindex $family_sizes [expr { $index + 1 }]]_ASAP7_75t_$flavor]
+      if { $master == "NULL" } {
+        continue
+      }
+      $inst swapMaster $master
+      incr resized
+    }
+    utl::info FLW 995 "Sizing round $round: [llength [lsort -unique $drivers]] drivers of nets over a limit, $resized resized."
+    if { $resized == 0 } {
+      break
+    }
+  }
+
+  # A net still over its limit has a driver that cannot grow, a lane's
+  # output or a logic gate, or a route whose resistance binds. Repeaters
+  # split it evenly along the line from its driver to its loads' centre,
+  # one for each multiple of the limit that its slew reaches, at most three,
+  # and inside the column.
+  set column_left 0
+  foreach lane {0 1 2 3} {
+    set column_left [expr { max($column_left, [[[$block findInst u_lane$lane] getBBox] xMax]) }]
+  }
+  set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set report $::env(REPORTS_DIR)/eco_limits_repeaters.rpt
+  report_check_types -max_slew -violators > $report
+  set worst [dict create]
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit slew] } {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      set ratio [expr { $slew / $limit }]
+      if { ![dict exists $worst [$net getName]] || [dict get $worst [$net getName]] < $ratio } {
+        dict set worst [$net getName] $ratio
+      }
+    }
+  }
+  close $stream
+  set repeaters 0
+  dict for {name ratio} $worst {
+    set net [$block findNet $name]
+    if { [$net getSigType] == "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver == "" || [llength $loads] == 0 } {
+      continue
+    }
+    set box [$driver getBBox]
+    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set load_x 0
+    set load_y 0
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      set load_x [expr { $load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads] }]
+      set load_y [expr { $load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads] }]
+    }
+    set count [expr { min(3, int(ceil($ratio)) - 1) }]
+    set source $net
+    for { set index 1 } { $index <= $count } { incr index } {
+      set fraction [expr { double($index) / ($count + 1) }]
+      set x [expr { max($column_left + 500, int($driver_x + $fraction * ($load_x - $driver_x))) }]
+      set y [expr { int($driver_y + $fraction * ($load_y - $driver_y)) }]
+      set repeater [odb::dbInst_create $block $repeater_master eco_repeater$repeaters]
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      set output [odb::dbNet_create $block eco_repeater${repeaters}_net]
+      [$repeater findITerm A] connect $source
+      [$repeater findITerm Y] connect $output
+      lappend touched_nets $source
+      set source $output
+      incr repeaters
+    }
+    if { $source != $net } {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      lappend touched_nets $source
+    }
+  }
+  utl::info FLW 996 "[dict size $worst] nets still over their slew limit, $repeaters repeaters."
+
+  # SETUP AND HOLD
   # Hold is repaired here at the slow corner too, since the earlier leaves
   # above shorten hold paths out of their registers there as well.
-  repair_design -max_wire_length 40 -verbose
   repair_timing -setup -verbose -skip_pin_swap
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 } else {
   # HOLD
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 }
 
@@ -200,7 +322,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-source $::env(TOP_SCRIPTS)/top_keep_out_join.tcl
+# Repair buffers that global route put in a channel move to the column, as
+# in the flow's own repair; none of them joins the keep-out group.
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
