@@ -148,7 +148,7 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
     if { ![dict exists $new_leaves [$best_net getName]] } {
       lassign [$inst getLocation] x y
       set master [[ord::get_db] findMaster [[$leaf getMaster] getName]]
-      set name [$leaf getName]_port[dict size $new_leaves]
+      set name [$leaf getName]_[file tail $::env(RESULTS_DIR)]_port[dict size $new_leaves]
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -232,6 +232,7 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
     set column_left [expr { max($column_left, [[[$block findInst u_lane$lane] getBBox] xMax]) }]
   }
   set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set round_name [file tail $::env(RESULTS_DIR)]
   set report $::env(REPORTS_DIR)/eco_limits_repeaters.rpt
   report_check_types -max_slew -violators > $report
   set worst [dict create]
@@ -280,10 +281,10 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
       set fraction [expr { double($index) / ($count + 1) }]
       set x [expr { max($column_left + 500, int($driver_x + $fraction * ($load_x - $driver_x))) }]
       set y [expr { int($driver_y + $fraction * ($load_y - $driver_y)) }]
-      set repeater [odb::dbInst_create $block $repeater_master eco_repeater$repeaters]
+      set repeater [odb::dbInst_create $block $repeater_master ${round_name}_repeater$repeaters]
       $repeater setLocation $x $y
       $repeater setPlacementStatus PLACED
-      set output [odb::dbNet_create $block eco_repeater${repeaters}_net]
+      set output [odb::dbNet_create $block ${round_name}_repeater${repeaters}_net]
       [$repeater findITerm A] connect $source
       [$repeater findITerm Y] connect $output
       lappend touched_nets $source
