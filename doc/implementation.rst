@@ -211,10 +211,13 @@ of our own (``flow/scripts/lane_clock_tree.tcl``), all of BUFx24:
 - a root buffer at the pin, so that the port drives one input;
 - for ungated registers, middle buffers over leaves of at most 20 clock
   pins, found by halving the registers' spread until the groups are small;
-  on clk_q one buffer more, which brings them level with the gated ones;
+  on clk_q two buffers more, which brings them level with the gated ones;
 - for each clock gate, one buffer beside it, so that the weak ICGx2 drives
-  a single input, and leaves under it, with middle buffers where the gate's
+  no long wire, and leaves under it, with middle buffers where the gate's
   registers spread over much of the lane (the 218-bit shadow register);
+- for leaves on the far side of the SRAMs from their gate, a second buffer
+  beside the gate and no middle buffer, so that the long wire around the
+  SRAMs stands in for that stage and does not load the near leaves' net;
 - for each SRAM clock pin, a buffer of its own off the root, so that the
   SRAM hangs on the register tree and not on a macro tree.
 
@@ -226,9 +229,15 @@ straight lines. The capture group's gate lies west of both SRAMs, and its
 wire must pass south of them, so the two delay buffers that the builder put
 above it came out 47 ps late after routing. A gate west of the SRAMs
 therefore hangs above every delay buffer on its way
-(``flow/scripts/lane_clock_balance.tcl``). Clock wires run on M4 and M5,
-apart from the short drops to the pins, and are estimated with M5's
-resistance, 19 ohm/um, in place of the platform's 51.
+(``flow/scripts/lane_clock_balance.tcl``). Its wire then runs past the tap
+gate, which lies below the SRAMs, and the tap gate's clock pin saw 184 ps of
+slew on it, so a gate below the SRAMs gets a buffer of its own beside the
+driver of that wire. The same script moves any register that the builder's
+clustering left more than 40 um from its leaf buffer to the nearest leaf of
+its branch. One of them (``branch0_d3[9]``) was 50 um away, and its clock
+slew reached 64 ps at TT, against 60 ps. The global router keeps clock
+wires on M4 and M5, and they are estimated with M5's resistance, 19 ohm/um,
+in place of the platform's 51.
 
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean arrival, the scan chains are stitched and
@@ -255,12 +264,19 @@ The lane's clk_s insertion is therefore about 280 ps at SS, of the chip's
 chip's 714 ps. On every path between clk_s and a divided clock the two
 arrivals lie within 78 ps at SS and 54 ps at FF. The SRAM clock pins arrive
 at 131 ps (coefficient) and 184 ps (capture) at SS. clk_q's skew is 104 ps
-at SS, over the 100 ps of the specification: the shadow register's far
-leaves end 47 ps after its near ones, and its clock gate's branch is one
-clock gate deeper than the ungated registers. Middle buffers of four leaves
-under the shadow gate brought it to 98 ps, but the tree builder's clk_s then
-came out with its tap registers, which are port registers, 52 ps from the
-clock's mean against the 44 ps that sign-off allows (lane_route_4).
+at SS in this lane, over the 100 ps of the specification, because its
+ungated registers came first (141 ps) and the shadow register's leaves west
+of the SRAMs last (245 ps). The far leaves' own buffer and the two buffers
+more on the ungated registers bring it to 82 ps at SS and 68 ps at FF, with
+clk_q's mean 2 ps later (lane_route_5, variant ``qskew``). The table above
+and the lane's views in the base variant are still lane_route_3's.
+
+Long clock wires through the strip south of the SRAMs route 30 to 40 ps
+slower than the estimate at the tree, and differently from one run to the
+next, depending on how much of them lands on M2 and M3. The mean of clk_s's
+ungated registers moved by up to 21 ps between runs of the same tree for
+that reason alone, so the port registers of clk_s keep only 6 to 9 ps of the
+44 ps that sign-off allows.
 
 Lane scan chains
 ----------------

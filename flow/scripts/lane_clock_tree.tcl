@@ -66,9 +66,26 @@ proc tree_connect {inputs net} {
     }
 }
 
+# West and east edge of the SRAMs together
+proc sram_extent {block} {
+    set west ""
+    set east ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$west eq "" || [$box xMin] < $west} {
+            set west [$box xMin]
+        }
+        if {$east eq "" || [$box xMax] > $east} {
+            set east [$box xMax]
+        }
+    }
+    return [list $west $east]
+}
+
 # Behind a clock gate a single buffer drives the leaves, so that the gate,
-# which is weak, sees one input. A gate whose registers spread over much of
-# the lane gets middle buffers under that buffer as well.
+# which is weak, sees no long wire. A gate whose registers spread over much
+# of the lane gets middle buffers under that buffer as well.
 proc build_gate_branch {gate prefix leaf_sinks middle_fanout} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -76,16 +93,45 @@ proc build_gate_branch {gate prefix leaf_sinks middle_fanout} {
     set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     regsub -all {[^A-Za-z0-9]+} [$gate getName] _ stem
     set leaves [tree_level $block $master $sinks ${prefix}_${stem}_leaf $leaf_sinks]
-    if {[llength $leaves] > $middle_fanout} {
-        set leaves [tree_level $block $master $leaves ${prefix}_${stem}_middle $middle_fanout]
-    }
     set gate_box [$gate getBBox]
+
+    # FAR LEAVES
+    # A leaf on the other side of the SRAMs from its gate is reached by a
+    # wire around them, through the strip south of them, some 130 um long.
+    # Under a middle buffer shared with near leaves, such leaves of the shadow
+    # register's gate came out 45 ps after the near ones (lane_route_3). They
+    # hang on a buffer of their own beside the gate instead, without a middle
+    # buffer, so that the long wire takes the place of that stage and does
+    # not load the near leaves' net.
+    lassign [sram_extent $block] sram_west sram_east
+    set far {}
+    set near {}
+    foreach leaf $leaves {
+        set x [lindex [tree_centre $leaf] 0]
+        if {$sram_west ne "" && (([$gate_box xMin] > $sram_east && $x < $sram_west) ||
+                                 ([$gate_box xMax] < $sram_west && $x > $sram_east))} {
+            lappend far $leaf
+        } else {
+            lappend near $leaf
+        }
+    }
+    if {[llength $far]} {
+        set far_buffer [tree_buffer $block $master clkbuf_${prefix}_${stem}_far [$gate_box xMin] [$gate_box yMin]]
+        set far_net [tree_net $block clknet_${prefix}_${stem}_far]
+        [$far_buffer findITerm A] connect $gated_net
+        [$far_buffer findITerm Y] connect $far_net
+        tree_connect $far $far_net
+    }
+
+    if {[llength $near] > $middle_fanout} {
+        set near [tree_level $block $master $near ${prefix}_${stem}_middle $middle_fanout]
+    }
     set gate_buffer [tree_buffer $block $master clkbuf_${prefix}_${stem}_drive [$gate_box xMax] [$gate_box yMin]]
     set gate_net [tree_net $block clknet_${prefix}_${stem}_drive]
     [$gate_buffer findITerm A] connect $gated_net
     [$gate_buffer findITerm Y] connect $gate_net
-    tree_connect $leaves $gate_net
-    puts "lane_clock_tree: [$gate getName] drives [llength $leaves] buffers for [llength $sinks] registers"
+    tree_connect $near $gate_net
+    puts "lane_clock_tree: [$gate getName] drives [llength $near] buffers and [llength $far] far leaves for [llength $sinks] registers"
 }
 
 # A root buffer at the pin drives the clock gates, the middle buffers of the
@@ -133,12 +179,14 @@ proc build_clock_tree {port_name leaf_sinks middle_fanout} {
     tree_connect [tree_level $block $master $srams ${port_name}_sram 1] $root_net
 
     # UNGATED REGISTERS
-    # Where the clock has gates, the ungated registers take one buffer more,
-    # which brings them level with the gated ones.
+    # Where the clock has gates, the ungated registers take two buffers more,
+    # which brings them level with the gated ones. With one, they were the
+    # earliest registers of clk_q, 14 ps before the earliest gated branch.
     set leaves [tree_level $block $master $registers ${port_name}_leaf $leaf_sinks]
     set middles [tree_level $block $master $leaves ${port_name}_middle $middle_fanout]
     if {[llength $gates]} {
         set middles [tree_level $block $master $middles ${port_name}_trunk $middle_fanout]
+        set middles [tree_level $block $master $middles ${port_name}_lead $middle_fanout]
     }
     tree_connect $middles $root_net
     puts "lane_clock_tree: $port_name root drives [llength $gates] clock gates, [llength $srams] SRAMs and [llength $middles] middle buffers for [llength $leaves] leaves and [llength $registers] registers"
