@@ -32,7 +32,7 @@ CHECK_ALIGNMENT_LIMIT   ?= 100
 CHECK_SLVT_LIMIT        ?= 32
 
 .PHONY: checks check-inputs check-flat-timing check-divider check-clock-tree check-vt check-four-state \
-        check-four-state-rtl check-four-state-netlist check-scan check-latency
+        check-four-state-rtl check-four-state-netlist check-scan check-latency check-utilization
 
 # INPUTS
 $(CHECK_INPUTS)/brc_lane_%.v $(CHECK_INPUTS)/brc_lane_%.spef &: $(CHECK_LANE_RESULTS)/%.odb
@@ -124,10 +124,19 @@ check-scan: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 check-latency: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(ROOT)/scripts/check_latency_netlist.sh $(CHECK_DIR)/latency $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
+# UTILIZATION
+# The lane through its floorplan rules, whose bounds from the tree on allow
+# for the clock and hold buffers, and the top against its 52%.
+check-utilization:
+	$(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) lane-rules \
+	    LANE_FLOW_ODB=$(CHECK_LANE_RESULTS)/$(CHECK_LANE_STAGE).odb
+	UTIL_DB=$(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb UTIL_TARGET=52 \
+	    openroad -exit -no_init $(ROOT)/scripts/top_utilization.tcl
+
 # ALL
 # Every check runs, failing or not, and the summary names the ones that
 # failed.
-CHECK_ALL = check-vt check-four-state check-scan check-latency check-flat-timing check-divider check-clock-tree
+CHECK_ALL = check-vt check-utilization check-four-state check-scan check-latency check-flat-timing check-divider check-clock-tree
 
 checks:
 	@failed=""; \

@@ -249,8 +249,10 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
   close $stream
   set repeaters 0
   dict for {name ratio} $worst {
+    # The clock trees are left alone. The trees of test_mode and scan_en are
+    # no clocks, though the tree script marks their nets as such.
     set net [$block findNet $name]
-    if { [$net getSigType] == "CLOCK" } {
+    if { [$net getSigType] == "CLOCK" && ![string match "test_mode*" $name] && ![string match "scan_en*" $name] } {
       continue
     }
     set driver ""
