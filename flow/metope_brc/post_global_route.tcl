@@ -9,21 +9,10 @@ proc route_again {} {
   estimate_parasitics -global_routing
 }
 
-# Repair runs again on each new route until it finds no slew or
-# capacitance miss, and keeps 20% in hand for detailed routing, whose
-# extracted wires came out some 10% longer than the global route's.
 estimate_parasitics -global_routing
-for { set round 1 } { $round <= 4 } { incr round } {
-  set slew_misses [sta::max_slew_violation_count]
-  set cap_misses [sta::max_capacitance_violation_count]
-  utl::info FLW 981 "Repair round $round: $slew_misses slew and $cap_misses capacitance misses before repair."
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  if { [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && $round > 1 } {
-    break
-  }
-  detailed_placement
-  route_again
-}
+repair_design_helper
+detailed_placement
+route_again
 
 repair_timing_helper
 detailed_placement
