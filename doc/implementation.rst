@@ -684,11 +684,12 @@ bring them back to the column, at their own height. The stock incremental
 route of their nets did not end, so our own script
 (``flow/metope_brc/post_global_route.tcl``) repairs slew and capacitance,
 then setup and slow-corner hold, and routes the whole design again after
-each. Each new route changes the detours, so slew repair runs again on it,
-up to four rounds, and keeps 20% of the slew and capacitance limits in
-hand. Extraction gives those nets about 0.47 fF for each micron of their
-straight length, nearly three times the platform's estimate of 0.17 fF,
-which only a global route reflects. Hold at the fast corner and in shift mode is repaired
+each. Each new route changes the detours, so the last route again shows
+some misses. Repair rounds on each new route took them from 202 to 58 but
+overflowed the route after the fourth (run record top_grt_3), so the flow
+keeps one round and leaves the rest to the ECO rounds below. Extraction
+gives those nets about 0.47 fF for each micron of their straight length,
+nearly three times the platform's estimate of 0.17 fF. Hold at the fast corner and in shift mode is repaired
 only after the tree, on placement parasitics, and measured again on the
 routed design's SPEF. Guides read back into a session of one corner gave
 some routed clock nets no wire at all, so global route is judged by its
