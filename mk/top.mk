@@ -77,6 +77,7 @@ top-eco:
 	@test -f $(TOP_ECO_SOURCE)/6_final.odb || { echo "top-eco: no routed database in $(TOP_ECO_SOURCE)"; exit 1; }
 	mkdir -p $(TOP_RESULTS) $(TOP_OBJECTS)/$(TOP_VARIANT)
 	cp -a $(TOP_OBJECTS)/$(TOP_ECO_FROM)/. $(TOP_OBJECTS)/$(TOP_VARIANT)/
+	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_RESULTS)/
 	cp $(TOP_ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	TOP_ECO_INPUT=$(TOP_ECO_SOURCE)/6_final.odb TOP_ECO_SPEF=$(TOP_ECO_SOURCE)/6_final.spef \
@@ -89,13 +90,14 @@ top-eco:
 # since the first one's repeaters leave some nets over their limit once
 # they are routed, then one at the fast corner. eco3 is the top that is
 # signed off and handed over.
-TOP_FINAL_VARIANT = eco3
+TOP_ECO_PREFIX   ?= eco
+TOP_FINAL_VARIANT = $(TOP_ECO_PREFIX)3
 TOP_ECO_MAKE = $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) top-eco
 
 top-eco-rounds:
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=base TOP_VARIANT=eco1 TOP_ECO_CORNER=slow
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=eco1 TOP_VARIANT=eco2 TOP_ECO_CORNER=slow
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=eco2 TOP_VARIANT=eco3 TOP_ECO_CORNER=fast
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=base TOP_VARIANT=$(TOP_ECO_PREFIX)1 TOP_ECO_CORNER=slow
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)1 TOP_VARIANT=$(TOP_ECO_PREFIX)2 TOP_ECO_CORNER=slow
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)2 TOP_VARIANT=$(TOP_ECO_PREFIX)3 TOP_ECO_CORNER=fast
 
 # The top's GDS takes the lane's as it stands in the lane flow's results.
 top-gds:

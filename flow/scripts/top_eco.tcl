@@ -44,6 +44,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# INCREMENTAL ROUTE
+# It starts before any edit, so that it routes every net that an edit makes.
+# A leaf net made before it stayed open in the first trial of three rounds.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
 # Arrival of the rising edge at an instance pin, in ps.
 proc arrival {iterm} {
   set name [string map {\\ ""} [[$iterm getInst] getName]]
@@ -168,11 +176,6 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
 
 }
 
-# INCREMENTAL ROUTE
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-remove_fillers
-global_route -start_incremental
 
 if { $::env(TOP_ECO_CORNER) == "slow" } {
   # SLEW AND CAPACITANCE
@@ -325,8 +328,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Repair buffers that global route put in a channel move to the column, as
-# in the flow's own repair; none of them joins the keep-out group.
+# Hold buffers on the band inputs stand in the west strip and join the
+# keep-out group, or legalization moves them 140 um into the column (17
+# setup misses on the band inputs in the first trial). Repeaters and leaves
+# stand in the column.
+source $::env(TOP_SCRIPTS)/top_keep_out_join.tcl
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
