@@ -86,11 +86,18 @@ target                   runs                                            report
 ``check-divider``        ``check_divider_alignment.tcl``, func, SS, FF   ``build/checks/divider_alignment``
 ``check-clock-tree``     ``check_clock_tree.tcl``, func, SS and FF       ``build/checks/clock_tree``
 ``check-vt``             ``check_vt_share.py`` on both netlists          printed
+``check-utilization``    ``lane-rules`` on the lane's database, then     printed
+                         ``top_utilization.tcl`` on the top's
 ``check-four-state``     ``check_four_state.sh``, RTL, then netlists     ``build/checks/four_state``
 ``check-scan``           ``top_scan_sim.sh``, shift through 20 chains    ``build/checks/scan``
 ``check-latency``        ``check_latency_netlist.sh``, RTL, then         ``build/checks/latency``
                          netlists
 =======================  ==============================================  ==================================
+
+On a routed top with one open clock net (run record top_eco_2), the flat
+timing stopped at once with ``1 drivers on a net are not fully annotated``,
+as it should. The top's utilization check fails on the routed top
+(56.7% against 52 +/- 3 points, checks_4), and stays as written.
 
 Before routing, ``CHECK_LANE_STAGE`` and ``CHECK_TOP_STAGE`` name the
 database of each level (``4_cts``, ``3_place``), and

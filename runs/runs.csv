@@ -32,3 +32,5 @@ lane_signoff_4,brc_lane,signoff,0.0194,,0.0075,0,0,3761.3,27219,build/signoff_la
 top_route_2,metope_brc,signoff,-0.0380,,-0.0010,0,0,1125,,first routed top; build signoff/metope_brc: 22 passed; failed structure equiv rtl crossings (configuration) slack electrical (194 slew) clocks (port skew 62.9 ps) record
 lane_route_5,brc_lane,route,0.0502,0.0,0.0064,0,0,3752.5,27080,variant qskew; far shadow leaves on a buffer of their own; ungated clk_q two buffers deeper; tap gate on a buffer of its own; branch0_d3[9] on a nearer leaf; clk_q skew 82.2 ps SS 67.5 ps FF; sign-off fails only record
 top_grt_3,metope_brc,global route,,,,16,,,,variant r5: four repair rounds after global route; slew misses 202 to 58 before the last round; overflow 16 after it; 79 min; reverted to one round
+top_eco_2,metope_brc,eco,-0.3631,,-0.0013,0,0,,,first trial of three rounds (trial1-3): slew 194 to 41 pins; one open leaf net; band-input hold buffers moved into the column cost setup; not adopted
+top_eco_3,metope_brc,signoff,0.0065,,0.0054,0,0,1150.3,,eco3: three ECO rounds on top_route_2; build signoff/metope_brc: 28 passed; fails electrical (13 slew pins, worst 648 ps); recorded

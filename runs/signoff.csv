@@ -14,3 +14,20 @@ brc_lane,setup_slack_ns,0.019355
 brc_lane,synth_cells,24919
 brc_lane,timed_endpoints,12488
 brc_lane,wire_length_um,130420
+metope_brc,bench_latency_acq_cycles,20
+metope_brc,bench_latency_trig_cycles,18
+metope_brc,bench_samples_per_cycle,4
+metope_brc,cell_area_um2,1150.27
+metope_brc,core_area_um2,38519.2
+metope_brc,die_area_um2,38599.4
+metope_brc,excepted_endpoints,337
+metope_brc,exceptions,15
+metope_brc,hold_slack_ns,0.005448
+metope_brc,max_delays_ns,13.5556
+metope_brc,output_rate_gsps,4.49999
+metope_brc,period_ns,0.88889
+metope_brc,power_mw,64.4564
+metope_brc,setup_slack_ns,0.006477
+metope_brc,synth_cells,7277
+metope_brc,timed_endpoints,4120
+metope_brc,wire_length_um,168590

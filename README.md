@@ -11,65 +11,84 @@ acquisition port (clk_q, sixteen samples a word). Each lane holds a 64 x 256
 coefficient SRAM (64 sets, switched at frame boundaries over APB) and a
 256 x 64 capture SRAM.
 
-![placed top](runs/top_place_3.png)
+![routed top](runs/top_eco_3_routing.png)
 
-The placed top: four lanes on the west, the top's logic column on the east
-(run top_place_3).
+The routed top: four lanes on the west, the top's logic column on the east,
+and the column's vertical nets on M7 over the lanes' east third (run
+top_eco_3, picture written by the flow's final report).
 
 ## Status
 
-The design is placed at full size at both levels and meets its clocks at
-placement. It is not signed off. The lane is routed to GDS with its views,
-and its whole sign-off run fails only the record check, which needs a
-recorded row (lane_route_3). Its clk_q skew is 103.9 ps at SS, over the
-100 ps target. The top's clock tree is built on the routed lane's views
-(top_cts_2) and its routing is under way. The whole-design checks ran on
-the routed lane and the top's clock tree with estimated top parasitics
-(checks_1).
+The design is not signed off. Both levels are routed to GDS at full size,
+and the first full pass has run: the whole sign-off at both levels in both
+modes, and our own checks on the routed design.
+
+- The lane signs off: SIGNOFF PASS with 27 checks (lane_signoff_4, routed
+  database lane_route_3). Its clk_q skew of 103.9 ps at SS is over the
+  100 ps target; the lane clock scripts at this commit bring it to 82.2 ps
+  (lane_route_5), a lane that the top has not been rebuilt on yet.
+- The top is routed on lane_route_3's views (top_route_2) and then repaired
+  by three ECO rounds on the routed database (variant `eco3`). Its misses
+  stand in `signoff/pending` with their figures (top_eco_3).
+- Whole-design checks on the routed design: see the table below
+  (checks_4).
+- The RTL is frozen at de47ca7 (`runs/rtl_freeze.rst`).
 
 | item | state |
 |---|---|
-| specification, interface, design review | written (`doc/`) |
-| reference model, Farrow check at TAPS 3 to 6 | passes (`make model-check`) |
-| RTL, both levels, TAPS 5 | complete, bench passes |
-| bench, coverage and mutants, both levels | pass (bench_2); coverage 99.7% of lines and 99.2% of branches at the top, 100% in the lane; mutants 29/30 and 20/20 (control) at the top, 30/30 and 17/20 in the lane |
-| lane placed | meets clk_s by +146 ps at SS, ideal clocks (lane_place_3) |
-| top placed on a lane abstract | meets every clock (top_place_3), global route without overflow (top_place_2) |
-| whole-design checks (flat timing, clock tree, divider alignment, SLVT, four-state) | written; first run on estimated top parasitics misses FF hold, clk_q skew and alignment at SS (checks_1) |
-| lane clock tree, routing, GDS, views, sign-off | routed; 27 sign-off checks pass, record fails; clk_s setup +19.4 ps at SS, hold +7.5 ps at FF; IR drop 0.47%; DRC and LVS clean (lane_route_3) |
-| top clock tree, routing, GDS, sign-off | tree built (top_cts_2); routing under way, not landed |
+| specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
+| RTL, both levels, TAPS 5 | frozen at de47ca7 |
+| bench, coverage and mutants, both levels | pass (bench_2, and in CI) |
+| lane: route, GDS, LEF and Liberty for three corners | done; SIGNOFF PASS (lane_signoff_4) |
+| top: route, GDS with the lanes, three ECO rounds | done; 28 checks pass, slew fails and is pending (top_eco_3) |
+| whole-design checks on the routed design | run (checks_4); flat timing, divider alignment, skew and top utilization miss |
+| scan shift through all 20 chains, netlist latency | pass (checks_4) |
+| `make signoff` from a clean checkout | written; its steps were run one by one in this pass, not as one command |
 | phase-marker timing against a clk_s capture (review case R12) | open, see `doc/design_review.rst` |
+
+Known weaknesses, besides the pending misses:
+
+- Mutants that survive without a test: top 10, lane 92, 96 and 107 (the
+  lane's three change registers that no lane port shows in the bench's
+  runs).
+- The lane was built by the lane clock scripts of 5f5833f; this commit's
+  scripts build lane_route_5, whose views the top has not been built on.
+- The SRAMs have typical-only views, so their timing, power and IR drop are
+  estimates.
+- Sign-off reads no slew limit on the lanes' input pins, so the top's
+  `ctl_frame` broadcast, with over 1 ns of slew there, passes sign-off and
+  shows only in flat timing.
 
 ## Targets and results
 
-Figures are from the run named beside them. Placed timing uses ideal clocks
-at SS with 5% derates and the setup uncertainty. The SRAMs have typical-only
-views, so every path through them is an estimate with a 10% derate. The
-checks_1 figures are flat figures on the routed lane and the top's clock
-tree with placement-estimated parasitics for the top, so they are estimates
-too.
+Figures are from the run named beside them. The SRAMs have typical-only
+views, so every path through them, and power and IR drop, are estimates
+with a 10% derate on their timing. Flat figures combine the top's and four
+lanes' netlists with both extracted SPEFs.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle | bench `workload` |
-| latency, west port to trigger port | at most 20 clk_s cycles | 18 | bench `latency` |
-| latency, west port to acquisition port | at most 24 clk_s cycles | 20 | bench `latency` |
-| lane clk_s setup, placed | within 5% of the period (-44 ps) | +146 ps | lane_place_3 |
-| lane clk_h / clk_q setup, placed | within 5% | +462 / +499 ps | lane_place_3 |
-| top clk_s / clk_h / clk_q / pclk setup, placed | within 5% | +81 / +704 / +669 / +5400 ps | top_place_3 |
-| lane utilization | 58% | 57.9% | lane_place_3 |
-| top utilization | 52% | 52.1% | top_place_3 |
+| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | top_eco_3 (bench `workload`) |
+| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | bench `latency` / checks_4 |
+| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | bench `latency` / checks_4 |
+| lane setup at SS / hold at FF, both modes | not negative | +19.4 / +7.5 ps | lane_signoff_4 |
+| top setup at SS / hold at FF, both modes (lane views) | not negative | +6.5 / +5.4 ps | top_eco_3 |
+| flat timing, func SS setup | not negative | -115.4 ps (84 endpoints, `ctl_frame` into the lanes) | checks_4 |
+| flat timing, hold, func SS / func FF / shift FF | not negative | -1.3 / -8.0 / -1.3 ps (lane 0 scan paths into clk_q) | checks_4 |
+| slew, top at SS | at most 320 ps | 13 pins over, worst 648 ps | top_eco_3 |
+| clock skew per domain (flat, SS) | at most 100 ps | clk_s 103.6, clk_h 68.0, clk_q 123.8 ps | checks_4 |
+| insertion delay from the die pin (flat, SS) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 535.7, clk_h 527.9, clk_q 617.9 ps (late arrival) | checks_4 |
+| divider alignment at crossings, SS | at most 100 ps | +116.2 / -107.2 ps | checks_4 |
+| lane clk_q skew at SS | at most 100 ps | 103.9 ps (82.2 ps with this commit's lane scripts) | lane_route_3 (lane_route_5) |
+| lane utilization | 58% | 57.9% placed, 62.6% routed | lane_place_3, checks_4 |
+| top utilization | 52% | 52.1% placed, 56.7% routed | top_place_3, checks_4 |
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
-| SLVT share | at most 32% of cells | 9.3% (lane) | lane_place_3 |
+| SLVT share | at most 32% of cells | 9.0% lane, 15.6% top, 9.5% whole design | checks_4 |
+| static IR drop, lane / top | 1% / 2% (3% shared) | 0.47% / 1.98% (VDD), 1.50% (VSS) | lane_signoff_4 / top_eco_3 |
+| DRC, LVS, both levels | clean | pass | lane_signoff_4, top_eco_3 |
+| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | lane_signoff_4 / top_eco_3 |
 | lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | lane_place_3 |
-| top size | planned 11,000 cells | 7,281 cells | top_floorplan_1 |
-| clock skew per domain, SS / FF (estimate) | at most 100 ps | clk_s 80 / 70, clk_h 52 / 26, clk_q 109 / 92 ps | checks_1 |
-| insertion delay from the die pin, SS (estimate) | 595 ps clk_s, 714 ps clk_h and clk_q | 526, 503, 594 ps | checks_1 |
-| divider alignment at crossings, SS / FF (estimate) | at most 100 ps | 114 / 63 ps | checks_1 |
-| flat hold, func and shift at FF (estimate) | not negative | -2.8 ps (func), -16.7 ps (shift) | checks_1 |
-| lane static IR drop, DRC, LVS | 1%, clean | 0.47%, 0 markers, LVS passes | lane_route_3 |
-| lane clk_q skew at SS | at most 100 ps | 103.9 ps | lane_route_3 |
-| top IR drop, DRC, LVS, routed timing | 2%, clean | not measured yet | - |
+| top size | planned 11,000 cells | 7,277 cells synthesized | top_eco_3 |
 
 ## Tools
 
@@ -84,7 +103,8 @@ only). None of them is copied into the repository.
     bash .ci/run
 
 `.ci/run` checks that the tools are present, installs missing Debian basics
-and runs `make ci`, which takes about 14 minutes on a clean clone on this machine:
+and runs `make ci`, which takes about 16 minutes on a clean clone on this
+machine:
 
 - `make model-check`: the model's own cases and the Farrow symmetry check
   against direct convolution at TAPS 3, 4, 5 and 6;
@@ -97,22 +117,35 @@ and runs `make ci`, which takes about 14 minutes on a clean clone on this machin
 - `make top-early`: the top's synthesis and the early sign-off of its
   constraints.
 
+## Full rebuild
+
+`make signoff` rebuilds both levels from a clean checkout: the lane to GDS
+and its views, the top on them to GDS with its three ECO rounds
+(`make top-eco-rounds`), then the sign-off command at both levels and our
+own checks (`make checks`: flat timing, divider alignment, clock skew and
+insertion, utilization, SLVT share, four-state run, scan shift through all
+20 chains, netlist latency). It takes some hours and runs outside CI.
+`make handoff` then gathers the hand-off views in `build/handoff/`: the
+lane's LEF, Liberty for three corners, GDS, netlist and SPEF, and the top's
+GDS, netlist, SPEF and constraints by mode. In this pass the steps of
+`make signoff` were run one by one, as named in the run records, and not
+as one command.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, implementation notes |
+| `doc/` | specification, interface, design review, implementation notes, own checks |
 | `rtl/` | Verilog, one module per file |
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | bit-exact reference model and its checks |
 | `tests/cases/` | generated test inputs and expected outputs, with their generator |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench and the lane-port bench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configurations and hook scripts |
+| `flow/` | ORFS configurations, hook scripts and the top's ECO stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations and the locked limits |
-| `runs/` | run table (`runs.csv`) and run records with pictures |
-| `mk/` | Make targets of the lane and top flows |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `runs/` | run table (`runs.csv`), sign-off record and run records with pictures |
+| `mk/` | Make targets of the flows, the checks and the full rebuild |
 
-The build folder `build/` is not committed. `make lane-place` and
-`make top-place` rebuild the placed databases from the committed files.
+The build folder `build/` is not committed.
