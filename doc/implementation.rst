@@ -325,15 +325,17 @@ which write_timing_model would count into every arc, and with ``scan_en``
 free, so that the scan arcs are in the views. The divider delay is left
 out, because it belongs to the top.
 
-====================================================  ==========================
-file (in ``build/brc_lane/results/asap7/brc_lane/base``)  content
-====================================================  ==========================
-``brc_lane.lef``                                      abstract, as generate_abstract writes it
-``brc_lane_slow.lib``                                 Liberty at SS
-``brc_lane_typical.lib``                              Liberty at TT
-``brc_lane_fast.lib``                                 Liberty at FF
-``6_final.gds``                                       layout
-====================================================  ==========================
+The files lie in ``build/brc_lane/results/asap7/brc_lane/base``:
+
+========================  ========================================
+file                      content
+========================  ========================================
+``brc_lane.lef``          abstract, as generate_abstract writes it
+``brc_lane_slow.lib``     Liberty at SS
+``brc_lane_typical.lib``  Liberty at TT
+``brc_lane_fast.lib``     Liberty at FF
+``6_final.gds``           layout
+========================  ========================================
 
 Lane checks
 -----------

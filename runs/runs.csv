@@ -34,3 +34,4 @@ lane_route_5,brc_lane,route,0.0502,0.0,0.0064,0,0,3752.5,27080,variant qskew; fa
 top_grt_3,metope_brc,global route,,,,16,,,,variant r5: four repair rounds after global route; slew misses 202 to 58 before the last round; overflow 16 after it; 79 min; reverted to one round
 top_eco_2,metope_brc,eco,-0.3631,,-0.0013,0,0,,,first trial of three rounds (trial1-3): slew 194 to 41 pins; one open leaf net; band-input hold buffers moved into the column cost setup; not adopted
 top_eco_3,metope_brc,signoff,0.0065,,0.0054,0,0,1150.3,,eco3: three ECO rounds on top_route_2; build signoff/metope_brc: 28 passed; fails electrical (13 slew pins, worst 648 ps); recorded
+checks_4,metope_brc,checks,-0.1154,-1.7087,-0.0080,,,,,whole design on lane_route_3 and eco3 with joined extracted SPEF; fails flat timing (ctl_frame setup; lane scan hold), divider alignment SS 116.2 ps, skew clk_s 103.6 clk_q 123.8 ps, top utilization 56.7%; passes SLVT, four-state, scan, latency 18/20, insertion

@@ -1,5 +1,5 @@
 top_eco_3: the ECO rounds with their faults mended, and the top's sign-off
-=========================================================================
+==========================================================================
 
 ``make top-eco-rounds`` ran again on top_route_2 with the incremental route
 started before any edit and the band inputs' hold buffers in the keep-out
