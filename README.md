@@ -48,11 +48,11 @@ modes, and our own checks on the routed design.
 
 Known weaknesses, besides the pending misses:
 
-- Mutants that survive without a test: top 10, lane 92, 96 and 107 (the
-  lane's three change registers that no lane port shows in the bench's
-  runs).
-- The lane was built by the lane clock scripts of 5f5833f; this commit's
-  scripts build lane_route_5, whose views the top has not been built on.
+- Mutants that survive without a test: top 10, lane 92, 96 and 107. The
+  lane's three change registers whose effect no bench run brings to a port.
+- The signed-off lane was built by the lane clock scripts of fb6c5a1; this
+  commit's scripts build lane_route_5, whose views the top has not been
+  built on, so `make signoff` would now rebuild the lane that way.
 - The SRAMs have typical-only views, so their timing, power and IR drop are
   estimates.
 - Sign-off reads no slew limit on the lanes' input pins, so the top's
