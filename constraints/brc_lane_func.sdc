@@ -20,7 +20,7 @@ foreach clock {clk_s clk_h clk_q} {
 # corner at a time and take its delay. The flow holds both corners in one
 # session and takes the fast corner's, because hold across the domains binds
 # there, while setup across them has some 200 ps to spare at the slow corner.
-set divider_delay [dict create slow 120 typical 85 fast 65]
+set divider_delay [dict create slow 90 typical 65 fast 50]
 set divider_role fast
 foreach name {SIGNOFF_ROLE LANE_CORNER} {
     if {[info exists ::env($name)]} {
@@ -53,10 +53,15 @@ if {![info exists ::env(LANE_SCAN_EN_FREE)]} {
 }
 
 # PORT ELECTRICAL
-# The lane's views are written without the driver, because write_timing_model
-# would count it into every arc.
+# The top drives each clock pin from a BUFx12f tap buffer. With the data
+# ports' BUFx2 on them as well, clk_s reached the registers some 40 ps later
+# than in flat timing and clk_q some 20 ps later, which hid up to 16 ps of
+# hold on clk_s to clk_q paths and 38 ps of divider alignment. The lane's
+# views are written without drivers, because write_timing_model would count
+# them into every arc.
 if {![info exists ::env(LANE_VIEWS)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {clk_s clk_h clk_q}]
 }
 set_load 5 [all_outputs]
 

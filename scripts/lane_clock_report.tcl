@@ -46,7 +46,7 @@ proc arrival {pin} {
 }
 
 proc source_latency {clock} {
-    set divider [dict create slow 120 typical 85 fast 65]
+    set divider [dict create slow 90 typical 65 fast 50]
     return [expr {$clock eq "clk_s" ? 0.0 : [dict get $divider $::env(LANE_CORNER)]}]
 }
 

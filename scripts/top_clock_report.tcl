@@ -13,7 +13,7 @@ set insertion_limit {clk_s 595 clk_h 714 clk_q 714}
 set skew_limit 100.0
 set alignment_limit 100.0
 # The divider delay that the lanes' constraints take at each corner
-set lane_divider_delay {slow 120 fast 65}
+set lane_divider_delay {slow 90 fast 50}
 set failures {}
 
 # LANE VIEWS

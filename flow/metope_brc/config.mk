@@ -91,9 +91,12 @@ export POST_CTS_TCL           = $(TOP_ROOT)/flow/metope_brc/post_cts.tcl
 export TOP_SDC_FILE           = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The lanes' constraints take clk_h and clk_q at their pins 120 ps after
+# The lanes' constraints take clk_h and clk_q at their pins 90 ps after
 # clk_s at the slow corner, so the top's divided clocks are held to that.
-export TOP_DIVIDER_DELAY = 120
+# The figure is the divider's own lag with its SLVT cells (see
+# top_clock_gen.tcl) and a few ps to spare, so that the root chains can
+# meet it.
+export TOP_DIVIDER_DELAY = 90
 
 # Timing repair after a tree with a non-default rule can stop with ODB-0445.
 # Left to itself the tree builder made pclk's 87 registers a tree of 23

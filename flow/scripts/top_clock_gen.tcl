@@ -4,6 +4,39 @@
 # The clk_s trunk reaches it from the middle channel. Ten sites at each end
 # of the rows are left for the end taps.
 set block [ord::get_db_block]
+
+# DIVIDER DRIVE
+# Each divided clock leaves its divider flop through an inverter to the
+# bypass mux. In the first routed top that flop and inverter (SDFHx1 and
+# INVx1, regular Vt) took 90 ps of the 127 ps from the flop's clock pin to
+# the mux output at SS, all of it added to the divided clocks' lag behind
+# clk_s at the lanes' pins. The strongest scan flop and an INVx4, both SLVT,
+# took 37 ps off that lag at SS and 14 ps at FF in the same database. They
+# cannot be made dont_touch, since scan stitching reconnects the flops, so
+# the clock tree script checks that repair has left them as they are.
+set divider_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+set divider_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+foreach clock {h q} {
+  set mux [$block findInst u_clock_gen.u_mux_$clock.u_mux]
+  set flop ""
+  foreach inst [$block getInsts] {
+    if { [string match "u_clock_gen.divide_${clock}*" [$inst getName]] } {
+      set flop $inst
+    }
+  }
+  if { $mux == "NULL" || $flop == "" } {
+    utl::error FLW 905 "No divider flop or bypass mux for clk_$clock."
+  }
+  set inverter [[[$mux findITerm A1] getNet] getFirstDriverInst]
+  if { $inverter == "NULL" || ![string match "INV*" [[$inverter getMaster] getName]]
+       || [[[$inverter findITerm A] getNet] getFirstDriverInst] != $flop } {
+    utl::error FLW 906 "clk_$clock's mux input is not an inverter behind [$flop getName]."
+  }
+  $flop swapMaster $divider_flop
+  $inverter swapMaster $divider_inverter
+  utl::info FLW 907 "clk_$clock: [$flop getName] is SDFHx4 and [$inverter getName] INVx4, both SLVT."
+}
+
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set column_left 0
 foreach lane {0 1 2 3} {

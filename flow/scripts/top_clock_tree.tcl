@@ -1,6 +1,18 @@
 set block [ord::get_db_block]
 set ::tree_block $block
 
+# DIVIDER DRIVE
+# The clock generator script chose these cells at the floorplan.
+foreach clock {h q} {
+  set inverter [[[[$block findInst u_clock_gen.u_mux_$clock.u_mux] findITerm A1] getNet] getFirstDriverInst]
+  set flop [[[$inverter findITerm A] getNet] getFirstDriverInst]
+  foreach {inst master} [list $flop SDFHx4_ASAP7_75t_SL $inverter INVx4_ASAP7_75t_SL] {
+    if { [[$inst getMaster] getName] != $master } {
+      utl::error FLW 966 "[$inst getName] is [[$inst getMaster] getName], not $master, before the tree."
+    }
+  }
+}
+
 # BUFFERS
 proc tree_master {name} {
   set master [[ord::get_db] findMaster $name]
