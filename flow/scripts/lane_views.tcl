@@ -38,6 +38,29 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $directory
 set liberty $directory/brc_lane_$corner.lib
 write_timing_model -library_name brc_lane_$corner -cell_name brc_lane $liberty.part
+
+# SLEW LIMIT
+# write_timing_model gives the pins no slew limit, so the top's repair and
+# sign-off would let its nets reach the lane with any slew, and the first
+# routed top brought ctl_frame and the configuration bits there with up to
+# 1.3 ns. Every lane pin meets kit cells inside, so the view takes the kit's
+# 320 ps (time unit 1 ps in both): on each signal input, and as the library
+# default, which OpenSTA applies to outputs only.
+set stream [open $liberty.part]
+set text [read $stream]
+close $stream
+if {![regsub {\n(\s*)time_unit\s*:\s*"1ps"\s*;} $text "&\n\\1default_max_transition : 320;" text]} {
+    error "lane_views: no 1ps time_unit line in $liberty.part"
+}
+set inputs [regsub -all {(\n\s*pin\("([^"]+)"\) \{\n(\s*)direction : input;)} $text "\\1\n\\3max_transition : 320;" text]
+regsub -all {(\n\s*pin\("(VDD|VSS)"\) \{\n\s*direction : input;)\n\s*max_transition : 320;} $text {\1} text
+if {$inputs == 0} {
+    error "lane_views: no input pin found in $liberty.part"
+}
+puts "lane_views: 320 ps slew limit on [expr {$inputs - 2}] input pins"
+set stream [open $liberty.part w]
+puts -nonewline $stream $text
+close $stream
 file rename -force $liberty.part $liberty
 puts "lane_views: wrote $liberty"
 

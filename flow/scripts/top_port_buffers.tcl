@@ -104,7 +104,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if { $chosen == "" } {
-    utl::error FLW 934 "The west strip has no room for the buffer of $port."
+    utl::error FLW 934 "The west strip has no room for the buffer of $port ([[$buffer getMaster] getName], [ord::dbu_to_microns $width] um)."
   }
   set x [dict get $free_left $chosen]
   $buffer setOrient [dict get $orient $chosen]
