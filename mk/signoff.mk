@@ -1,6 +1,6 @@
 # FULL REBUILD AND SIGN-OFF
 # make signoff builds the lane to GDS and its views, the top on those views
-# to GDS with its two ECO rounds, then runs the sign-off command at both
+# to GDS with its three ECO rounds, then runs the sign-off command at both
 # levels and our own checks on the last round.
 # A failed build step stops the run, since every later step reads its
 # results. A failed check does not, and the summary names every step that

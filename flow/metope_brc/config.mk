@@ -58,7 +58,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST)
 # top_die.sh, and the column width is derived in the implementation notes.
 export TOP_STRIP_WIDTH   = 1.08
 export TOP_CHANNEL_ROWS  = 4
-export TOP_COLUMN_WIDTH ?= 8.1
+export TOP_COLUMN_WIDTH ?= 8.91
 TOP_GEOMETRY := $(shell $(TOP_SCRIPTS)/top_die.sh $(LANE_LEF) $(TOP_STRIP_WIDTH) $(TOP_CHANNEL_ROWS) $(TOP_COLUMN_WIDTH))
 export TOP_LANE_PITCH   = $(word 3,$(TOP_GEOMETRY))
 export TOP_STACK_BOTTOM = $(word 4,$(TOP_GEOMETRY))

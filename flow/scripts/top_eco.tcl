@@ -73,8 +73,11 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
   # clk_s ahead of the tree, pull that mean some 60 ps below the reset
   # generator's leaf, where the port registers of rst_n and of scan chain 16
   # are. Each port register outside the bar gets a leaf buffer of its own,
-  # driven from the stage of its segment's delay chain that brings it
-  # nearest the mean of the other registers.
+  # driven from the latest stage of its segment's delay chain that keeps it
+  # inside the bar, once the mean has moved with it. Aimed at the mean of
+  # the other registers, the first ECO rounds put them 15 ps before the
+  # lanes' earliest clk_s registers, which made the whole design's clk_s
+  # skew 103.6 ps.
   set clk_s_sinks {}
   foreach pin [all_registers -clock [get_clocks clk_s] -clock_pins -edge_triggered] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -116,8 +119,10 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
   }
   set target [expr { $total / $others }]
   set limit [expr { 0.05 * 888.89 - 5.0 }]
-  utl::info FLW 990 [format "The top's %d clk_s registers other than the %d port registers arrive at %.1f ps on average." \
-    $others [llength $port_pins] $target]
+  set latest [expr { ($total + [llength $clk_s_sinks] * $limit) / $others }]
+  set earliest [expr { ($total - [llength $clk_s_sinks] * $limit) / $others }]
+  utl::info FLW 990 [format "The top's %d clk_s registers other than the %d port registers arrive at %.1f ps on average; port registers may lie at %.1f to %.1f ps." \
+    $others [llength $port_pins] $target $earliest $latest]
 
   set new_leaves [dict create]
   foreach clock_pin $port_pins {
@@ -131,9 +136,10 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
     set leaf_input [$leaf findITerm A]
     set leaf_delay [expr { [arrival $clock_pin] - [arrival $leaf_input] }]
 
-    # Back along the segment buffer and its chain, as far as the tap.
+    # Back along the segment buffer and its chain, as far as the tap. The
+    # arrivals fall stage by stage, so the first one inside the bar is the
+    # latest.
     set best_net ""
-    set best_error [expr { abs($offset) }]
     set net [$leaf_input getNet]
     while { 1 } {
       set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -143,14 +149,16 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
       }
       set driver_input [[$driver getInst] findITerm A]
       set net [$driver_input getNet]
-      set error [expr { abs([arrival $driver_input] + $leaf_delay - $target) }]
-      if { $error < $best_error } {
-        set best_net $net
-        set best_error $error
+      set candidate [expr { [arrival $driver_input] + $leaf_delay }]
+      if { $candidate <= $latest } {
+        if { $candidate >= $earliest } {
+          set best_net $net
+        }
+        break
       }
     }
     if { $best_net == "" } {
-      utl::warn FLW 991 "No stage of the chain in front of [$leaf getName] brings [$inst getName] nearer the mean."
+      utl::warn FLW 991 "No stage of the chain in front of [$leaf getName] brings [$inst getName] inside the bar."
       continue
     }
     if { ![dict exists $new_leaves [$best_net getName]] } {
