@@ -53,15 +53,10 @@ if {![info exists ::env(LANE_SCAN_EN_FREE)]} {
 }
 
 # PORT ELECTRICAL
-# The top drives each clock pin from a BUFx12f tap buffer. With the data
-# ports' BUFx2 on them as well, clk_s reached the registers some 40 ps later
-# than in flat timing and clk_q some 20 ps later, which hid up to 16 ps of
-# hold on clk_s to clk_q paths and 38 ps of divider alignment. The lane's
-# views are written without drivers, because write_timing_model would count
-# them into every arc.
+# The lane's views are written without the driver, because write_timing_model
+# would count it into every arc.
 if {![info exists ::env(LANE_VIEWS)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-    set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {clk_s clk_h clk_q}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
 
@@ -126,6 +121,17 @@ if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
     set_input_delay {*}$clk_s_arrival -min 0 [get_ports scan_en]
     set_multicycle_path -setup -start 10 -from [get_ports scan_en]
     set_multicycle_path -hold -start 9 -from [get_ports scan_en]
+}
+
+# The specification's BUFx2 drives the clock pins too, but the top drives
+# them from BUFx12f tap buffers, which bring clk_s to the registers earlier
+# than the divided clocks by 29 ps more at SS and 10 ps more at FF
+# (lane_route_5). With the few ps that flat timing takes from a block, flat
+# timing showed 8 ps of hold miss on clk_s to clk_q scan paths that the lane
+# alone passed with 7.5 ps, so the flow repairs hold from clk_s into the
+# divided clocks with 15 ps more.
+if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
+    set_clock_uncertainty -hold 23 -from [get_clocks clk_s] -to [get_clocks {clk_h clk_q}]
 }
 
 # Each SRAM clock buffer hangs on a long root wire, whose routed delay came

@@ -38,9 +38,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT ELECTRICAL
-# The top drives each clock pin from a BUFx12f tap buffer.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {clk_s clk_h clk_q}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
