@@ -9,8 +9,18 @@ registers, as the constraints give it with ``at_mean_arrival``. The top builds
 its tree so that each lane's clock pins see the same arrival as its own
 registers, so a budget at the lane boundary adds up with the top's side of
 the same path. Minimum delays are 0 on every port, and hold across the
-boundary is judged by the flat timing of the whole design. Every input is
-driven by BUFx2_ASAP7_75t_L and every output drives 5 fF, as at the top.
+boundary is judged by the flat timing of the whole design. Every input,
+the clock pins included, is driven by BUFx2_ASAP7_75t_L, as the
+specification asks, and every output drives 5 fF, as at the top.
+
+The top drives the clock pins from BUFx12f tap buffers, which bring the
+lane's clk_s registers 38 ps earlier and its clk_q registers 9 ps earlier at
+SS than BUFx2 does (lane_route_5), so the chip has 29 ps more lag of clk_q
+behind clk_s than the lane's own timing sees, and 10 ps more at FF. Flat
+timing showed 8 ps of hold miss on clk_s to clk_q scan paths that the lane
+alone passed with 7.5 ps (checks_4). The flow therefore repairs hold from
+clk_s into clk_h and clk_q with 15 ps more uncertainty (23 ps), and
+``make lane-clocks`` reports the trees with BUFx12f on the clock pins.
 
 ==================================  =====  =====  =========  =============
 ports                               clock  dir    max (ps)   lane keeps
@@ -193,7 +203,8 @@ Lane clock trees
 
 clk_s, clk_h and clk_q enter on the lane's east edge. clk_h and clk_q leave
 the top's divider flip-flops and clock muxes, so they reach the lane pins
-later than clk_s by the divider delay, about 120 ps at SS and 65 ps at FF.
+later than clk_s by the divider delay, 90 ps at SS and 50 ps at FF with the
+top's SLVT divider cells (see the top's clock tree below).
 At every register of a path between clk_s and a divided clock, the two
 arrivals, counted from the top's clk_s pin, may differ by 100 ps at most.
 The top delivers the three clocks to the lane pins with equal delays from
@@ -323,7 +334,12 @@ with several corners loaded write_timing_model gives every view the slow
 corner's clock-to-output. The constraints are read without the port driver,
 which write_timing_model would count into every arc, and with ``scan_en``
 free, so that the scan arcs are in the views. The divider delay is left
-out, because it belongs to the top.
+out, because it belongs to the top. write_timing_model gives the pins no
+slew limit, so the script adds the kit's 320 ps to every signal input and
+as the library default, which OpenSTA applies to outputs. Without it the
+top's repair and sign-off let the configuration bits and ``ctl_frame`` reach
+the lanes with up to 1.3 ns of slew (120 lane pins over 320 ps in
+top_eco_3), which only flat timing showed.
 
 The files lie in ``build/brc_lane/results/asap7/brc_lane/base``:
 
@@ -401,12 +417,12 @@ the west edge for the band inputs' port buffers.
 ==============================  =====================  =========================
 item                            size (um)              from
 ==============================  =====================  =========================
-die                             148.608 x 259.740      the items below
+die                             149.418 x 259.740      the items below
 west strip                      1.08 wide (20 sites)   the planned channel width
 lane                            139.428 x 62.91        the lane's abstract
 lane pitch                      64.80                  233 + 4 rows, rounded up
 channels between lanes          1.89 (7 rows)          pitch less lane height
-logic column                    8.10 x 259.20          utilization below
+logic column                    8.91 x 259.20          utilization below
 rows                            0.27 to 259.47         one row clear of each edge
 ==============================  =====================  =========================
 
@@ -419,7 +435,8 @@ lies on the die edge and leaves it unconnected. Lane 0 therefore starts at
 2.16 um, the first step above the lowest row.
 
 The column is sized so that the top's cells fill 52% of the rows that can
-take them, measured at placement:
+take them in the routed top, after its ECO rounds. The first top was sized
+at placement, from the first synthesis:
 
 ==========================================  ===========  ============
 item                                        cells        area (um2)
@@ -431,12 +448,17 @@ port buffers in the column                  398          +29.0
 repair buffers at placement                 470          +43.9
 logic removed or resized at placement       -178         -12.1
 cells in the column after placement         9,863        1,094.4
-rows needed at 52%                                       2,105
 ==========================================  ===========  ============
 
-The column's rows are 259.20 um high (960 rows), so it needs 2,105 / 259.20 =
-8.12 um, and we take 8.10 um (150 sites). The placed top measures 52.1%. The
-plan's 13 um came from 11,000 cells, against 7,281 at the first synthesis.
+That gave 8.10 um (150 sites) and 52.1% at placement (top_place_3), but the
+tree, hold and repair buffers after it and the three ECO rounds took the
+routed top to 56.7%, or 1,190 um2 (checks_4). The lane views' slew limit
+adds repair on the nets into the lanes, some 17 um2 at global route. At
+52%, 1,207 um2 need 2,321 um2 of rows, or 8.95 um over the column's
+259.20 um (960 rows). We take 8.91 um (165 sites). The first top at that
+width (variant ``p2``) measured 47.8% placed and 51.2% after global route.
+The plan's 13 um came from 11,000 cells, against 7,281 at the first
+synthesis.
 
 The strip, the channels and the slivers below lane 0 and above lane 3 are
 keep-outs. Soft placement blockages keep the global placer out of them, and
@@ -574,12 +596,21 @@ BUFx8.
   top's registers beside it. The generator-to-pin delay is therefore the same
   for all lanes and clocks, and clk_h and clk_q trail clk_s at the lane pins
   by the divider's own delay.
-- The divider flop, its inverter and the mux take 127 ps at SS and 66 ps
-  at FF, which puts clk_h and clk_q 117 ps (60 ps at FF) behind clk_s at the
-  lane pins, against the 120 ps (65 ps) that the lanes' constraints take.
-  Each divided clock has room for a delay chain in front of its root, which
-  the script lengthens until the gap at SS is within half a stage of 120 ps,
-  and which stays empty at these figures.
+- The divider flops and their inverters are SDFHx4 and INVx4 in SLVT
+  (``flow/scripts/top_clock_gen.tcl``). The lanes' clk_q trees are only
+  about 60 ps shorter than their clk_s trees, not the full divider delay, so
+  every ps that the divider takes puts the lanes' clk_q registers later
+  behind their clk_s registers at the crossings. With the SDFHx1 and INVx1
+  that synthesis chose, the divider flop, its inverter and the mux took
+  127 ps at SS and 66 ps at FF, and flat timing put the lanes' clk_q
+  registers 62 ps after their clk_s registers on average, with the worst
+  crossing 116 ps apart (checks_4). The SLVT cells take 37 ps off at SS and
+  14 ps at FF, so the lanes' constraints take 90 ps (50 ps at FF) of
+  divider delay. Each divided clock has room for a delay chain in front of
+  its root, which the script lengthens until the gap at SS is within half a
+  stage of 90 ps. At the tree of the first top on these cells (variant
+  ``p2``) clk_h got one stage, to 91 ps, and clk_q's chain stayed empty at
+  81 ps (45 and 52 ps at FF).
 - In shift mode the muxes pass clk_s from their test inputs, which skips
   the divider's clock-to-output and inverter (94 ps at SS, 48 ps at FF). A
   chain of four BUFx4f in front of the test inputs makes up that delay less
@@ -726,8 +757,14 @@ the reset generator's leaf, which holds the port registers of ``rst_n``
 and of scan chain 16. The slow round finds every clk_s register that
 captures from an input or launches to an output, and gives each one
 outside the port skew bar (5% of the period, less 5 ps) a leaf buffer of
-its own, driven from the stage of its segment's delay chain that brings it
-nearest the mean of the other registers.
+its own. It is driven from the stage of its segment's delay chain that
+brings it nearest the middle of the bar's late half, once the mean has
+moved with the port registers. The first rounds took the stage nearest the
+mean of the other registers, which put the port registers at 397.5 ps at
+SS, 15 ps before the lanes' earliest clk_s registers, and the whole
+design's clk_s skew to 103.6 ps (checks_4). The latest stage inside the bar
+left them 2.5 ps inside it, because the other registers came 23 ps earlier
+once their leaf had lost the port registers' load (variant ``ecotest9``).
 
 Every routed net keeps its extracted parasitics. A net that a round makes
 has none, so the round does not let repair buffer nets: with the SPEF read,

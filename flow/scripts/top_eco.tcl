@@ -73,11 +73,11 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
   # clk_s ahead of the tree, pull that mean some 60 ps below the reset
   # generator's leaf, where the port registers of rst_n and of scan chain 16
   # are. Each port register outside the bar gets a leaf buffer of its own,
-  # driven from the latest stage of its segment's delay chain that keeps it
-  # inside the bar, once the mean has moved with it. Aimed at the mean of
-  # the other registers, the first ECO rounds put them 15 ps before the
-  # lanes' earliest clk_s registers, which made the whole design's clk_s
-  # skew 103.6 ps.
+  # driven from the stage of its segment's delay chain that brings it
+  # nearest the middle of the late half of the bar, once the mean has moved
+  # with it. Aimed at the mean of the other registers, the first ECO rounds
+  # put them 15 ps before the lanes' earliest clk_s registers, which made the
+  # whole design's clk_s skew 103.6 ps.
   set clk_s_sinks {}
   foreach pin [all_registers -clock [get_clocks clk_s] -clock_pins -edge_triggered] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -136,10 +136,14 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
     set leaf_input [$leaf findITerm A]
     set leaf_delay [expr { [arrival $clock_pin] - [arrival $leaf_input] }]
 
-    # Back along the segment buffer and its chain, as far as the tap. The
-    # arrivals fall stage by stage, so the first one inside the bar is the
-    # latest.
+    # Back along the segment buffer and its chain, as far as the tap, for
+    # the stage nearest the middle of the bar's late half. The latest stage
+    # inside the bar left the port registers 2.5 ps inside it, because the
+    # other registers came 23 ps earlier once their leaf lost the port
+    # registers' load (variant ecotest9).
+    set aim [expr { ($target + $latest) / 2.0 }]
     set best_net ""
+    set best_error ""
     set net [$leaf_input getNet]
     while { 1 } {
       set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -150,11 +154,10 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
       set driver_input [[$driver getInst] findITerm A]
       set net [$driver_input getNet]
       set candidate [expr { [arrival $driver_input] + $leaf_delay }]
-      if { $candidate <= $latest } {
-        if { $candidate >= $earliest } {
-          set best_net $net
-        }
-        break
+      if { $candidate <= $latest && $candidate >= $earliest
+           && ($best_error == "" || abs($candidate - $aim) < $best_error) } {
+        set best_net $net
+        set best_error [expr { abs($candidate - $aim) }]
       }
     }
     if { $best_net == "" } {
