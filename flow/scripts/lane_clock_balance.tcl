@@ -124,7 +124,11 @@ foreach gate [$block getInsts] {
 # registers, which are port registers through rst_s_n, came out 37 ps later
 # than the tree builder had them, 49 ps after the clock's mean at the slow
 # corner. Such a gate gets a buffer of its own beside the driver of that
-# wire, so that its stretch carries a single load.
+# wire, so that its stretch carries a single load. That buffer takes its
+# clock from the net above the driver, one stage earlier: fed beside the
+# driver, the 80 um wire to the gate and the builder's three levels below it
+# still put the tap registers 48 to 54 ps after the mean in the next two
+# lanes (variant p2 and the rebuild of 48df7c8), against sign-off's 44 ps.
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     if {[root_port [[$gate findITerm CLK] getNet]] ne "clk_s"} continue
@@ -138,6 +142,10 @@ foreach gate [$block getInsts] {
         }
     }
     if {$driver eq ""} continue
+    set feed $above
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+        set feed [[$driver findITerm A] getNet]
+    }
     regsub -all {[^A-Za-z0-9]+} [$gate getName] _ stem
     set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
     set buffer [odb::dbInst_create $block $master clkbuf_clk_s_${stem}_feed]
@@ -146,11 +154,11 @@ foreach gate [$block getInsts] {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_clk_s_${stem}_feed]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $above
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $clock_pin disconnect
     $clock_pin connect $net
-    puts "lane_clock_balance: [$gate getName] lies below the SRAMs and now hangs on a buffer of its own beside [$driver getName]"
+    puts "lane_clock_balance: [$gate getName] lies below the SRAMs and now hangs on a buffer of its own beside [$driver getName], fed from [$feed getName]"
 }
 
 # REGISTERS FAR FROM THEIR LEAF
