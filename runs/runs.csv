@@ -35,3 +35,7 @@ top_grt_3,metope_brc,global route,,,,16,,,,variant r5: four repair rounds after 
 top_eco_2,metope_brc,eco,-0.3631,,-0.0013,0,0,,,first trial of three rounds (trial1-3): slew 194 to 41 pins; one open leaf net; band-input hold buffers moved into the column cost setup; not adopted
 top_eco_3,metope_brc,signoff,0.0065,,0.0054,0,0,1150.3,,eco3: three ECO rounds on top_route_2; build signoff/metope_brc: 28 passed; fails electrical (13 slew pins, worst 648 ps); recorded
 checks_4,metope_brc,checks,-0.1154,-1.7087,-0.0080,,,,,whole design on lane_route_3 and eco3 with joined extracted SPEF; fails flat timing (ctl_frame setup; lane scan hold), divider alignment SS 116.2 ps, skew clk_s 103.6 clk_q 123.8 ps, top utilization 56.7%; passes SLVT, four-state, scan, latency 18/20, insertion
+top_eco_4,metope_brc,eco,,,,,,,,ecotest9 and ecotest10 on top_route_2: clk_s port registers aimed at the latest stage in the bar (+41.9 ps from the mean) and at the middle of its late half (+19.4 to +27.8 ps); the second adopted
+top_grt_4,metope_brc,global route,,,,0,,,,variant p2: SLVT dividers (divider gap at lane pins 80.8/90.5 ps SS); lane views with a 320 ps input slew limit; column 8.91 um; 47.8% placed and 51.2% after global route; no setup or hold violation
+lane_route_6,brc_lane,signoff,,,-0.0026,0,,,,variant p2 with BUFx12f clock drive: clk_s skew 71.0 clk_q 70.2 ps SS; sign-off fails slack (FF hold ctl_frame) clocks (port skew 47.6 ps) sdc (driver) record
+rebuild_1,brc_lane,signoff,0.0425,,0.0054,0,,3755.3,,make signoff from a clean clone of 48df7c8: every build step passed; lane sign-off fails port skew clk_s SS 53.7 ps (tap registers); later steps lost with the machine
