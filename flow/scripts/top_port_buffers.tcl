@@ -71,6 +71,13 @@ if { [llength [$region getBoundaries]] == 0 } {
 }
 
 # WEST INPUT BUFFERS
+set widest_room 0
+foreach y [dict keys $free_left] {
+  set room [expr { [dict get $free_right $y] - [dict get $free_left $y] }]
+  if { $room > $widest_room } {
+    set widest_room $room
+  }
+}
 set half_row [expr { [ord::microns_to_dbu 0.27] / 2 }]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -88,6 +95,18 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 933 "Port $port does not drive a buffer."
   }
   set width [[$buffer getMaster] getWidth]
+
+  # The timing-driven placer's repair can replace a port buffer by a strong
+  # repeater out in the column (rst_n got a BUFx12f, wider than any strip
+  # row). The repeater stays where it is and a new BUFx2 goes in front of it.
+  if { $width > $widest_room } {
+    set name port_buffer_[regsub -all {[][]} $port _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 937 "Port $port drove [[$buffer getMaster] getName] [$buffer getName], too wide for the strip; $name put in front of it."
+    set buffer [$block findInst $name]
+    set width [[$buffer getMaster] getWidth]
+  }
 
   # Nearest strip row with room, searched outwards from the pin.
   set pin_box [$bterm getBBox]
