@@ -471,7 +471,11 @@ script fixes in the strip beside their pins, the clk_s trunk, and the repair
 buffers of the band inputs and of ``rst_n`` along the middle channel. Those
 join the keep-out group when repair adds them
 (``flow/scripts/top_keep_out_join.tcl``), because legalization would move
-them more than 100 um into the column.
+them more than 100 um into the column. The timing-driven placer's repair can
+also replace a port buffer by a strong repeater out in the column (rst_n got
+a BUFx12f, wider than any strip row, in the rebuild of 96caf5f). The script
+then leaves the repeater where it is and puts a new BUFx2 in front of it in
+the strip.
 
 Rows are cut at the lanes with a minimum length of 0.5 um, so that the
 strip keeps its 1.08 um rows, and every row segment gets a tap at each end.
