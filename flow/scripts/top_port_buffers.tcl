@@ -101,10 +101,11 @@ foreach bterm [$block getBTerms] {
   # row). The repeater stays where it is and a new BUFx2 goes in front of it.
   if { $width > $widest_room } {
     set name port_buffer_[regsub -all {[][]} $port _]
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name $name -net_name ${name}_net
-    utl::info FLW 937 "Port $port drove [[$buffer getMaster] getName] [$buffer getName], too wide for the strip; $name put in front of it."
-    set buffer [$block findInst $name]
+    set inserted [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name $name -net_name ${name}_net]
+    set new_buffer [sta::sta_to_db_inst $inserted]
+    utl::info FLW 937 "Port $port drove [[$buffer getMaster] getName] [$buffer getName], too wide for the strip; [$new_buffer getName] put in front of it."
+    set buffer $new_buffer
     set width [[$buffer getMaster] getWidth]
   }
 
