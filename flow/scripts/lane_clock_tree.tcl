@@ -66,10 +66,11 @@ proc tree_connect {inputs net} {
     }
 }
 
-# West and east edge of the SRAMs together
+# West, east and south edge of the SRAMs together
 proc sram_extent {block} {
     set west ""
     set east ""
+    set south ""
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
@@ -79,8 +80,11 @@ proc sram_extent {block} {
         if {$east eq "" || [$box xMax] > $east} {
             set east [$box xMax]
         }
+        if {$south eq "" || [$box yMin] < $south} {
+            set south [$box yMin]
+        }
     }
-    return [list $west $east]
+    return [list $west $east $south]
 }
 
 # Behind a clock gate a single buffer drives the leaves, so that the gate,
@@ -189,5 +193,43 @@ proc build_clock_tree {port_name leaf_sinks middle_fanout} {
         set middles [tree_level $block $master $middles ${port_name}_lead $middle_fanout]
     }
     tree_connect $middles $root_net
+
+    # LOADS BEYOND THE SRAMS
+    # The SRAMs reach the lane's north edge and block M4, so a clock wire to
+    # a load on their far side runs south of them, through the strip, some
+    # 170 um. Driven from the root, it reached the capture word's gate and
+    # the capture SRAM's buffer with 406 ps of slew at SS, much of it on M2
+    # and M3, which put that branch of clk_q 50 ps after its others and the
+    # capture crossing from clk_s 123 ps apart (rebuild of 96caf5f). A relay
+    # buffer halfway along the route, where the wire turns into the strip,
+    # splits it in two (in the middle of the lane the relay left one wire of
+    # 160 um and gained nothing). Other loads stay on the root.
+    lassign [tree_centre [$root findITerm Y]] root_x root_y
+    lassign [sram_extent $block] sram_west sram_east sram_south
+    set far {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal] || $sram_west eq ""} continue
+        lassign [tree_centre $iterm] x y
+        if {($root_x > $sram_east && $x < $sram_west) || ($root_x < $sram_west && $x > $sram_east)} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    set core_south [[$block getCoreArea] yMin]
+    set relays 0
+    foreach group [tree_groups $far 4] {
+        set x [expr {$root_x > $sram_east ? $sram_east : $sram_west}]
+        set y [expr {($core_south + $sram_south) / 2}]
+        set relay [tree_buffer $block $master clkbuf_${port_name}_relay$relays $x $y]
+        set relay_net [tree_net $block clknet_${port_name}_relay$relays]
+        [$relay findITerm A] connect $root_net
+        [$relay findITerm Y] connect $relay_net
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $relay_net
+        }
+        puts "lane_clock_tree: $port_name relay$relays at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) drives [join [lmap item $group {[[lindex $item 2] getInst] getName}] {, }]"
+        incr relays
+    }
     puts "lane_clock_tree: $port_name root drives [llength $gates] clock gates, [llength $srams] SRAMs and [llength $middles] middle buffers for [llength $leaves] leaves and [llength $registers] registers"
 }
