@@ -243,12 +243,25 @@ therefore hangs above every delay buffer on its way
 (``flow/scripts/lane_clock_balance.tcl``). Its wire then runs past the tap
 gate, which lies below the SRAMs, and the tap gate's clock pin saw 184 ps of
 slew on it, so a gate below the SRAMs gets a buffer of its own beside the
-driver of that wire. The same script moves any register that the builder's
+driver of that wire. That buffer takes its clock from the net above the
+driver, one stage earlier: fed from the driver's own net, the tap registers,
+which take ``rst_s_n`` from the port, came 54 ps after clk_s's mean at SS
+(rebuild_1), over sign-off's port skew bar. The same script moves any register that the builder's
 clustering left more than 40 um from its leaf buffer to the nearest leaf of
 its branch. One of them (``branch0_d3[9]``) was 50 um away, and its clock
-slew reached 64 ps at TT, against 60 ps. The global router keeps clock
-wires on M4 and M5, and they are estimated with M5's resistance, 19 ohm/um,
-in place of the platform's 51.
+slew reached 64 ps at TT, against 60 ps. Clock wires are estimated with
+M5's resistance, 19 ohm/um, in place of the platform's 51. The router still
+puts part of the long ones on M2 and M3, at about twice that resistance.
+
+The SRAMs reach the lane's north edge and block M4, and M5 runs north to
+south, so a clock wire from the east pins to a load west of the SRAMs runs
+through the strip south of them, some 170 um. The capture word's gate and
+the capture SRAM's clock buffer sit there. Driven straight from clk_q's
+root, they saw 406 ps of slew at SS and that branch came 50 ps after the
+rest of clk_q. A relay buffer in the strip at the SRAMs' east edge, halfway
+along the route, now drives them, and the branch comes 36 ps earlier
+(variant relA). A relay in the middle of the lane, east of the SRAMs, left
+the whole 160 um detour on one wire and gained nothing.
 
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean arrival, the scan chains are stitched and
