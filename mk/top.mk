@@ -66,9 +66,10 @@ top-final:
 # TOP_VARIANT, whose final report and GDS then follow as in the flow, for
 # example make top-eco TOP_ECO_FROM=base TOP_VARIANT=eco1 TOP_ECO_CORNER=slow.
 # A slow round repairs slew, capacitance, setup and the clk_s port
-# registers, a fast round hold.
+# registers, a fast round hold, each in the mode TOP_ECO_MODE.
 TOP_ECO_FROM   ?= base
 TOP_ECO_CORNER ?= slow
+TOP_ECO_MODE   ?= func
 TOP_ECO_SOURCE  = $(TOP_WORK)/results/asap7/metope_brc/$(TOP_ECO_FROM)
 TOP_OBJECTS     = $(TOP_WORK)/objects/asap7/metope_brc
 
@@ -81,23 +82,27 @@ top-eco:
 	cp $(TOP_ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	TOP_ECO_INPUT=$(TOP_ECO_SOURCE)/6_final.odb TOP_ECO_SPEF=$(TOP_ECO_SOURCE)/6_final.spef \
-	  TOP_ECO_CORNER=$(TOP_ECO_CORNER) TOP_ECO_SDC=$(ROOT)/constraints/metope_brc_func.sdc \
+	  TOP_ECO_CORNER=$(TOP_ECO_CORNER) TOP_ECO_SDC=$(ROOT)/constraints/metope_brc_$(TOP_ECO_MODE).sdc \
 	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(TOP_ECO_CORNER)
+	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(TOP_ECO_CORNER)_$(TOP_ECO_MODE)
 	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
 
 # The rounds that make signoff runs after the flow: two at the slow corner,
 # since the first one's repeaters leave some nets over their limit once
-# they are routed, then one at the fast corner. eco3 is the top that is
-# signed off and handed over.
+# they are routed, then hold at the fast corner in each mode. The flow
+# repairs shift-mode hold before routing only, and the routed top of
+# rebuild_3 missed it by up to 34 ps on 60 band and scan inputs of the
+# lanes. eco4 is the top that is signed off and handed over.
 TOP_ECO_PREFIX   ?= eco
-TOP_FINAL_VARIANT = $(TOP_ECO_PREFIX)3
+TOP_FINAL_VARIANT = $(TOP_ECO_PREFIX)4
 TOP_ECO_MAKE = $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) top-eco
 
 top-eco-rounds:
 	$(TOP_ECO_MAKE) TOP_ECO_FROM=base TOP_VARIANT=$(TOP_ECO_PREFIX)1 TOP_ECO_CORNER=slow
 	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)1 TOP_VARIANT=$(TOP_ECO_PREFIX)2 TOP_ECO_CORNER=slow
 	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)2 TOP_VARIANT=$(TOP_ECO_PREFIX)3 TOP_ECO_CORNER=fast
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)3 TOP_VARIANT=$(TOP_ECO_PREFIX)4 TOP_ECO_CORNER=fast \
+	    TOP_ECO_MODE=shift
 
 # The top's GDS takes the lane's as it stands in the lane flow's results.
 top-gds:

@@ -514,13 +514,21 @@ if { $::tree_scan_en_loads != 1 } {
 }
 
 # test_mode is held constant in every mode as well. It reaches the clock
-# muxes and the four lanes along the whole column from its south pin, where
-# one buffer left a 365 ps slew at the far end, so a buffer beside each pair
-# of pins drives them.
+# muxes and the four lanes along the whole column from its south pin. One
+# buffer left a 365 ps slew at the far end, and a buffer beside each pair of
+# pins, all four on the root's net, still 965 ps at the far ones
+# (rebuild_3). The buffers therefore form a chain up the column, each
+# driving its pins and the next.
 set net [[$block findBTerm test_mode] getNet]
 set inputs [tree_leaves test_mode $net [input_pins $net] 2 tap]
 set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
-tree_drive root test_mode_root [$pin_box xMin] [um 1.0] $net $inputs
+set chain_net [[[tree_drive root test_mode_root [$pin_box xMin] [um 1.0] $net {}] findITerm Y] getNet]
+foreach item [lsort -integer -index 0 [lmap iterm $inputs { list [lindex [pin_centre $iterm] 1] $iterm }]] {
+  set input [lindex $item 1]
+  $input disconnect
+  $input connect $chain_net
+  set chain_net [[[$input getInst] findITerm Y] getNet]
+}
 
 # The tree builder must not see the three trees, which it would buffer
 # again. The clocks return when the constraints are read after the tree.
