@@ -464,7 +464,7 @@ cells in the column after placement         9,863        1,094.4
 ==========================================  ===========  ============
 
 That gave 8.10 um (150 sites) and 52.1% at placement (top_place_3), but the
-tree, hold and repair buffers after it and the three ECO rounds took the
+tree, hold and repair buffers after it and the ECO rounds took the
 routed top to 56.7%, or 1,190 um2 (checks_4). The lane views' slew limit
 adds repair on the nets into the lanes, some 17 um2 at global route. At
 52%, 1,207 um2 need 2,321 um2 of rows, or 8.95 um over the column's
@@ -672,7 +672,10 @@ inside 714 ps. The lane's own clk_q registers spread over more than 100 ps
 Both sign-off modes hold them constant, so neither ``buffer_ports`` nor
 repair would build their trees. The same script builds them: ``scan_en``
 gets leaves of 16 pins, six middle buffers and a root at its pin, and
-``test_mode`` a buffer beside each pair of its eight pins. The flow times
+``test_mode`` a buffer beside each pair of its eight pins. Those four
+buffers form a chain up the column, each driving its pins and the next:
+all on the root's net, the far ones saw 965 ps of slew at SS (rebuild_3).
+The flow times
 ``scan_en`` with the scan ports' 350 ps on clk_s (``TOP_SCAN_EN_FREE``),
 which sign-off never sets.
 
@@ -759,13 +762,17 @@ The last misses are repaired on the routed database by a scripted stage
 (``flow/scripts/top_eco.tcl``, ``make top-eco``), which writes a new flow
 variant and then runs the platform's final report and GDS on it. A round
 takes one corner, because a session with several mixes the generated
-clocks' latencies. ``make top-eco-rounds`` runs three on the flow's result:
+clocks' latencies. ``make top-eco-rounds`` runs four on the flow's result:
 
 - slow (``eco1``): the clk_s port registers, slew and capacitance, setup
   and hold;
 - slow again (``eco2``), for the nets that the first round's repeaters
   leave over their limit once routed;
-- fast (``eco3``): hold. This is the top that is signed off.
+- fast (``eco3``): hold in functional mode;
+- fast in shift mode (``eco4``): hold. The flow repairs shift-mode hold only
+  before routing (``top_hold.tcl``), and the routed top of rebuild_3 missed
+  it by up to 34 ps on 60 band and scan inputs of the lanes. This is the
+  top that is signed off.
 
 The port budgets count from the mean clock arrival of the top's clk_s
 registers. The top has only 13 of them, and two are the divider flops,
