@@ -52,6 +52,7 @@ $(CHECK_INPUTS)/metope_brc_%.v $(CHECK_INPUTS)/metope_brc_%.spef &: $(CHECK_TOP_
 # One SPEF of the whole design, since read_spef -path loses the wire on one
 # side of every lane pin.
 $(CHECK_INPUTS)/flat_$(CHECK_LANE_STAGE)_$(CHECK_TOP_STAGE).spef: $(CHECK_LANE_SPEF) $(CHECK_TOP_SPEF)
+	mkdir -p $(CHECK_INPUTS)
 	python3 $(ROOT)/scripts/check_spef_stitch.py --top $(CHECK_TOP_SPEF) --lane $(CHECK_LANE_SPEF) --out $@
 
 check-inputs: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_FLAT_SPEF)
