@@ -51,3 +51,19 @@ clk_q to clk_s, worst          -105.9 ps     -64.0 ps      -71.1 ps
 
 The alignment figures take the 90 ps of divider delay that the lane's
 constraints give at SS. relA is what d40d615 builds.
+
+Its sign-off (``signoff run signoff/brc_lane.toml -j 8``, build
+``signoff_lane_relA``) passed 27 checks, port skew among them, and failed
+only the record, against lane_signoff_4's figures::
+
+    fail setup_slack_ns: 0.040491, recorded as 0.019355 (within 0.0178)
+    SIGNOFF FAIL brc_lane (not signed off): 27 passed; failed: record
+
+rebuild_3 then built the same lane from a clean clone and recorded it.
+
+.. image:: lane_route_7_clk_q.png
+
+clk_q's tree in relA at the tree stage, with placement parasitics (picture
+of the flow's tree report, from the identical lane of rebuild_3). The relay
+is the second branch from the left: the capture word gate and its leaves
+below it come at about 200 ps in this estimate.

@@ -39,3 +39,5 @@ top_eco_4,metope_brc,eco,,,,,,,,ecotest9 and ecotest10 on top_route_2: clk_s por
 top_grt_4,metope_brc,global route,,,,0,,,,variant p2: SLVT dividers (divider gap at lane pins 80.8/90.5 ps SS); lane views with a 320 ps input slew limit; column 8.91 um; 47.8% placed and 51.2% after global route; no setup or hold violation
 lane_route_6,brc_lane,signoff,,,-0.0026,0,,,,variant p2 with BUFx12f clock drive: clk_s skew 71.0 clk_q 70.2 ps SS; sign-off fails slack (FF hold ctl_frame) clocks (port skew 47.6 ps) sdc (driver) record
 rebuild_1,brc_lane,signoff,0.0425,,0.0054,0,,3755.3,,make signoff from a clean clone of 48df7c8: every build step passed; lane sign-off fails port skew clk_s SS 53.7 ps (tap registers); later steps lost with the machine
+lane_route_7,brc_lane,signoff,0.0405,,0.0075,0,0,3740.9,,variant relA: clk_q relay for the loads beyond the SRAMs; capture word branch 252.9 to 214.3 ps; clk_q skew 82.9 ps; alignment +79.1/-71.1 ps SS; sign-off 27 passed; fails record only
+rebuild_3,both,signoff,0.0160,,-0.0340,0,0,1165.5,,make signoff on a clean clone of d40d615 in 6842 s; lane SIGNOFF PASS; top fails slack (shift hold FF -34.0 ps) and electrical (24 slew pins; test_mode chain); checks fail flat timing (-19.7 setup; -42.3/-51.9 hold FF) and clk_q skew 129.3 ps; divider alignment passes at SS and FF
