@@ -41,3 +41,4 @@ lane_route_6,brc_lane,signoff,,,-0.0026,0,,,,variant p2 with BUFx12f clock drive
 rebuild_1,brc_lane,signoff,0.0425,,0.0054,0,,3755.3,,make signoff from a clean clone of 48df7c8: every build step passed; lane sign-off fails port skew clk_s SS 53.7 ps (tap registers); later steps lost with the machine
 lane_route_7,brc_lane,signoff,0.0405,,0.0075,0,0,3740.9,,variant relA: clk_q relay for the loads beyond the SRAMs; capture word branch 252.9 to 214.3 ps; clk_q skew 82.9 ps; alignment +79.1/-71.1 ps SS; sign-off 27 passed; fails record only
 rebuild_3,both,signoff,0.0160,,-0.0340,0,0,1165.5,,make signoff on a clean clone of d40d615 in 6842 s; lane SIGNOFF PASS; top fails slack (shift hold FF -34.0 ps) and electrical (24 slew pins; test_mode chain); checks fail flat timing (-19.7 setup; -42.3/-51.9 hold FF) and clk_q skew 129.3 ps; divider alignment passes at SS and FF
+top_eco_5,both,signoff,0.0192,,0.0035,0,0,1269.4,,top of 04f4f78 from its tree stage on rebuild_3's lane; test_mode chain; fourth ECO round (shift hold); top SIGNOFF OPEN (4 slew pins); checks fail flat timing, divider alignment +174.6 ps, clk_q skew 185.8 ps, utilization 56.8% from the clk_q root net routed over 308 um

@@ -11,27 +11,33 @@ acquisition port (clk_q, sixteen samples a word). Each lane holds a 64 x 256
 coefficient SRAM (64 sets, switched at frame boundaries over APB) and a
 256 x 64 capture SRAM.
 
-![routed top](runs/top_eco_3_routing.png)
+![routed top](runs/rebuild_3_routing.png)
 
 The routed top: four lanes on the west, the top's logic column on the east,
 and the column's vertical nets on M7 over the lanes' east third (run
-top_eco_3, picture written by the flow's final report).
+rebuild_3, picture written by the flow's final report).
 
 ## Status
 
 The design is not signed off. Both levels are routed to GDS at full size,
-and the first full pass has run: the whole sign-off at both levels in both
-modes, and our own checks on the routed design.
+and `make signoff` has run as one command from a clean checkout
+(rebuild_3, at d40d615): the lane to GDS and its views, the top on them to
+GDS with its ECO rounds, the sign-off command at both levels in both modes,
+and our own checks on the routed design.
 
-- The lane signs off: SIGNOFF PASS with 27 checks (lane_signoff_4, routed
-  database lane_route_3). Its clk_q skew of 103.9 ps at SS is over the
-  100 ps target; the lane clock scripts at this commit bring it to 82.2 ps
-  (lane_route_5), a lane that the top has not been rebuilt on yet.
-- The top is routed on lane_route_3's views (top_route_2) and then repaired
-  by three ECO rounds on the routed database (variant `eco3`). Its misses
-  stand in `signoff/pending` with their figures (top_eco_3).
-- Whole-design checks on the routed design: see the table below
-  (checks_4).
+- The lane signs off: SIGNOFF PASS with 26 checks (rebuild_3). The lane at
+  this commit is the same.
+- The top at this commit (variant `eco4`, run top_eco_5) passes setup and
+  hold in both modes at SS, TT and FF, DRC, LVS, IR drop and every other
+  check of the sign-off command but slew: SIGNOFF OPEN, with four slew pins
+  over 320 ps pending. The clean rebuild's top (rebuild_3) missed
+  shift-mode hold and had the `test_mode` slew, which this commit mends.
+- Whole-design checks on rebuild_3: divider alignment passes at SS and FF,
+  as do scan, latency, the four-state run, the SLVT share, utilization and
+  insertion delay; flat timing (hold at FF) and clk_q skew miss. On
+  top_eco_5 divider alignment and utilization miss as well. Both trace to
+  the top's clock root nets, one of which routed at twice its length in
+  each run; see `signoff/pending`.
 - The RTL is frozen at de47ca7 (`runs/rtl_freeze.rst`).
 
 | item | state |
@@ -39,25 +45,26 @@ modes, and our own checks on the routed design.
 | specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
 | RTL, both levels, TAPS 5 | frozen at de47ca7 |
 | bench, coverage and mutants, both levels | pass (bench_2, and in CI) |
-| lane: route, GDS, LEF and Liberty for three corners | done; SIGNOFF PASS (lane_signoff_4) |
-| top: route, GDS with the lanes, three ECO rounds | done; 28 checks pass, slew fails and is pending (top_eco_3) |
-| whole-design checks on the routed design | run (checks_4); flat timing, divider alignment, skew and top utilization miss |
-| scan shift through all 20 chains, netlist latency | pass (checks_4) |
-| `make signoff` from a clean checkout | written; its steps were run one by one in this pass, not as one command |
+| lane: route, GDS, LEF and Liberty for three corners | done; SIGNOFF PASS (rebuild_3) |
+| top: route, GDS with the lanes, four ECO rounds | done; SIGNOFF OPEN, slew pending (top_eco_5) |
+| whole-design checks on the routed design | run (rebuild_3, top_eco_5); flat timing and clk_q skew miss |
+| scan shift through all 20 chains, netlist latency | pass (rebuild_3) |
+| `make signoff` from a clean checkout | run as one command (rebuild_3, 114 min) |
 | phase-marker timing against a clk_s capture (review case R12) | open, see `doc/design_review.rst` |
 
 Known weaknesses, besides the pending misses:
 
 - Mutants that survive without a test: top 10, lane 92, 96 and 107. The
   lane's three change registers whose effect no bench run brings to a port.
-- The signed-off lane was built by the lane clock scripts of fb6c5a1; this
-  commit's scripts build lane_route_5, whose views the top has not been
-  built on, so `make signoff` would now rebuild the lane that way.
 - The SRAMs have typical-only views, so their timing, power and IR drop are
   estimates.
-- Sign-off reads no slew limit on the lanes' input pins, so the top's
-  `ctl_frame` broadcast, with over 1 ns of slew there, passes sign-off and
-  shows only in flat timing.
+- The top's clock root nets are routed without a check against the tree's
+  estimate, and one of them (clk_s in rebuild_3, clk_q in top_eco_5) came
+  out at 268 to 308 um for a 130 um span. The divided clocks' lag at the
+  lane pins, which the lanes are built for, then moves by up to 76 ps.
+- Every figure of the top at this commit comes from top_eco_5, which
+  reran the top from its tree stage on the build of rebuild_3's lane, and
+  not from a clean `make signoff` of this commit.
 
 ## Targets and results
 
@@ -68,27 +75,27 @@ lanes' netlists with both extracted SPEFs.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | top_eco_3 (bench `workload`) |
-| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | bench `latency` / checks_4 |
-| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | bench `latency` / checks_4 |
-| lane setup at SS / hold at FF, both modes | not negative | +19.4 / +7.5 ps | lane_signoff_4 |
-| top setup at SS / hold at FF, both modes (lane views) | not negative | +6.5 / +5.4 ps | top_eco_3 |
-| flat timing, func SS setup | not negative | -115.4 ps (84 endpoints, `ctl_frame` into the lanes) | checks_4 |
-| flat timing, hold, func SS / func FF / shift FF | not negative | -1.3 / -8.0 / -1.3 ps (lane 0 scan paths into clk_q) | checks_4 |
-| slew, top at SS | at most 320 ps | 13 pins over, worst 648 ps | top_eco_3 |
-| clock skew per domain (flat, SS) | at most 100 ps | clk_s 103.6, clk_h 68.0, clk_q 123.8 ps | checks_4 |
-| insertion delay from the die pin (flat, SS) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 535.7, clk_h 527.9, clk_q 617.9 ps (late arrival) | checks_4 |
-| divider alignment at crossings, SS | at most 100 ps | +116.2 / -107.2 ps | checks_4 |
-| lane clk_q skew at SS | at most 100 ps | 103.9 ps (82.2 ps with this commit's lane scripts) | lane_route_3 (lane_route_5) |
-| lane utilization | 58% | 57.9% placed, 62.6% routed | lane_place_3, checks_4 |
-| top utilization | 52% | 52.1% placed, 56.7% routed | top_place_3, checks_4 |
+| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_3 (bench `workload`) |
+| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | bench `latency` / rebuild_3 |
+| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | bench `latency` / rebuild_3 |
+| lane setup at SS / hold at FF, both modes | not negative | +40.5 / +7.5 ps | rebuild_3 |
+| top setup at SS / hold at FF, both modes (lane views) | not negative | +19.2 / +3.5 ps | top_eco_5 |
+| flat timing, func SS setup | not negative | -19.7 ps (rebuild_3), -45.2 ps (top_eco_5) | rebuild_3, top_eco_5 |
+| flat timing, hold, func FF / shift FF | not negative | -42.3 / -51.9 ps (rebuild_3), -82.3 / -70.5 ps (top_eco_5) | rebuild_3, top_eco_5 |
+| slew, top at SS | at most 320 ps | 4 pins over, worst 693 ps | top_eco_5 |
+| clock skew per domain (flat, SS) | at most 100 ps | clk_s 73.4, clk_h 48.9, clk_q 129.3 ps (rebuild_3); clk_q 185.8 ps (top_eco_5) | rebuild_3, top_eco_5 |
+| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 575.2, clk_h 488.4, clk_q 580.8 ps (rebuild_3); 512.2, 471.7, 661.9 ps (top_eco_5) | rebuild_3, top_eco_5 |
+| divider alignment at crossings, SS / FF | at most 100 ps | SS -79.8 to +82.9 ps, FF -74.0 to +94.6 ps (rebuild_3); SS -166.5 to +174.6 ps (top_eco_5) | rebuild_3, top_eco_5 |
+| lane clk_q skew at SS (lane alone) | at most 100 ps | 82.9 ps | lane_route_7 |
+| lane utilization | 58% | 57.9% placed, 62.3% routed | lane_place_3, rebuild_3 |
+| top utilization | 52% | 52.1% placed; 52.2% routed (rebuild_3), 56.8% (top_eco_5) | top_place_3, rebuild_3, top_eco_5 |
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
-| SLVT share | at most 32% of cells | 9.0% lane, 15.6% top, 9.5% whole design | checks_4 |
-| static IR drop, lane / top | 1% / 2% (3% shared) | 0.47% / 1.98% (VDD), 1.50% (VSS) | lane_signoff_4 / top_eco_3 |
-| DRC, LVS, both levels | clean | pass | lane_signoff_4, top_eco_3 |
-| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | lane_signoff_4 / top_eco_3 |
+| SLVT share | at most 32% of cells | 9.1% lane, 15.5% top, 9.6% whole design | rebuild_3 |
+| static IR drop, lane / top | 1% / 2% (3% shared) | 0.44% / 1.98% | rebuild_3 |
+| DRC, LVS, both levels | clean | pass | rebuild_3, top_eco_5 |
+| power, lane / whole design (estimate) | none | 15.6 / 64.4 mW | rebuild_3 |
 | lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | lane_place_3 |
-| top size | planned 11,000 cells | 7,277 cells synthesized | top_eco_3 |
+| top size | planned 11,000 cells | 7,277 cells synthesized | rebuild_3 |
 
 ## Tools
 
@@ -103,7 +110,7 @@ only). None of them is copied into the repository.
     bash .ci/run
 
 `.ci/run` checks that the tools are present, installs missing Debian basics
-and runs `make ci`, which takes about 16 minutes on a clean clone on this
+and runs `make ci`, which takes about 10 minutes on a clean clone on this
 machine:
 
 - `make model-check`: the model's own cases and the Farrow symmetry check
@@ -120,16 +127,15 @@ machine:
 ## Full rebuild
 
 `make signoff` rebuilds both levels from a clean checkout: the lane to GDS
-and its views, the top on them to GDS with its three ECO rounds
+and its views, the top on them to GDS with its four ECO rounds
 (`make top-eco-rounds`), then the sign-off command at both levels and our
 own checks (`make checks`: flat timing, divider alignment, clock skew and
 insertion, utilization, SLVT share, four-state run, scan shift through all
-20 chains, netlist latency). It takes some hours and runs outside CI.
-`make handoff` then gathers the hand-off views in `build/handoff/`: the
-lane's LEF, Liberty for three corners, GDS, netlist and SPEF, and the top's
-GDS, netlist, SPEF and constraints by mode. In this pass the steps of
-`make signoff` were run one by one, as named in the run records, and not
-as one command.
+20 chains, netlist latency). It runs outside CI. On a clean clone of
+d40d615 it took 114 minutes at 8 threads for the lane and 4 for the top
+(rebuild_3). `make handoff` then gathers the hand-off views in
+`build/handoff/`: the lane's LEF, Liberty for three corners, GDS, netlist
+and SPEF, and the top's GDS, netlist, SPEF and constraints by mode.
 
 ## Layout of the repository
 
