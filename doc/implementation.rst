@@ -271,36 +271,34 @@ buffer hangs on a long root wire, whose routed delay came out up to 20 ps
 later than the global route's estimate, so the flow repairs hold at the SRAM
 inputs with 20 ps more uncertainty.
 
-The routed lane (lane_route_3) gives these tree latencies from the lane's
-pins, at the registers, with the final SPEF:
+The routed lane (rebuild_3, the same as lane_route_7's relA) gives these
+tree latencies from the lane's pins, at the registers, with the final SPEF
+and the top's BUFx12f drive on the clock pins (``make lane-clocks``):
 
 =======  ========================  ========  ========================  ========
 clock    SS mean (range), ps       SS skew   FF mean (range), ps       FF skew
 =======  ========================  ========  ========================  ========
-clk_s    281 (244 to 309)          66        183 (146 to 212)          65
-clk_h    98 (96 to 100)            4         62 (60 to 65)             5
-clk_q    185 (141 to 245)          104       128 (91 to 174)           83
+clk_s    230 (209 to 260)          52        156 (134 to 173)          40
+clk_h    90 (87 to 92)             5         58 (55 to 61)             6
+clk_q    167 (134 to 217)          83        114 (91 to 156)           65
 =======  ========================  ========  ========================  ========
 
-The lane's clk_s insertion is therefore about 280 ps at SS, of the chip's
-595 ps. The divided clocks take the divider delay on top of their own, about
-220 ps (clk_h) and 305 ps (clk_q) from the top's clk_s pin at SS, of the
-chip's 714 ps. On every path between clk_s and a divided clock the two
-arrivals lie within 78 ps at SS and 54 ps at FF. The SRAM clock pins arrive
-at 131 ps (coefficient) and 184 ps (capture) at SS. clk_q's skew is 104 ps
-at SS in this lane, over the 100 ps of the specification, because its
-ungated registers came first (141 ps) and the shadow register's leaves west
-of the SRAMs last (245 ps). The far leaves' own buffer and the two buffers
-more on the ungated registers bring it to 82 ps at SS and 68 ps at FF, with
-clk_q's mean 2 ps later (lane_route_5, variant ``qskew``). The table above
-and the lane's views in the base variant are still lane_route_3's.
+The lane's clk_s insertion is therefore about 230 ps at SS, of the chip's
+595 ps. The divided clocks take the divider delay on top of their own. On
+every path between clk_s and a divided clock the two arrivals lie within
+79 ps at SS and 47 ps at FF, with the lanes' 90 and 50 ps of divider delay.
+clk_q's earliest registers are the stage registers near the root (134 ps)
+and its latest the capture word's, west of the SRAMs behind the relay
+(217 ps). The coefficient SRAM's clock pin, on a buffer of its own off the
+root, comes at 108 ps, before every clk_q register, which the whole
+design's skew check counts (rebuild_3: clk_q 129.3 ps over the four lanes).
 
 Long clock wires through the strip south of the SRAMs route 30 to 40 ps
 slower than the estimate at the tree, and differently from one run to the
 next, depending on how much of them lands on M2 and M3. The mean of clk_s's
 ungated registers moved by up to 21 ps between runs of the same tree for
-that reason alone, so the port registers of clk_s keep only 6 to 9 ps of the
-44 ps that sign-off allows.
+that reason alone. Sign-off read a port skew of 32.6 ps in rebuild_3, so
+the port registers of clk_s keep about 12 ps of the 44 ps that it allows.
 
 Lane scan chains
 ----------------
@@ -668,6 +666,16 @@ late derate, inside the 595 ps limit. clk_q ends near 590 ps at the latest,
 inside 714 ps. The lane's own clk_q registers spread over more than 100 ps
 (run record top_cts_2), which no tree at the top can narrow.
 
+The balance holds only while the root nets route as straight as the
+script's estimate. Each root drives its two half buffers, 65 um above and
+below it, over 130 um of wire. In rebuild_3 clk_s's root net routed over
+268 um (139 um on M7, 31 um on M2) and its halves took 115 ps at SS where
+clk_q's took 31 ps; in top_eco_5 it was clk_q's, over 308 um. Either way
+one clock moves by some 80 ps at every lane pin, which the lanes' divider
+delay of 90 ps (50 ps at FF) does not allow for. Nothing yet checks the
+routed root nets against the estimate, and this is the first item of the
+next pass.
+
 ``scan_en`` and ``test_mode`` reach the whole column from their south pins.
 Both sign-off modes hold them constant, so neither ``buffer_ports`` nor
 repair would build their trees. The same script builds them: ``scan_en``
@@ -675,8 +683,7 @@ gets leaves of 16 pins, six middle buffers and a root at its pin, and
 ``test_mode`` a buffer beside each pair of its eight pins. Those four
 buffers form a chain up the column, each driving its pins and the next:
 all on the root's net, the far ones saw 965 ps of slew at SS (rebuild_3).
-The flow times
-``scan_en`` with the scan ports' 350 ps on clk_s (``TOP_SCAN_EN_FREE``),
+The flow times ``scan_en`` with the scan ports' 350 ps on clk_s (``TOP_SCAN_EN_FREE``),
 which sign-off never sets.
 
 ``scripts/top_clock_report.tcl`` (``make top-clocks``) reads one corner
