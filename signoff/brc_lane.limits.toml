@@ -35,3 +35,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline that 58% utilization gives for the frozen RTL at TAPS 5
+[[goal]]
+figure = "die_area_um2"
+max = 8776

@@ -81,3 +81,8 @@ max = 20
 [[goal]]
 figure = "bench_max_latency_acq_cycles"
 max = 24
+
+# Outline that the lanes' 58% and the top's 52% utilization give for the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 38826
