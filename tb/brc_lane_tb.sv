@@ -81,20 +81,28 @@ module brc_lane_tb;
   // The three clocks change in one time step, as the divided clocks of the
   // top do. clk_q rises at edges 4k and clk_h at edges 2k, so every reset
   // release R below is a multiple of four.
+  // divided_lag moves clk_h and clk_q behind clk_s. Up to the 100 ps that the
+  // divider alignment allows, no clk_h or clk_q register may then see a clk_s
+  // register change at its own edge.
   real period_ns = 0.88889;
   realtime half_period = 0.0;
+  realtime divided_lag = 0.0;
   longint cycle = 0;                             // number of the last clk_s rising edge
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     half_period = $floor(period_ns * 5000.0 + 0.5) / 10000.0;
     forever begin
+      realtime lag;
+      lag = divided_lag;
       #(half_period);
       cycle = cycle + 1;
       clk_s = 1'b1;
+      if (lag > 0.0)
+        #(lag);
       clk_h = cycle % 2 == 0;
       clk_q = cycle % 4 < 2;
-      #(half_period);
+      #(half_period - lag);
       clk_s = 1'b0;
     end
   end
@@ -876,9 +884,11 @@ module brc_lane_tb;
   // TEST: CAPTURE
 
   // Two captures with over-range samples, every word of the first read back,
-  // and coefficient traffic during the second.
+  // and coefficient traffic during the second, then a third with clk_h and
+  // clk_q late.
   task automatic test_capture();
     longint k;
+    int unsigned lagged_before;
     boot();
     write_set(0, random_set());
     wait_idle();
@@ -911,8 +921,30 @@ module brc_lane_tb;
     request(1'b0, capture_address(0, 0), '0, 0);
     wait_idle();
     wait_edges(100);
+
+    // a third capture with clk_h and clk_q 100 ps behind clk_s
+    divided_lag = 0.1;
+    k = next_frame();
+    if (frame_start(k) - cycle < 300)
+      k++;
+    wait_edge(frame_start(k) - 200);
+    capture_end = -1;
+    capture_start = frame_start(k);
+    ovr_rate = 12;
+    wait_edge(capture_start + LAST_WRITE_EDGES + 8);
+    capture_end = capture_start + LAST_WRITE_EDGES;
+    ovr_rate = 0;
+    lagged_before = reads_checked;
+    for (int w = 0; w < 256; w += 3)
+      request(1'b0, capture_address(w, w % 2), '0, 0);
+    request(1'b0, capture_address(255, 1), '0, 0);
+    wait_idle();
+    divided_lag = 0.0;
+    wait_edges(100);
+    $display("capture with clk_h and clk_q 100 ps late: %0d halves checked", reads_checked - lagged_before);
     require(capture_words_checked == 512, $sformatf("%0d capture halves checked, not 512", capture_words_checked));
-    require(reads_checked > 580, "too few reads checked");
+    require(reads_checked - lagged_before == 87, "the capture with late divided clocks was not read back");
+    require(reads_checked > 660, "too few reads checked");
   endtask
 
   // RUN
