@@ -43,6 +43,7 @@ include mk/lane.mk
 include mk/top.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/handoff.mk
 
 ci: model-check cases-check bench-top bench-lane lane-ci top-early
 	@echo "ci: $(words $^) passed, 0 failed"
