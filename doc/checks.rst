@@ -18,6 +18,16 @@ check                                  holds                                    
                                        generator                                  ``samples.hex`` (scratch clone)
 ``tb/brc_tb.sv`` vector loading        the model's files read in full             a missing ``samples.hex``, one cut to
                                                                                   4,000 lines, one changed digit
+``tb/brc_lane_tb.sv`` late clocks      capture words and ``ctl_ovr`` with clk_h   lane mutant 96 made by hand (capture
+                                       and clk_q 100 ps behind clk_s              word 0 half 0 seen 0b580e5e expected
+                                                                                  0e5e0d6f)
+``tb/brc_lane_tb.sv`` resets alone     each lane domain reset alone, see "Reset   ``prod_data`` kept through ``rst_h_n``
+                                       coverage"                                  (seven words not zero); ``cfg_ready``
+                                                                                  and ``read_pending`` kept through
+                                                                                  ``rst_q_n`` (the next read returns
+                                                                                  another word); taps and weights kept
+                                                                                  through ``rst_s_n`` (products not zero
+                                                                                  at R+46, the run's first full reset)
 ``scripts/lane_place_checks.tcl``      SDC read without warnings, no              a misspelled port and missing
                                        unconstrained endpoint, legal fixed        ``prod_data`` delays; an SRAM turned and
                                        SRAMs, supplies connected                  moved; one cell without VSS
@@ -64,7 +74,47 @@ check                                  holds                                    
 =====================================  =========================================  ==========================================
 
 The lane checks are described in the implementation notes ("Lane checks")
-and the failures in the run record lane_ci_1.
+and the failures in the run record lane_ci_1. The faults planted in the
+benches were made in scratch copies of the RTL.
+
+Reset coverage
+--------------
+
+The specification asks for each reset alone, in mid-traffic, and for an
+access in the first cycle after it ends. A reset ends at the first edge of
+its clock that samples it high. ``rst_n`` releases the three domain resets
+so that each is first sampled high at R+32, and in the top they never
+occur alone, so the lane-port bench asserts them one at a time at the
+lane's own ports (bench notes, "Domain resets alone"). Runs are named by
+their ``+test`` argument, with the lane bench's runs marked "lane".
+
+============  ===============================  ====================================  ========================================
+reset         alone                            in mid-traffic                        first cycle after it ends
+============  ===============================  ====================================  ========================================
+``rst_n``     ``latency``, ``resets``,         ``latency``: three resets with        ``resets``: an APB read in the first
+              ``collide``, with ``presetn``    samples flowing; ``resets``:          pclk cycle after the release, refused,
+              high                             one-cycle pulses with a store or      then reads until the first answer;
+                                               SWITCH write waiting, swept over two  ``latency``, ``resets``: every port word
+                                               pclk periods; ``collide``: APB reads  and marker from R+32 and every frame 0
+                                               in flight                             word from F_0+18
+``rst_s_n``   ``products`` (lane)              ``products`` (lane): samples          ``products`` (lane): the sample at the
+                                               flowing, once while the load wave of  first edge, a frame start, must use the
+                                               a frame start runs                    set in the shadow
+``rst_h_n``   ``products`` (lane)              ``products`` (lane): products         ``products`` (lane): the ``prod_data``
+                                               flowing                               word at the first clk_h edge
+``rst_q_n``   ``products`` (lane)              ``products`` (lane): a configuration  ``products`` (lane): a read presented at
+                                               read in flight, samples flowing       the first clk_q edge
+``presetn``   ``resets``, with ``rst_n``       ``resets``: in the access phase of a  ``resets``: a read set up in the first
+              high                             read, late in a staging write         pclk cycle after the edge that ends a
+                                                                                     pulse, after an abandoned read and
+                                                                                     after a pulse while idle
+============  ===============================  ====================================  ========================================
+
+No case is without a run. The lane's domain resets alone are held to what
+the lane's registers imply, since the specification gives them no behaviour
+of their own. ``rst_s_n`` alone must end at a clk_q edge, because the
+lane's phase count restarts there, and the bench ends it only at clk_q
+edges.
 
 Checks of the whole design
 --------------------------

@@ -315,6 +315,17 @@ module brc_lane_tb;
   logic [5:0] switch_set = '0;
   longint reset_at = -1;                         // clk_q edge after which the resets are asserted
 
+  // DOMAIN RESETS ALONE
+  // One domain reset goes low after clk_q edge alone_at and is first sampled
+  // high again at the clk_q edge alone_end, while the other two stay high.
+  typedef enum int {ALONE_NONE, ALONE_S, ALONE_H, ALONE_Q} alone_t;
+
+  alone_t alone = ALONE_NONE;
+  longint alone_at = -1;
+  longint alone_end = -1;
+  int unsigned alone_zero_words = 0;             // prod_data words checked zero in rst_h_n
+  int unsigned alone_first_checks = 0;           // first word or request after a release, checked
+
   // CONFIGURATION MASTER
 
   typedef enum int {K_READ, K_STAGE, K_STORE, K_CAPTURE} kind_t;
@@ -415,6 +426,8 @@ module brc_lane_tb;
         sram_stored_at[set] = raised_edge;
       end
     endcase
+    if (alone == ALONE_Q && raised_edge == alone_end - 4)
+      alone_first_checks++;
     cfg_active = 1'b0;
     idle_cycles = 0;
   endfunction
@@ -422,7 +435,30 @@ module brc_lane_tb;
   // Called at every clk_q edge t. The cycle that ended at t is judged from
   // the values seen after the previous clk_q edge, as a clk_q register in
   // the top would see them at t.
+  function automatic bit q_alone_low(longint t);
+    return alone == ALONE_Q && t > alone_at && t < alone_end;
+  endfunction
+
   function automatic void cfg_edge(longint t);
+    // rst_q_n alone: the top's own clk_q registers drop the request with it,
+    // so a response after alone_at is lost, and none may come while the lane
+    // samples rst_q_n low. The next request meets the first edge out of reset.
+    if (alone == ALONE_Q && t >= alone_at && t <= alone_end) begin
+      if (t == alone_at && cfg_active) begin
+        presented++;
+        if (ready_last && presented >= 2)
+          complete_request();
+        else if (current.write)
+          fail("bench: rst_q_n alone met a write");
+        cfg_active = 1'b0;
+      end
+      else if (t > alone_at + 4 && ready_last)
+        fail($sformatf("cfg_ready after clk_q edge %0d, which sampled rst_q_n low", t - 4));
+      if (t < alone_end - 4) begin
+        cfg_sel = 1'b0;
+        return;
+      end
+    end
     if (cfg_active)
       presented++;
     if (ready_last) begin
@@ -441,7 +477,7 @@ module brc_lane_tb;
 
     // the next request, raised in this cycle or after its gap
     if (!cfg_active && requests.size() > 0 && !in_reset) begin
-      if (idle_cycles >= requests[0].gap) begin
+      if (idle_cycles >= requests[0].gap || (alone == ALONE_Q && t == alone_end - 4)) begin
         current = requests.pop_front();
         cfg_active = 1'b1;
         presented = 0;
@@ -523,6 +559,39 @@ module brc_lane_tb;
   // The domain resets leave reset as the top's registers release them: rst_q_n
   // at the clk_q edge R+28, rst_h_n at R+30 and rst_s_n at R+31, so that all
   // three are first sampled high at R+32.
+  // rst_s_n alone clears the active coefficients. The samples in the
+  // pipeline at that edge meet cleared and active registers at once, so
+  // their products are left unknown, and later ones are zero until the set
+  // loads at the frame start alone_end.
+  function automatic void alone_edge(longint t);
+    case (alone)
+      ALONE_S: begin
+        if (t == alone_at) begin
+          rst_s_n = 1'b0;
+          for (longint e = t - PRODUCT_LATENCY - 4; e <= t; e++)
+            product_known[int'(e % RING)] = 1'b0;
+          active = '0;
+          active_known = 1'b1;
+        end
+        if (t == alone_end - 1)
+          rst_s_n = 1'b1;
+      end
+      ALONE_H: begin
+        if (t == alone_at)
+          rst_h_n = 1'b0;
+        if (t == alone_end - 2)
+          rst_h_n = 1'b1;
+      end
+      ALONE_Q: begin
+        if (t == alone_at)
+          rst_q_n = 1'b0;
+        if (t == alone_end - 4)
+          rst_q_n = 1'b1;
+      end
+      default: ;
+    endcase
+  endfunction
+
   function automatic void release_edges(longint t);
     if (!in_reset)
       return;
@@ -597,6 +666,14 @@ module brc_lane_tb;
     first = t - PRODUCT_LATENCY;
     if (first < check_from)
       return;
+    if (alone == ALONE_H && t > alone_at && t < alone_end) begin
+      alone_zero_words++;
+      if (prod_data !== '0)
+        fail($sformatf("prod_data %h after clk_h edge %0d, which sampled rst_h_n low", prod_data, t));
+      return;
+    end
+    if ((alone == ALONE_H && t == alone_end) || (alone == ALONE_S && first == alone_end))
+      alone_first_checks++;
     if (!product_known[int'(first % RING)] || !product_known[int'((first + 1) % RING)]) begin
       pairs_unknown++;
       return;
@@ -639,6 +716,13 @@ module brc_lane_tb;
   function automatic void check_ovr(longint t);
     if (in_reset || t < release_edge + READY_EDGES)
       return;
+    if (q_alone_low(t)) begin
+      if (ctl_ovr !== 1'b0)
+        fail($sformatf("ctl_ovr %b after clk_q edge %0d, which sampled rst_q_n low", ctl_ovr, t));
+      if (t == alone_end - 4)
+        first_unanswered = -1;
+      return;
+    end
     if (ctl_ovr === 1'b1) begin
       if (last_ovr_sample < t - OVR_WINDOW)
         fail($sformatf("ctl_ovr high after clk_q edge %0d, last over-range sample at edge %0d", t,
@@ -678,6 +762,7 @@ module brc_lane_tb;
       rdata_last = cfg_rdata;
     end
     sample_edge(t);
+    alone_edge(t);
     drive_sample(t);
   end
 
@@ -775,6 +860,17 @@ module brc_lane_tb;
     wait_edge(t + RESET_EDGES + 8);
   endtask
 
+  // One domain reset alone, low from the edge after alone_at for the given
+  // clk_q cycles and first sampled high at a clk_q edge. Only rst_s_n may
+  // start between clk_q edges.
+  task automatic alone_reset(alone_t domain, longint start, int cycles);
+    alone_at = domain == ALONE_S ? start : (start + 3) / 4 * 4;
+    alone_end = (alone_at + 4 * cycles + 4) / 4 * 4;
+    wait_edge(alone_at - 2);
+    alone = domain;
+    wait_edge(alone_end + PRODUCT_LATENCY + 4);
+  endtask
+
   // TEST: CONFIG
 
   // Requests of every kind with gaps of zero to three cycles, then fetches
@@ -854,6 +950,7 @@ module brc_lane_tb;
   // and a reset in mid-frame after which set 0 applies again from frame 0.
   task automatic test_products();
     logic [255:0] sets [6];
+    longint k;
     boot();
     ovr_rate = 300;
     sets[0] = random_set();
@@ -878,6 +975,29 @@ module brc_lane_tb;
     wait_edge(first_frame + 600);
     switch_at_window(6'd4);
     wait_edge(frame_start(next_frame()) + 200);
+
+    // each domain reset alone in mid-traffic, then a word or request at the
+    // first edge that samples it high
+    for (int i = 0; i < 4; i++)
+      read_set(i);
+    alone_reset(ALONE_Q, cycle + 40, 5);
+    wait_idle();
+    alone_reset(ALONE_H, cycle + 40, 3);
+    // rst_s_n for two edges while the load wave of a frame start runs, then
+    // from such a point to the next frame start, where the set must load
+    k = next_frame();
+    if (frame_start(k) - 20 < cycle)
+      k++;
+    alone_reset(ALONE_S, frame_start(k) + 1, 0);
+    alone_reset(ALONE_S, frame_start(k + 1) + 4, FRAME_EDGES / 4 - 2);
+    require(alone_end == frame_start(k + 2), "bench: the second rst_s_n pulse does not end at a frame start");
+    wait_edge(alone_end + 200);
+    alone = ALONE_NONE;
+    $display("domain resets alone: %0d zero words in rst_h_n, %0d first words or requests after a release checked",
+             alone_zero_words, alone_first_checks);
+    require(alone_zero_words == 7, $sformatf("%0d prod_data words checked in rst_h_n, not 7", alone_zero_words));
+    require(alone_first_checks == 4, $sformatf("%0d of the 4 first words or requests after a domain reset checked",
+                                               alone_first_checks));
     require(pairs_compared > 3000, "too few product pairs compared");
   endtask
 
