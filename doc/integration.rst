@@ -1,0 +1,287 @@
+Metope-BRC integration notes
+============================
+
+Metope-BRC is a hardened block of 149.418 x 259.740 um that takes the four
+band converters of one input channel on its west edge and delivers the
+recombined 4.5 GS/s stream to the trigger and acquisition neighbors on its
+east edge. The chip places four copies, one per input channel. Inside, four
+hardened lanes (``brc_lane``) sit on the west and the top's logic column on
+the east. The block has two clock pins, clk_s (1.125 GHz) and pclk (APB,
+100 MHz). clk_h and clk_q are made inside by dividers and never leave it.
+
+These notes give what the chip team needs to place, connect, time and
+power the copies. Every figure names the run that made it. The SRAMs have
+typical-only views, so every figure that rests on them is marked as an
+estimate.
+
+Status
+------
+
+The lane signs off (SIGNOFF PASS, rebuild_3). The top handed over is
+variant ``eco4`` of run top_eco_5, which passes setup and hold in both
+modes at SS, TT and FF, DRC, LVS and IR drop, but not yet slew: four pins
+are over 320 ps (worst 693 ps), so its sign-off is OPEN. Flat timing of the
+whole block still misses setup at SS, hold at FF and the clk_q skew limit
+(see "Clock pins"). The hand-off views must be taken again from the next
+full run.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views from the final databases of both levels
+(the lane's ``base`` and the top's last ECO round, ``eco4``) into
+``build/handoff/``, reads each one back in the tool that will
+use it, and fails on a missing input, an error or an unexpected warning.
+Nothing replaces the last hand-off until every file has been read back.
+
+===================================  ========================================================
+file                                 content
+===================================  ========================================================
+``metope_brc/metope_brc.lef``        abstract of the block, occupied layers blocked
+``metope_brc/metope_brc_slow.lib``   Liberty at SS (also ``_typical`` at TT, ``_fast`` at FF)
+``metope_brc/metope_brc.gds``        layout, the lanes merged in
+``metope_brc/metope_brc.v``          routed netlist, the lanes as ``brc_lane`` instances
+``metope_brc/metope_brc.spef``       extracted parasitics of the top
+``metope_brc/metope_brc_func.sdc``   the block's own constraints, functional mode
+``metope_brc/metope_brc_shift.sdc``  the block's own constraints, shift mode
+``brc_lane/brc_lane.lef``            abstract of the lane
+``brc_lane/brc_lane_slow.lib``       Liberty of the lane at SS (also TT and FF)
+``brc_lane/brc_lane.gds``            layout of the lane
+``brc_lane/brc_lane.v``              routed netlist of the lane
+``brc_lane/brc_lane.spef``           extracted parasitics of the lane
+===================================  ========================================================
+
+The SRAM cells in the lane's GDS have no layout in the kit and stay empty.
+
+The block's Liberty views are written from the routed top in functional
+mode, one corner per session. Note these properties:
+
+- They are nominal. write_timing_model leaves out the block's 5% derates.
+  With the chip's own 5% late derate on cell delays, the clock-to-output
+  arcs come within 3 ps of the routed top at SS. The setup and hold arcs
+  are single values that no derate reaches, and they are 8 to 30 ps
+  optimistic at SS (run record handoff_1). Either add that margin to the
+  block's input checks or time the block from its netlist and SPEF.
+- Every arc is referred to clk_s or pclk. The outputs on clk_h
+  (``trig_*``) and clk_q (``acq_*``) are launched only at every second or
+  fourth clk_s edge, which the views cannot say (see "Chip constraints").
+- ``test_mode`` and ``scan_en`` are held at 0, so they have no arcs, and
+  ``paddr[1:0]`` are not used. Shift mode is timed from the netlist with
+  the shift constraints.
+- Every signal input carries the kit's 320 ps slew limit, which is also the
+  library default for the outputs.
+
+Pins
+----
+
+Pins are placed on the die boundary, 0.3 x 0.024 um on M4 on the west and
+east edges and 0.024 x 0.3 um on M5 on the north and south edges.
+
+=====  ==========================================  =====  ==================================================
+edge   pins                                        layer  arrangement
+=====  ==========================================  =====  ==================================================
+west   ``band0`` to ``band3`` (13 each)            M4     level with each lane's input pins, band 0 south
+west   ``clk_s``, ``rst_n``                        M4     middle channel, y = 131.05 and 130.57 um
+east   ``trig_*``, ``acq_*`` (290)                 M4     even pitch of 0.896 um, sample by sample from the
+                                                          south, phase pins between samples 3 and 4
+north  APB (87), ``pclk``                          M5     over the column, x = 140.8 to 149.1 um
+south  ``test_mode``, ``scan_en``, scan (42)       M5     over the column, chain by chain
+=====  ==========================================  =====  ==================================================
+
+Bit i of the summed word leaves on three neighboring east pins:
+``trig_data[i]``, ``acq_data[i]`` and ``acq_data[96 + i]``. The supplies
+are the vertical M9 straps (1.6 um wide, 21.6 um pitch), to which the chip
+connects from above. The abstract blocks every layer from M1 to M9 over the
+whole block, so no chip wire crosses it.
+
+Clock pins
+----------
+
+clk_s enters on the west edge and runs along the middle channel to the
+clock generator, whose dividers make clk_h and clk_q. Our trees deliver all
+three clocks to each lane's pins with the same delay from the generator,
+and aim the top's registers at the lanes' mean register arrival. pclk
+enters on the north edge and has a tree of its own.
+
+Insertion delay is the latest late arrival at a register from the die pin,
+lanes included, with clk_h and clk_q counted from clk_s through the
+dividers:
+
+=======  ===========  ==========================  ===========  ======
+clock    period       SS (ps)                     FF (ps)      limit
+=======  ===========  ==========================  ===========  ======
+clk_s    888.89 ps    575.2 (rebuild_3),          338.1        595
+                      512.2 (top_eco_5)
+clk_h    1777.78 ps   488.4 (rebuild_3),          288.1        714
+                      471.7 (top_eco_5)
+clk_q    3555.56 ps   580.8 (rebuild_3),          461.7        714
+                      661.9 (top_eco_5)
+=======  ===========  ==========================  ===========  ======
+
+The FF figures are from top_eco_5 only, since rebuild_3's checks recorded
+SS alone. The mean arrival at the clk_s registers is 445.3 ps at SS and
+295.6 ps at FF (top_eco_5). pclk's insertion is not measured by our checks.
+The Liberty views give both clock pins their minimum and maximum clock
+tree path, nominal: pclk 113 to 136 ps at SS and 67 to 71 ps at FF, clk_s
+up to 491 ps at SS and 289 ps at FF (handoff_1). clk_s's minimum, 91 ps at
+SS, is the divider flops, which take clk_s ahead of the tree.
+
+The clk_q skew misses its 100 ps limit in both runs (129.3 ps in
+rebuild_3, 185.8 ps in top_eco_5), because one of the top's clock root
+nets routed at twice its planned length. That is the first item of the
+next pass, and these figures will change with it.
+
+Lane clock-pin window
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane is built for clk_h and clk_q arriving at its pins later than
+clk_s by the divider delay, within a window that the lane's trees allow.
+The window and its figures are given in the implementation notes, section
+"Lane clock trees". The chip does not reach it, because all three lane
+clocks share the clk_s trunk up to the clock generator.
+
+Reset and phase alignment
+-------------------------
+
+``rst_n`` is active low and synchronous to clk_s, and resets the sample
+side. ``presetn`` is synchronous to pclk and resets the APB side alone.
+The dividers keep running while ``rst_n`` is low. A fixed number of clk_s
+edges after the block's reset register first samples ``rst_n`` high, they
+load phase 0, the domain resets are released and the phase markers start
+to toggle. One clk_s cycle of ``rst_n`` low is enough. The exact edge
+numbers are in the specification, section "Clocks, resets and modes".
+
+The divider phase is therefore set by the clk_s edge at which ``rst_n``
+is seen high. To give the four copies the same clk_h and clk_q phase, the
+chip must release ``rst_n`` to all four in the same clk_s cycle, within the
+west input budget below. A neighbor finds the word phase from
+``trig_phase`` and ``acq_phase``. Sampling them with clk_s is not yet
+constrained (design review, case R12): ``trig_phase`` comes 706.7 ps after
+the clk_s pin at SS (handoff_1, with derates), against a clk_s period of
+888.89 ps.
+
+Scan chains
+-----------
+
+Shift mode holds ``test_mode`` and ``scan_en`` at 1. clk_s at 100 MHz
+then shifts chains 0 to 18 through the bypass muxes and pclk at 100 MHz
+shifts chain 19. No chain mixes clocks. The SRAMs are disabled while
+``test_mode`` is high.
+
+=========  =======================  ============  ==========================  ==========
+chains     block                    flops         functional clock            inverts
+=========  =======================  ============  ==========================  ==========
+0 to 15    lane b, chain c at 4b+c  703, 703,     clk_s, then clk_q, then     chains of
+                                    702, 702      clk_h, in that order        703 only
+16         top                      13            clk_s                       yes
+17         top                      195           clk_h                       yes
+18         top                      413           clk_q                       yes
+19         top                      87            pclk                        yes
+=========  =======================  ============  ==========================  ==========
+
+Every scan flop has only an inverting output, so a chain of N flops shows
+at ``scan_out`` the bit shifted in N cycles earlier, inverted when N is
+odd. The lengths were found by shifting all 20 chains of the routed
+netlists (rebuild_3). Each lane chain covers one band of its lane and ends
+near the lane's east edge. Each top chain climbs the west half of the
+column and returns down the east half to the south pins. No top chain
+starts or ends on a divider flop, nor ends on a synchronizer's first stage.
+
+Chip constraints
+----------------
+
+The block's constraints for each mode are its own sign-off constraints.
+Every port budget counts from the mean clock arrival at the block's
+registers of that clock (``at_mean_arrival``), not from the clock pin.
+The constraints source the sign-off command's SDC helper for that
+procedure, so a chip timing run must provide it or replace each reference
+pin by the mean arrival it stands for. Minimum delays are 0 throughout.
+
+The chip must meet these budgets at the pins:
+
+==================  ======  ==============  ==============================================
+ports               mode    clock           chip's share
+==================  ======  ==============  ==============================================
+``band*``, rst_n    func    clk_s           input arrives at most 350 ps after the clock
+``trig_*``          func    clk_h           at most 800 ps from the pin to the capture,
+                                            setup included
+``acq_*``           func    clk_q           at most 1.78 ns, likewise
+APB ``p*``          func    pclk            4 ns in and 4 ns out
+scan chains 0-16    func    clk_s           350 ps in and out, no data
+scan 17, 18, 19     func    clk_h, clk_q,   350 ps in and out, no data
+                            pclk
+every port          shift   clk_s, pclk     4 ns in and out, 10 ns period
+==================  ======  ==============  ==============================================
+
+Each input is timed with a BUFx2_ASAP7_75t_L driver and each output with
+5 fF, setup uncertainty is 3% of the period and hold uncertainty 8 ps. A
+stronger driver or a larger load at the chip must be timed again.
+
+Every port belongs to one clock, and the crossings between pclk and the
+sample side lie inside the block, so the chip needs no exception between
+pclk and clk_s for it.
+
+Timed on the Liberty views, the ``trig_*`` and ``acq_*`` arcs start at
+every clk_s edge. Where the neighbor's clk_h and clk_q are known to rise
+with the block's own, the chip may declare that relation, for example::
+
+    set_multicycle_path -setup 2 -start -from [get_clocks clk_s] -through [get_pins u_brc*/trig_*]
+    set_multicycle_path -hold 1 -start -from [get_clocks clk_s] -through [get_pins u_brc*/trig_*]
+    set_multicycle_path -setup 4 -start -from [get_clocks clk_s] -through [get_pins u_brc*/acq_*]
+    set_multicycle_path -hold 3 -start -from [get_clocks clk_s] -through [get_pins u_brc*/acq_*]
+
+The reason is that the registers behind these pins are clocked by clk_h
+and clk_q alone. Timed from the netlist with the block's constraints, the
+generated clocks are defined and no such exception is needed.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 3% is shared between the two levels, 2% for
+the top and 1% for the lanes, with each SRAM counted at 1.5 mW. Our
+figures are the block's own analysis from its supply pins, so the chip's
+grid up to the block's M9 pins is outside them. All of these figures are
+estimates, because the SRAMs have typical-only views.
+
+============================  ========  ==============  =======================
+figure                        limit     measured        run
+============================  ========  ==============  =======================
+static IR drop, lane          1%        0.44%           rebuild_3
+static IR drop, top           2%        1.98%           rebuild_3, top_eco_5
+power, one lane               none      15.6 mW         rebuild_3
+power, block                  none      64.4 mW         rebuild_3
+power, block                  none      64.5 mW         top_eco_5
+============================  ========  ==============  =======================
+
+Four copies therefore take about 258 mW.
+
+Latency
+-------
+
+Latency counts clk_s cycles from the edge that captures a west sample to
+the edge at which a port first presents a result from it. It is fixed for
+each sample position of a word, because the divider phase after reset is
+fixed.
+
+=============  =============  =====  ========  =====================================
+port           sample         RTL    netlist   bound
+=============  =============  =====  ========  =====================================
+``trig_data``  first of word  18     18        20
+``acq_data``   first of word  20     20        24
+=============  =============  =====  ========  =====================================
+
+The RTL figures are from the bench run ``latency`` (bench_2) and the
+netlist figures from the routed netlists of rebuild_3, each after three
+resets and a coefficient switch. The later samples of a word come one to
+three cycles sooner, as the specification gives in section "Pipeline and
+latency".
+
+Estimates
+---------
+
+These rest on the SRAMs' typical-only views:
+
+- every path through an SRAM, in the lane's and the block's Liberty views
+  at every corner and in the netlist timing, which carries a 10% derate on
+  the SRAMs' typical timing;
+- power and static IR drop of both levels.
