@@ -18,6 +18,10 @@ check                                  holds                                    
                                        generator                                  ``samples.hex`` (scratch clone)
 ``tb/brc_tb.sv`` vector loading        the model's files read in full             a missing ``samples.hex``, one cut to
                                                                                   4,000 lines, one changed digit
+``tb/brc_tb.sv`` phase markers         after every release, both markers 0 at     phase load at R+14 in a scratch copy
+                                       R+32, ``trig_phase`` first 1 at R+34 and   of the reset generator: ``trig_phase
+                                       changing at R+2m, ``acq_phase`` first 1    changed at R+35``
+                                       at R+36 and changing at R+4m
 ``tb/brc_lane_tb.sv`` late clocks      capture words and ``ctl_ovr`` with clk_h   lane mutant 96 made by hand (capture
                                        and clk_q 100 ps behind clk_s              word 0 half 0 seen 0b580e5e expected
                                                                                   0e5e0d6f)

@@ -50,17 +50,31 @@ R11    A second switch request after the window    serious   Two flags, ``reques
        pending bit reads clear while the old set             second, and a frame start clears only the       already has a fetched one)
        is still in use.                                      second. Pending is their OR.
 R12    trig_phase and acq_phase are constant       serious   Both markers toggle from the release of the     ``resets``, ``latency``
-       until the first data word, and a                      divided resets, before frame 0. Their timing
-       word-rate register learns nothing from a              against a clk_s capture at the neighbor is
-       marker that toggles every word.                       still open (see below).
+       until the first data word, and a                      divided resets, before frame 0. The dividers    (marker edges after every
+       word-rate register learns nothing from a              load phase 0 at R+15, and the markers are       release); the ``latency``
+       marker that toggles every word.                       first 1 at R+34 (trig_phase) and R+36           run on the routed
+                                                             (acq_phase). A neighbor takes the phase from    netlists (latency_1)
+                                                             the same rst_n and samples each marker with
+                                                             its own divided clock, which the port budgets
+                                                             cover. No clk_s capture is supported (see
+                                                             below).
 =====  ==========================================  ========  ==============================================  ===========================
 
 Open
 ----
 
-R12 is only partly fixed. The markers now toggle from R+32, so a neighbor can
-sample them with clk_s before data arrives and find the edge at which they
-change. The pins are still constrained only against their own divided clock
-(trigger 800 ps of clk_h), so the change can arrive after the next clk_s edge
-at the slow corner. A clk_s capture constraint on these two pins has not been
-written yet.
+R12 is settled in the specification ("Clocks, resets and modes") and the
+interface specification ("Phase markers"). A neighbor no longer needs to
+find the phase by sampling the markers with clk_s: it loads its own
+dividers from the same ``rst_n`` release, and the markers confirm the phase
+at its divided-clock edges, which the 800 ps and 1.78 ns budgets cover.
+What stays open is outside the block:
+
+- A neighbor that can only sample with clk_s is not supported. A
+  ``trig_phase`` change may reach the pin 924 ps after its clk_h edge,
+  after the next clk_s edge, and no clk_s capture constraint is written.
+- ``rst_n`` must reach the block and the neighbor in the same clk_s cycle,
+  and their divided clocks must arrive together. Both belong to the chip's
+  timing and are not checked here.
+- The bench checks the marker edges in zero-delay simulation, on the RTL
+  and on the routed netlists, and not against cell or wire delays.

@@ -36,6 +36,37 @@ scan_out                   out    20      clk_s,   as scan_in
                                           pclk
 =========================  =====  ======  =======  ==========================================
 
+Phase markers
+-------------
+
+``trig_phase`` and ``acq_phase`` mark the word phase for the neighbors. The
+edges at which they change, and the phase that a neighbor's own dividers
+must take, are given in the specification ("Clocks, resets and modes").
+Each marker leaves the block from the output register of its data and is
+constrained with it, against the block's mean arrival of its own clock:
+
+==============  =======  ======================  ==================================
+port            clock    outside the block       latest change at the pin
+==============  =======  ======================  ==================================
+``trig_phase``  clk_h    800 ps                  924 ps after the clk_h edge
+``acq_phase``   clk_q    1,780 ps                1,669 ps after the clk_q edge
+==============  =======  ======================  ==================================
+
+The latest change is the period less the budget and the 3% setup
+uncertainty. Both markers hold their value until the edge that launches the
+next one (minimum delay 0 outside). This covers a neighbor that captures
+``trig_phase`` at its clk_h edges and ``acq_phase`` at its clk_q edges, with
+those edges at the block's own. It does not cover:
+
+- a capture at any other clk_s edge, since a ``trig_phase`` change can come
+  after the next clk_s edge (924 ps against 888.89 ps), or ``acq_phase`` at
+  a clk_h edge between clk_q edges;
+- the skew between the block's divided clocks and the neighbor's, and the
+  neighbor's own setup and hold;
+- the path of ``rst_n`` to the neighbor, which decides whether its dividers
+  take the block's phase;
+- shift mode, in which the markers have no meaning.
+
 Lane ports
 ----------
 

@@ -169,7 +169,8 @@ Clocks, resets and modes
 ``rst_n`` is synchronous to clk_s and resets the sample side (clk_s, clk_h and
 clk_q logic). ``presetn`` is synchronous to pclk and resets the APB side alone.
 Let R be the first clk_s edge at which the top's reset register samples
-``rst_n`` high. The release sequence is fixed in clk_s edges:
+``rst_n`` high. Counted from the release with R as edge 1, R+k is edge k+1.
+The release sequence is fixed in clk_s edges:
 
 ==========  ================================================================
 edge        event
@@ -177,9 +178,14 @@ edge        event
 any         while ``rst_n`` is low the dividers keep running, and the
             domain resets ``rst_s_n``, ``rst_h_n`` and ``rst_q_n`` are
             asserted, so every clk_q register sees several reset edges
-R+15        the dividers load phase 0; clk_h and clk_q both rise at R+16
+R+15        both dividers load phase 0, so clk_h and clk_q are low after it
+R+16        clk_h and clk_q rise together; from here clk_h rises at
+            R+16+2m and clk_q at R+16+4m
 R+32        first edge at which the registers of all three domains leave
-            reset; the "sample side ready" level rises
+            reset; the "sample side ready" level rises; both phase markers
+            are 0
+R+34        ``trig_phase`` is 1 for the first time
+R+36        ``acq_phase`` is 1 for the first time
 R+40        the top requests set 0 in every lane (initial fetch)
 R+64        frame 0 starts: F_0 = R+64
 F_0+18      first trigger word computed from frame 0 samples
@@ -193,8 +199,9 @@ the domain resets are asserted and no SRAM is enabled.
 
 During reset and until the edges above, ``trig_data`` and ``acq_data`` are
 zero. ``trig_phase`` and ``acq_phase`` are 0 while ``rst_h_n`` and
-``rst_q_n`` are asserted and toggle with every word of their clock from
-R+32 on:
+``rst_q_n`` are asserted. From R+32 on they change at every edge of their
+own clock, so ``trig_phase`` is 1 after R+34+4m and ``acq_phase`` after
+R+36+8m, for every m of 0 or more. On the words this means:
 
 - ``trig_phase`` is 1 on trigger words whose first sample was captured at an
   edge where clk_q rises, and 0 on the others.
@@ -202,9 +209,26 @@ R+32 on:
   F_0 + 8k for an integer k, and 0 on the others. The first acquisition word
   of every frame has ``acq_phase`` = 1.
 
-The neighbors sample these markers with their own divided clocks. A neighbor
-that finds ``trig_phase`` = 1 on a word knows that the next clk_q edge of the
-block falls one clk_h cycle later.
+A word with ``trig_phase`` = 1 leaves one clk_h cycle before a clk_q edge
+of the block.
+
+Phase at a neighbor
+~~~~~~~~~~~~~~~~~~~
+
+A neighbor that divides clk_s itself takes the block's phase when its own
+reset register samples the same ``rst_n`` at the same clk_s edge R and its
+dividers load phase 0 at R+15. Only the phase counts, so any load that
+makes its clk_h rise at R+16+2m and its clk_q at R+16+4m is the same. The
+chip must then bring ``rst_n`` to the block and the neighbor in the same
+clk_s cycle.
+
+The neighbor samples ``trig_phase`` with its clk_h and ``acq_phase`` with
+its clk_q. In phase, it finds ``trig_phase`` = 1 at exactly those clk_h
+edges at which its clk_q rises too (R+36+4m), and ``acq_phase`` = 1 at its
+clk_q edges F_0+8k (R+40+8m). The other value shows that its dividers are
+out of phase. A capture at any other clk_s edge is not supported, and the
+markers' timing covers only these captures (interface specification,
+"Phase markers").
 
 After ``rst_n``, the set selections return to 0, the active coefficient
 registers are cleared, and set 0 is fetched before frame 0. SRAM contents are

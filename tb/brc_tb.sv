@@ -853,9 +853,76 @@ module brc_tb;
     end
   endfunction
 
+  // PHASE MARKERS AFTER EACH RELEASE
+  // Edges count from R, the first edge that samples rst_n high. The dividers
+  // load phase 0 at R+15, so clk_h rises at R+16+2m and clk_q at R+16+4m, and
+  // the ports show that phase only through the edges at which the markers
+  // change.
+  localparam int TRIG_FIRST_HIGH = 34;
+  localparam int ACQ_FIRST_HIGH = 36;
+  localparam int MARKER_SPAN = 64;
+
+  int marker_rounds = 0;
+  bit marker_open = 1'b0;
+  longint marker_release = -1;
+  longint trig_first_high = -1;
+  longint acq_first_high = -1;
+  logic trig_phase_last = 1'b0;
+  logic acq_phase_last = 1'b0;
+
+  function automatic void check_markers(longint t);
+    longint offset;
+    if (ports_free || !running()) begin
+      marker_open = 1'b0;
+      return;
+    end
+    if (release_edge != marker_release) begin
+      marker_release = release_edge;
+      marker_open = 1'b1;
+      trig_first_high = -1;
+      acq_first_high = -1;
+    end
+    if (!marker_open)
+      return;
+    offset = t - release_edge;
+
+    // Before R+32 a short rst_n pulse may still show the old markers, which
+    // check_ports judges.
+    if (offset < READY_EDGES) begin
+      trig_phase_last = trig_phase;
+      acq_phase_last = acq_phase;
+      return;
+    end
+    if (trig_phase !== trig_phase_last) begin
+      if (offset < TRIG_FIRST_HIGH || offset % 2 != 0)
+        fail($sformatf("trig_phase changed at R+%0d, not at an edge R+2m from R+%0d", offset, TRIG_FIRST_HIGH));
+      if (trig_phase === 1'b1 && trig_first_high < 0)
+        trig_first_high = offset;
+    end
+    if (acq_phase !== acq_phase_last) begin
+      if (offset < ACQ_FIRST_HIGH || offset % 4 != 0)
+        fail($sformatf("acq_phase changed at R+%0d, not at an edge R+4m from R+%0d", offset, ACQ_FIRST_HIGH));
+      if (acq_phase === 1'b1 && acq_first_high < 0)
+        acq_first_high = offset;
+    end
+    trig_phase_last = trig_phase;
+    acq_phase_last = acq_phase;
+
+    if (offset == MARKER_SPAN) begin
+      marker_open = 1'b0;
+      marker_rounds++;
+      $display("markers after release %0d at edge %0d: trig_phase first high at R+%0d, acq_phase at R+%0d",
+               marker_rounds, release_edge, trig_first_high, acq_first_high);
+      if (trig_first_high != TRIG_FIRST_HIGH || acq_first_high != ACQ_FIRST_HIGH)
+        fail($sformatf("markers first high at R+%0d and R+%0d, specified R+%0d and R+%0d", trig_first_high,
+                       acq_first_high, TRIG_FIRST_HIGH, ACQ_FIRST_HIGH));
+    end
+  endfunction
+
   always @(negedge clk_s) begin
     model_edge(cycle);
     check_ports(cycle);
+    check_markers(cycle);
     drive_inputs(cycle);
   end
 
@@ -1571,6 +1638,8 @@ module brc_tb;
     read(ADDR_ACTIVE);
     impulse_round("after switch to set 5");
 
+    require(marker_rounds >= 4, $sformatf("markers checked after %0d releases, not after boot and three resets",
+                                          marker_rounds));
     $display("FIGURE latency_trig_cycles %0d", latency_trig_max);
     $display("FIGURE latency_acq_cycles %0d", latency_acq_max);
     require(latency_trig_max == TRIG_LATENCY, $sformatf("trigger latency %0d, design value %0d", latency_trig_max,
