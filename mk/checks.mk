@@ -147,3 +147,36 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
 	echo "checks: PASS $(CHECK_ALL)"
+
+# HOLD BUFFER CENSUS
+# Every hold buffer of the routed lane and of the final top, sorted by the
+# worst hold path through it at the fast corner in either mode, and traced
+# to the stage or ECO round that added it.
+CENSUS_DIR         = $(CHECK_DIR)/hold_census
+CENSUS_TOP_RESULTS = $(TOP_WORK)/results/asap7/metope_brc
+CENSUS_ROUNDS      = base $(foreach round,1 2 3 4,$(TOP_ECO_PREFIX)$(round))
+CENSUS_SESSION     = timeout 3600 openroad -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/scripts/hold_census.tcl
+
+.PHONY: hold-census
+
+hold-census:
+	mkdir -p $(CENSUS_DIR)
+	for mode in func shift; do \
+	  CENSUS_LEVEL=lane CENSUS_MODE=$$mode CENSUS_SDC=$(ROOT)/constraints/brc_lane_$$mode.sdc LANE_CORNER=fast \
+	    CENSUS_DB=$(CHECK_LANE_RESULTS)/6_final.odb CENSUS_SPEF=$(CHECK_LANE_RESULTS)/6_final.spef \
+	    CENSUS_LIBS="$(LANE_VIEW_LIBS_fast)" CENSUS_OUT=$(CENSUS_DIR)/lane_$$mode.tsv \
+	    $(CENSUS_SESSION) > $(CENSUS_DIR)/lane_$$mode.log 2>&1 || { tail -5 $(CENSUS_DIR)/lane_$$mode.log; exit 1; }; \
+	  CENSUS_LEVEL=top CENSUS_MODE=$$mode CENSUS_SDC=$(ROOT)/constraints/metope_brc_$$mode.sdc \
+	    CENSUS_DB=$(CENSUS_TOP_RESULTS)/$(TOP_FINAL_VARIANT)/6_final.odb \
+	    CENSUS_SPEF=$(CENSUS_TOP_RESULTS)/$(TOP_FINAL_VARIANT)/6_final.spef \
+	    CENSUS_LANE_VIEWS=$(TOP_LANE_VIEWS) CENSUS_OUT=$(CENSUS_DIR)/top_$$mode.tsv \
+	    $(CENSUS_SESSION) > $(CENSUS_DIR)/top_$$mode.log 2>&1 || { tail -5 $(CENSUS_DIR)/top_$$mode.log; exit 1; }; \
+	done
+	CENSUS_STEP=table CENSUS_TITLE="brc_lane 6_final" CENSUS_FUNC=$(CENSUS_DIR)/lane_func.tsv \
+	    CENSUS_SHIFT=$(CENSUS_DIR)/lane_shift.tsv CENSUS_REPORT=$(CENSUS_DIR)/lane.rpt \
+	    CENSUS_ORIGINS="4_cts $(CHECK_LANE_RESULTS)/4_cts.odb 5_1_grt $(CHECK_LANE_RESULTS)/5_1_grt.odb" \
+	    $(CENSUS_SESSION)
+	CENSUS_STEP=table CENSUS_TITLE="metope_brc $(TOP_FINAL_VARIANT) 6_final" CENSUS_FUNC=$(CENSUS_DIR)/top_func.tsv \
+	    CENSUS_SHIFT=$(CENSUS_DIR)/top_shift.tsv CENSUS_REPORT=$(CENSUS_DIR)/top.rpt \
+	    CENSUS_ORIGINS="$(foreach round,$(CENSUS_ROUNDS),$(round) $(CENSUS_TOP_RESULTS)/$(round)/6_final.odb)" \
+	    $(CENSUS_SESSION)
