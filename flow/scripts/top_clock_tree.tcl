@@ -177,6 +177,13 @@ set trunk_net [[$trunk_end findITerm Y] getNet]
 # the trunk's end, which also clocks the dividers, and those of clk_h and
 # clk_q by the muxes. Each tap drives its lane pin and the branch buffer
 # of the top's registers beside it.
+# A relay halfway between the root and each half buffer keeps every net of
+# the column within about 33 um of its driver. With the root driving the
+# half buffers 65 um away, the router took one root net in each run over
+# 268 to 308 um, partly on M2 and over the lanes on M7, and that net alone
+# moved its clock by about 80 ps at the lane pins (rebuild_3, top_eco_5).
+# Wire delay grows with the square of a net's length, so a detour on a
+# relayed net costs a few ps.
 foreach clock {clk_s clk_h clk_q} {
   foreach lane {0 1 2 3} {
     set ::tap_y($clock,$lane) [lindex [pin_centre $lane_pin($clock,$lane)] 1]
@@ -194,7 +201,8 @@ foreach clock {clk_s clk_h clk_q} {
 
   foreach {half first second} {0 0 1 1 2 3} {
     set middle_y [expr { ($::tap_y($clock,$first) + $::tap_y($clock,$second)) / 2 }]
-    set middle [tree_drive tap ${clock}_half$half $tap_x $middle_y $root_net($clock) {}]
+    set relay [tree_drive tap ${clock}_relay$half $tap_x [expr { ($root_y + $middle_y) / 2 }] $root_net($clock) {}]
+    set middle [tree_drive tap ${clock}_half$half $tap_x $middle_y [[$relay findITerm Y] getNet] {}]
     foreach lane [list $first $second] {
       set tap [tree_drive tap ${clock}_tap$lane $tap_x $::tap_y($clock,$lane) \
         [[$middle findITerm Y] getNet] [list $lane_pin($clock,$lane)]]
@@ -274,7 +282,7 @@ foreach clock {clk_s clk_h clk_q} {
   }
 }
 
-# Every root net now drives its two half buffers only.
+# Every root net now drives its two relays only.
 foreach clock {clk_s clk_h clk_q} {
   set loads [input_pins $root_net($clock)]
   if { [llength $loads] != 2 } {
