@@ -94,11 +94,12 @@ top-eco:
 # rebuild_3 missed it by up to 34 ps on 60 band and scan inputs of the
 # lanes. eco4 is the top that is signed off and handed over.
 TOP_ECO_PREFIX   ?= eco
+TOP_ECO_BASE     ?= base
 TOP_FINAL_VARIANT = $(TOP_ECO_PREFIX)4
 TOP_ECO_MAKE = $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) top-eco
 
 top-eco-rounds:
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=base TOP_VARIANT=$(TOP_ECO_PREFIX)1 TOP_ECO_CORNER=slow
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_BASE) TOP_VARIANT=$(TOP_ECO_PREFIX)1 TOP_ECO_CORNER=slow
 	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)1 TOP_VARIANT=$(TOP_ECO_PREFIX)2 TOP_ECO_CORNER=slow
 	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)2 TOP_VARIANT=$(TOP_ECO_PREFIX)3 TOP_ECO_CORNER=fast
 	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)3 TOP_VARIANT=$(TOP_ECO_PREFIX)4 TOP_ECO_CORNER=fast \
