@@ -11,12 +11,33 @@ foreach clock {clk_s clk_h clk_q} {
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
-# The chains run through their clk_s flops first, then clk_q, then clk_h, so
-# no shift path leaves a clk_q or clk_h register for clk_s. The paths that do
-# end at D inputs and clock gate enables, which shift mode never samples,
-# while the clk_q and clk_h trees, built short for the divider delay, reach
-# their registers up to about 130 ps before clk_s reaches its own.
-set_false_path -hold -from [all_registers -clock [get_clocks {clk_q clk_h}]] -to [get_clocks clk_s]
+# UNSAMPLED PINS
+# With scan_en at 1 the scan flops store SI and the clock gates pass their
+# clock, as the cells' Liberty functions show. SDFH stores
+# IQN = !D*!SE + !D*!SI + SE*!SI, which is !SI with SE at 1, so D has no path
+# to the state. ICG latches IQ = ENA + SE while CLK is low and gives
+# GCLK = CLK & IQ, which is CLK with SE at 1, whatever ENA is. The D pins of
+# the clk_s scan flops and the ENA pins of the clk_s clock gates are
+# therefore never sampled in shift, and they are found by the clock at each
+# cell's CLK pin.
+set unsampled_pins {}
+foreach pattern {SDFH* ICG*} pin_name {D ENA} {
+    foreach cell [get_cells -filter "ref_name =~ $pattern"] {
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[lmap clock [get_property $clock_pin clocks] {get_full_name $clock}] eq "clk_s"} {
+            lappend unsampled_pins [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+        }
+    }
+}
+
+# Hold from clk_q and clk_h registers into those pins is cut. In shift every
+# lane clock pin carries clk_s, and the clk_q and clk_h trees, built short
+# for the divider delay, reach their registers up to about 170 ps before
+# clk_s reaches its own, so these paths would fail hold by up to 38 ps at SS
+# and FF and never matter. Every other pin of a clk_s register stays timed,
+# scan inputs included: the chains run through their clk_s flops first, so
+# no SI of a clk_s flop is fed from clk_q or clk_h.
+set_false_path -hold -from [all_registers -clock [get_clocks {clk_q clk_h}]] -to $unsampled_pins
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
