@@ -36,9 +36,10 @@ check                                  holds                                    
                                        unconstrained endpoint, legal fixed        ``prod_data`` delays; an SRAM turned and
                                        SRAMs, supplies connected                  moved; one cell without VSS
 ``scripts/lane_floorplan_rules.tcl``   utilization 55 to 61% at global            a pin on the north edge; a flow routed
-                                       placement, SRAMs flush north facing        to M7; a database without rows
-                                       their logic, halos, pin sides and
-                                       layers, top routing layer, scan flops
+                                       placement, SRAMs flush north facing        to M7; a database without rows; two
+                                       their logic, halos, pin sides and          flops' SI nets swapped across chains
+                                       layers, top routing layer, scan flops,     (chain 0 back from clk_q to clk_s)
+                                       chain order clk_s, clk_q, clk_h
 ``scripts/lane_utilization.tcl``       cell area over the rows that can take      a database without rows
                                        cells, SLVT share
 ``scripts/top_utilization.tcl``        the same at the top, against 52%           a missing database; unplaced cells (the
@@ -119,6 +120,31 @@ the lane's registers imply, since the specification gives them no behaviour
 of their own. ``rst_s_n`` alone must end at a clk_q edge, because the
 lane's phase count restarts there, and the bench ends it only at clk_q
 edges.
+
+Scan chain order
+----------------
+
+Once the chains are stitched, ``scripts/lane_floorplan_rules.tcl`` traces
+each chain from ``scan_in[i]`` and finds the clock of every flop by walking
+its clock net back through buffers and clock gates to a lane pin. The clocks
+must come in the order clk_s, clk_q, clk_h, so that every chain starts on
+clk_s and ends on clk_h, which is what the scan port budgets and the shift
+constraints assume. A flop whose clock reaches none of the three pins
+fails. A chain that goes back is reported once, at its first flop after a
+later clock, with the number of such flops.
+
+To see it fail, we swapped the SI nets of the tenth clk_q flop of chain 0
+and the 101st flop of chain 1, a clk_s flop, in a scratch copy of the
+routed lane of rebuild_3 (odb in an OpenROAD session, then ``write_db``),
+and ran the rules on the copy::
+
+    make lane-rules LANE_FLOW_THREADS=3 LANE_FLOW_ODB=<copy>/6_final.odb
+
+    floorplan_rules: FAIL chains: chain 0 goes back from clk_q to clk_s at g_weight\[1\].u_weight.first_q\[93\]$_DFF_P_, and 404 flops lie after a later clock
+
+The swap also sends chain 0 to ``scan_out[1]`` and chain 1 to
+``scan_out[0]``, which fail on their own lines. The routed lane itself
+passes, with chains of 703, 703, 702 and 702 flops.
 
 Checks of the whole design
 --------------------------

@@ -261,8 +261,13 @@ foreach inst [$block getInsts] {
 # CHAINS
 # Once stitched, each chain runs from scan_in[i] to scan_out[i] through
 # buffers and scan flops alone, every scan flop lies on exactly one chain,
-# the chains differ by one flop at most, and each runs through its clk_s
-# flops, then clk_q, then clk_h, so that shift hold is as in functional mode.
+# and the chains differ by one flop at most. Each chain runs through its
+# clk_s flops, then clk_q, then clk_h, and so starts on clk_s and ends on
+# clk_h, as the scan port budgets assume. In shift all three pins carry
+# clk_s, and the clk_s tree is the longest and clk_h's the shortest, so
+# every link between clocks goes from a flop clocked later to one clocked
+# earlier, which gains hold, and no scan input of a clk_s flop is fed from
+# clk_q or clk_h.
 proc clock_domain {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
@@ -307,6 +312,7 @@ proc chain_next {net} {
     return $found
 }
 
+set chain_order {clk_s clk_q clk_h}
 set on_chain [dict create]
 set lengths {}
 set chain_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
@@ -320,6 +326,7 @@ foreach port $chain_ports {
     incr stitched
     set length 0
     set rank 0
+    set backward 0
     while 1 {
         set next [chain_next $net]
         if {[llength $next] != 1} {
@@ -339,13 +346,31 @@ foreach port $chain_ports {
             break
         }
         dict set on_chain [$flop getName] $chain
-        set domain_rank [lsearch {clk_s clk_q clk_h} [clock_domain $flop]]
-        if {$domain_rank < $rank} {
-            lappend failures "chains: chain $chain goes back to an earlier clock at [$flop getName]"
+        set domain [clock_domain $flop]
+        set domain_rank [lsearch $chain_order $domain]
+        if {$domain_rank < 0} {
+            lappend failures "chains: [$flop getName] on chain $chain is clocked from '$domain', not one of $chain_order"
+        } elseif {$domain_rank < $rank} {
+            if {[incr backward] == 1} {
+                set first_backward "from [lindex $chain_order $rank] to $domain at [$flop getName]"
+            }
         }
+        if {$length == 0} {
+            set first_domain $domain
+        }
+        set last_domain $domain
         set rank [expr {max($rank, $domain_rank)}]
         incr length
         set net [[$flop findITerm QN] getNet]
+    }
+    if {$backward} {
+        lappend failures "chains: chain $chain goes back $first_backward, and $backward flops lie after a later clock"
+    }
+    if {$length && $first_domain ne [lindex $chain_order 0]} {
+        lappend failures "chains: chain $chain starts on $first_domain, not [lindex $chain_order 0]"
+    }
+    if {$length && $last_domain ne [lindex $chain_order end]} {
+        lappend failures "chains: chain $chain ends on $last_domain, not [lindex $chain_order end]"
     }
     lappend lengths $length
 }
