@@ -244,9 +244,39 @@ Modes:
   ``scan_en`` = 0.
 - ``shift``: ``test_mode`` = 1 and ``scan_en`` = 1. clk_s at 100 MHz drives
   every clk_s, clk_h and clk_q register through the clock generator's bypass
-  muxes, and pclk at 100 MHz shifts the pclk chain. No chain mixes clocks.
-  With ``test_mode`` high the SRAMs are disabled, so a scan test leaves their
-  contents alone.
+  muxes, and pclk at 100 MHz shifts the pclk chain. With ``test_mode`` high
+  the SRAMs are disabled, so a scan test leaves their contents alone.
+
+In shift one physical clock, clk_s, reaches every register of the sample
+side, so a chain may pass through clk_s, clk_h and clk_q registers, while no
+chain crosses between pclk and the sample side. The top's chains 16, 17 and
+18 each stay on one of the three sample clocks and chain 19 on pclk. Each
+lane chain runs through its clk_s registers first, then its clk_q
+registers, then its clk_h registers, and so starts on clk_s and ends on
+clk_h.
+
+The order follows from the lane's clock trees. The lane builds its clk_h and
+clk_q trees shorter than its clk_s tree by the divider delay, and clk_h's
+is the shortest, so in shift the lane's clk_s registers are clocked last and
+its clk_h registers first. A link from a register clocked later to one
+clocked earlier gains hold by the difference, and a link the other way loses
+it. Every link between clocks therefore goes from clk_s to clk_q or from
+clk_q to clk_h. In the routed lane of rebuild_3 (run lane_window_1):
+
+- the sign-off command's shift run puts the mean clock arrival of the clk_s,
+  clk_q and clk_h registers at 269, 175 and 98 ps at SS, and 171, 118 and
+  62 ps at FF;
+- the worst shift hold of a link from clk_s to clk_q is +153.6 ps at SS and
+  +71.8 ps at FF, and from clk_q to clk_h +97.8 and +54.1 ps, with the top's
+  clock drive on the lane's pins;
+- the worst shift hold of the whole lane, +31.4 ps at SS and +7.5 ps at FF
+  in the sign-off run, lies on links within clk_s;
+- hold from clk_q registers into the D inputs of clk_s registers, which shift
+  never samples, reads -37.6 ps at SS and -37.3 ps at FF, which is about
+  what a link from clk_q back to clk_s would miss.
+
+The lane's shift constraints cut hold only into those D inputs and the
+enables of the clk_s clock gates. Every scan input stays timed.
 
 Resets are synchronous. Only control registers are reset. Datapath registers
 that the outputs never show before their data is valid have none.
