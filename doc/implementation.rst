@@ -300,6 +300,67 @@ ungated registers moved by up to 21 ps between runs of the same tree for
 that reason alone. Sign-off read a port skew of 32.6 ps in rebuild_3, so
 the port registers of clk_s keep about 12 ps of the 44 ps that it allows.
 
+The lane is signed off with clk_h and clk_q at its pins lagging clk_s by
+the divider delay of its constraints: 90 ps at SS, 65 ps at TT and 50 ps at
+FF in functional mode, and none in shift mode, where each pin carries clk_s.
+How far the top may move those lags is the lane's clock pin window, which
+``make lane-clock-window`` (``scripts/lane_clock_window.tcl``) derives from
+the routed lane in one session for each mode at SS and FF:
+
+- The session reads the final database and SPEF with the corner's Liberty
+  and the SRAM views, and the mode's constraints, and drives the clock pins
+  from BUFx12f as the top does.
+- The nominal lag is measured after the drive, at the nearest load of each
+  clock pin. The clk_s pin carries the larger load, so the nominal lags are
+  the divider delay less about 9 ps at SS and 7 ps at FF.
+- It takes the worst setup and hold slack of the register paths between
+  every ordered pair of the three clocks. Paths from ports are left to the
+  top, which times them against the lane's views.
+- A larger lag of clk_h or clk_q costs setup on the paths it launches into
+  clk_s and hold on the paths from clk_s into it, and a smaller lag costs
+  the reverse. Each bound is the nominal lag plus the nearest limit that one
+  of these four slacks sets, and the lag of clk_h behind clk_q is bounded
+  in the same way by the paths between the two.
+- Each bound comes 5 ps inward, because hold inside a block reads 4 to 6 ps
+  worse in the flat timing of the whole design than in the block alone.
+
+The window of the relay lane of rebuild_3 (run lane_window_1), in ps:
+
+=====  ======  ===========  =======  ===================  ==========================
+mode   corner  lag          nominal  window               bounds set by
+=====  ======  ===========  =======  ===================  ==========================
+func   SS      clk_h        +80.8    -492.1 to +165.4     setup and hold clk_s->clk_h
+func   SS      clk_q        +80.9    -1.0 to +139.5       hold clk_q->clk_s, clk_s->clk_q
+func   SS      clk_h-clk_q  -0.1     -1450.4 to +92.8     setup and hold clk_q->clk_h
+func   FF      clk_h        +42.6    -646.3 to +85.1      setup and hold clk_s->clk_h
+func   FF      clk_q        +42.7    +22.9 to +59.5       hold clk_q->clk_s, clk_s->clk_q
+func   FF      clk_h-clk_q  -0.1     -1561.9 to +49.0     setup and hold clk_q->clk_h
+shift  SS      clk_h        -9.2     -9356.5 to +165.4    setup and hold clk_s->clk_h
+shift  SS      clk_q        -9.1     -9107.0 to +139.5    setup and hold clk_s->clk_q
+shift  SS      clk_h-clk_q  -0.1     -9425.9 to +92.8     setup and hold clk_q->clk_h
+shift  FF      clk_h        -7.4     -9510.7 to +85.1     setup and hold clk_s->clk_h
+shift  FF      clk_q        -7.3     -9345.2 to +59.5     setup and hold clk_s->clk_q
+shift  FF      clk_h-clk_q  -0.1     -9537.4 to +49.0     setup and hold clk_q->clk_h
+=====  ======  ===========  =======  ===================  ==========================
+
+No register path runs from clk_h into clk_s or clk_q. In shift the hold from
+clk_q into clk_s is cut (see Lane scan chains), so the low bounds there come
+from setup at the 10 ns shift period, and only the high bounds matter. The
+narrowest window is clk_q's in functional mode at FF, 36.6 ps wide, between
+the hold from clk_q into clk_s (+24.8 ps, at ``u_coef.mu_first[9]``) and the
+hold from clk_s into clk_q (+21.8 ps, at the chain link into
+``u_config.g_stage[4].stage_q[5]``). The top's own derates widen every lag
+into a range, and on the routed tops of top_eco_5 and top_route_3 the range
+of that lag at FF is 28 to 36 ps wide once the shared clock path is taken back, so the
+top has to place clk_q within a few ps of its nominal lag there. The
+window moves every register of a clock by the same amount, and the slew
+that the top brings to a pin is not in it. Paths through the SRAMs rest on
+their typical-only views, so the bounds that they set are estimates.
+
+The top checks its routed lane pins against this window with
+``scripts/check_lane_clock_pins.tcl`` (see the checks document, section
+"Lane clock pins").
+
 Lane scan chains
 ----------------
 
@@ -319,8 +380,12 @@ position alone needed 2,934 hold buffers, and chains that follow the leaves
   the east edge.
 - Each chain runs through its clk_s flops, then clk_q, then clk_h. In shift
   mode the three pins carry clk_s, and the divided trees reach their
-  registers earlier than the clk_s tree, so no link goes from an earlier
-  clock to a later one.
+  registers earlier than the clk_s tree, clk_h's earliest, so every link
+  between clocks goes from a flop clocked later to one clocked earlier and
+  gains hold. The floorplan rules fail a chain that goes back to an earlier
+  clock in this order. Hold from clk_q and clk_h registers is cut in shift
+  only into the D inputs of the clk_s flops and the enables of the clk_s
+  clock gates, which shift never samples, so every scan input stays timed.
 - A buffer at each ``scan_in`` pin drives the chain, and one at each
   ``scan_out`` pin takes the place of the tie cell that synthesis left.
 - SDFH has only QN, so each flop inverts. A chain of N flops shows at

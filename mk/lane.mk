@@ -113,13 +113,14 @@ lane-checks:
 	LANE_ODB=$(LANE_FLOW_ODB) LANE_SDC=constraints/brc_lane_func.sdc LANE_SCAN_EN_FREE=1 \
 	    $(LANE_FLOW_OPENROAD) scripts/lane_place_checks.tcl
 
-# The outline is sized for 58% at synthesis; global placement adds port
-# buffers and early repair, and from the tree on the clock buffers and some
-# 1,500 hold buffers add four points more.
-LANE_UTIL_MAX = $(if $(filter 4_% 5_% 6_%,$(LANE_FLOW_STAGE)),65,61)
+# The utilization check's rule: the placed lane within the tolerance of its
+# target, and from the tree on at or below the routability limit.
+LANE_UTIL_ROUTED = $(filter 4_% 5_% 6_%,$(LANE_FLOW_STAGE))
+LANE_UTIL_MIN = $(if $(LANE_UTIL_ROUTED),0,$(shell awk 'BEGIN { print $(UTIL_LANE_TARGET) - $(UTIL_TOLERANCE) }'))
+LANE_UTIL_MAX = $(if $(LANE_UTIL_ROUTED),$(UTIL_LANE_LIMIT),$(shell awk 'BEGIN { print $(UTIL_LANE_TARGET) + $(UTIL_TOLERANCE) }'))
 
 lane-rules:
-	LANE_ODB=$(LANE_FLOW_ODB) LANE_UTIL_MIN=55 LANE_UTIL_MAX=$(LANE_UTIL_MAX) \
+	LANE_ODB=$(LANE_FLOW_ODB) LANE_UTIL_MIN=$(LANE_UTIL_MIN) LANE_UTIL_MAX=$(LANE_UTIL_MAX) \
 	    LANE_HALO=$(call lane_flow_setting,MACRO_ROWS_HALO_X) \
 	    MAX_ROUTING_LAYER=$(call lane_flow_setting,MAX_ROUTING_LAYER) \
 	    LANE_LIMITS=signoff/brc_lane.limits.toml \
@@ -162,3 +163,36 @@ lane-ci:
 	$(LANE_FLOW_MAKE) lane-global-place && \
 	$(LANE_FLOW_MAKE) lane-checks lane-rules lane-early && \
 	echo "lane-ci: passed in $$(( $$(date +%s) - start )) s"
+
+# CLOCK PIN WINDOW
+# The range of lag of clk_h and clk_q behind clk_s at the lane's pins, and
+# of clk_h behind clk_q, within which every crossing of the routed lane
+# keeps its slack, for each mode at the slow and fast corner. The top's
+# clock pin check reads clock_window.txt.
+# The four sessions run one after another, at 3 threads each.
+LANE_WINDOW_DIR      = $(LANE_FLOW_REPORTS)/clock_window
+LANE_WINDOW_THREADS ?= 3
+LANE_WINDOW_RUNS     = $(foreach mode,func shift,$(foreach corner,slow fast,lane-clock-window-$(mode)-$(corner)))
+
+.PHONY: lane-clock-window $(LANE_WINDOW_RUNS)
+
+lane-clock-window:
+	for run in $(LANE_WINDOW_RUNS); do \
+	  $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) $$run || exit 1; \
+	done
+	cat $(foreach run,$(LANE_WINDOW_RUNS),$(LANE_WINDOW_DIR)/$(subst lane-clock-window-,,$(run)).txt) \
+	    > $(LANE_FLOW_RESULTS)/clock_window.txt.part
+	mv $(LANE_FLOW_RESULTS)/clock_window.txt.part $(LANE_FLOW_RESULTS)/clock_window.txt
+	cat $(LANE_FLOW_RESULTS)/clock_window.txt
+
+$(LANE_WINDOW_RUNS): lane-clock-window-%:
+	mkdir -p $(LANE_WINDOW_DIR)
+	rm -f $(LANE_WINDOW_DIR)/$*.txt
+	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	LANE_ODB=$(LANE_FLOW_RESULTS)/6_final.odb LANE_SPEF=$(LANE_FLOW_RESULTS)/6_final.spef \
+	    LANE_SDC=constraints/brc_lane_$$mode.sdc LANE_MODE=$$mode LANE_CORNER=$$corner \
+	    LANE_LIBS="$(if $(findstring slow,$*),$(LANE_VIEW_LIBS_slow),$(LANE_VIEW_LIBS_fast))" \
+	    LANE_WINDOW_FILE=$(LANE_WINDOW_DIR)/$*.txt LANE_WINDOW_REPORT=$(LANE_WINDOW_DIR)/$*.rpt \
+	    timeout 1800 openroad -no_init -threads $(LANE_WINDOW_THREADS) -exit scripts/lane_clock_window.tcl \
+	    > $(LANE_WINDOW_DIR)/$*.log 2>&1 || { tail -5 $(LANE_WINDOW_DIR)/$*.log; exit 1; }
+	cat $(LANE_WINDOW_DIR)/$*.rpt
