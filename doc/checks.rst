@@ -42,6 +42,14 @@ check                                  holds                                    
                                        chain order clk_s, clk_q, clk_h
 ``scripts/lane_utilization.tcl``       cell area over the rows that can take      a database without rows
                                        cells, SLVT share
+``scripts/lane_clock_window.tcl``      a non-empty window of clk_h and clk_q      100 ps of hold uncertainty from clk_s
+                                       lag at the lane's pins, in which every     to clk_q (func FF: ``empty window for
+                                       crossing of the routed lane keeps its      clk_q``); a SPEF that does not exist
+                                       slack
+``scripts/check_lane_clock_pins.tcl``  each lane's clk_h and clk_q lag behind     the window of clk_h in func at SS
+                                       clk_s in the routed top, and clk_h's       narrowed by hand to 100 ps (four rows
+                                       behind clk_q, within the lane's window,    FAIL); a window file without the func
+                                       func and shift at SS and FF                SS line of clk_q
 ``scripts/top_utilization.tcl``        the same at the top, against 52%           a missing database; unplaced cells (the
                                        within 3 points                            floorplan database); a 40% target
 ``flow/scripts/top_timing.tcl``        every clock timed, worst setup within      clk_s set to 500 ps: ``TIMING FAIL:
@@ -145,6 +153,77 @@ and ran the rules on the copy::
 The swap also sends chain 0 to ``scan_out[1]`` and chain 1 to
 ``scan_out[0]``, which fail on their own lines. The routed lane itself
 passes, with chains of 703, 703, 702 and 702 flops.
+
+Lane clock pins
+---------------
+
+The lane is signed off for a fixed lag of clk_h and clk_q behind clk_s at
+its pins, and ``make lane-clock-window`` derives from the routed lane the
+range of lag within which its crossings keep their slack, less 5 ps at each
+end (implementation notes, "Lane clock trees"). The window goes to
+``clock_window.txt`` beside the lane's views, one line for each mode,
+corner and lag: ``MODE CORNER LAG LOW HIGH``, with ``LAG`` one of
+``clk_h``, ``clk_q`` and ``clk_h-clk_q`` and the bounds in ps. The window
+script fails when a window comes out empty, which a test with 100 ps of
+hold uncertainty from clk_s to clk_q showed at FF in func.
+
+``scripts/check_lane_clock_pins.tcl`` measures the lags in the routed top
+and holds them to the window. ``make top-clock-pins`` runs it for func and
+shift at SS and FF, one OpenROAD session after another at
+``CHECK_THREADS``, and fails when any session fails:
+
+==========================  ==============================================
+variable                    default
+==========================  ==============================================
+``TOP_CLOCK_PINS_DB``       ``base/6_final.odb`` of the top
+``TOP_CLOCK_PINS_SPEF``     ``6_final.spef`` beside the database
+``TOP_CLOCK_PINS_VIEWS``    the lane's results, for ``brc_lane_slow.lib``
+                            and ``brc_lane_fast.lib``
+``TOP_CLOCK_PINS_WINDOW``   ``clock_window.txt`` in the lane's results
+``TOP_CLOCK_PINS_DIR``      ``build/checks/clock_pins``
+==========================  ==============================================
+
+Each session reads the kit's Liberty of its corner, the lane's view of that
+corner, the database and its SPEF, and the top's constraints of the mode,
+with clocks propagated. At each of ``u_lane0`` to ``u_lane3`` it takes the
+rising arrival at the clk_s, clk_h and clk_q pins, counted from the die pin
+clk_s. In func each pin must carry its own clock, and in shift clk_s.
+
+The window takes each pin's arrival as one figure, while the top's paths to
+the pins are derated early and late. Each lag is therefore judged as a
+range: the later pin's late arrival less the earlier pin's early arrival
+against the high bound, and the reverse against the low bound. The derate
+on the clock path that two pins share is taken back, as flat timing does.
+The script follows each pin's clock path back to the die pin, through the
+input of every cell whose arc no constant disables and through a register
+from its clock pin, and takes the late less the early arrival at the last
+shared pin (``clk_s_trunk_end`` in func, ``clock_test_delay1`` for clk_h
+against clk_q in shift, 9.7 to 21.4 ps). The report has one row for each
+lane and lag, with the mean, the range, the shared spread, the window and
+PASS or FAIL. A session also fails on a missing input, an unparsed or
+repeated window line, a missing window line for its mode and corner, a pin
+without its clock or arrival, and a clock path that it cannot follow.
+
+To see it fail, we ran the func SS session on the top of top_route_3,
+which passes there, with a copy of the window in which clk_h's high bound
+was narrowed by hand from 165.4 to 100.0 ps::
+
+    make top-clock-pins-func-slow TOP_CLOCK_PINS_DB=<top_route_3>/6_final.odb TOP_CLOCK_PINS_WINDOW=<narrowed copy>
+
+    u_lane0  clk_h            +89.9      +66.3 to +113.5      16.7     -492.1 to +100.0  FAIL
+    clock_pins: FAIL 4 lags outside the lane's window (func, slow)
+
+With the func SS line of clk_q taken out of the copy, the session stopped
+with ``clock_pins: FAIL no window for func slow clk_q``. Both runs stopped
+make with an error.
+
+On the tops of top_eco_5 (``base`` and ``eco4``) every session fails, on
+clk_q at lanes 0 and 1 in all four and at lanes 2 and 3 at FF as well. The
+top of top_route_3, with relays on its clock roots, fails only lane 0's
+clk_q in func at FF, by 1.5 ps. The figures are in the run record
+lane_window_1. The check leaves out the slew that the top brings to each
+pin, and it judges the TT corner nowhere. The flat timing of the whole
+design remains the check of the crossings themselves.
 
 Checks of the whole design
 --------------------------

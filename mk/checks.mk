@@ -180,3 +180,37 @@ hold-census:
 	    CENSUS_SHIFT=$(CENSUS_DIR)/top_shift.tsv CENSUS_REPORT=$(CENSUS_DIR)/top.rpt \
 	    CENSUS_ORIGINS="$(foreach round,$(CENSUS_ROUNDS),$(round) $(CENSUS_TOP_RESULTS)/$(round)/6_final.odb)" \
 	    $(CENSUS_SESSION)
+
+# LANE CLOCK PINS
+# The lag of clk_h and clk_q behind clk_s at each lane's pins in the routed
+# top, against the lane's window (make lane-clock-window), for each mode at
+# the slow and fast corner. The four sessions run one after another.
+TOP_CLOCK_PINS_DB     ?= $(BUILD)/metope_brc/results/asap7/metope_brc/base/6_final.odb
+TOP_CLOCK_PINS_SPEF   ?= $(dir $(TOP_CLOCK_PINS_DB))6_final.spef
+TOP_CLOCK_PINS_VIEWS  ?= $(CHECK_LANE_RESULTS)
+TOP_CLOCK_PINS_WINDOW ?= $(TOP_CLOCK_PINS_VIEWS)/clock_window.txt
+TOP_CLOCK_PINS_DIR    ?= $(CHECK_DIR)/clock_pins
+TOP_CLOCK_PINS_RUNS    = $(foreach mode,func shift,$(foreach corner,slow fast,top-clock-pins-$(mode)-$(corner)))
+
+.PHONY: top-clock-pins $(TOP_CLOCK_PINS_RUNS)
+
+top-clock-pins:
+	@failed=""; \
+	for run in $(TOP_CLOCK_PINS_RUNS); do \
+	  $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) $$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "top-clock-pins: FAIL$$failed"; exit 1; fi; \
+	echo "top-clock-pins: PASS $(TOP_CLOCK_PINS_DB)"
+
+$(TOP_CLOCK_PINS_RUNS): top-clock-pins-%:
+	mkdir -p $(TOP_CLOCK_PINS_DIR)
+	rm -f $(TOP_CLOCK_PINS_DIR)/$*.rpt
+	status=0; mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	CLOCK_PINS_MODE=$$mode CLOCK_PINS_CORNER=$$corner TOP_DB=$(TOP_CLOCK_PINS_DB) TOP_SPEF=$(TOP_CLOCK_PINS_SPEF) \
+	    CLOCK_PINS_SDC=$(ROOT)/constraints/metope_brc_$$mode.sdc CLOCK_PINS_LANE_VIEWS=$(TOP_CLOCK_PINS_VIEWS) \
+	    CLOCK_PINS_WINDOW=$(TOP_CLOCK_PINS_WINDOW) CLOCK_PINS_REPORT=$(TOP_CLOCK_PINS_DIR)/$*.rpt \
+	    timeout 1800 openroad -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/scripts/check_lane_clock_pins.tcl \
+	    > $(TOP_CLOCK_PINS_DIR)/$*.log 2>&1 || status=$$?; \
+	if [ -f $(TOP_CLOCK_PINS_DIR)/$*.rpt ]; then cat $(TOP_CLOCK_PINS_DIR)/$*.rpt; fi; \
+	grep -E '^clock_pins: (PASS|FAIL) ' $(TOP_CLOCK_PINS_DIR)/$*.log || tail -5 $(TOP_CLOCK_PINS_DIR)/$*.log; \
+	grep -q '^clock_pins: PASS ' $(TOP_CLOCK_PINS_DIR)/$*.log && [ $$status -eq 0 ]

@@ -82,3 +82,42 @@ Not covered
   to a pin is not in it.
 - Paths through the SRAMs rest on their typical-only views, so the bounds
   that they set are estimates.
+
+Lane clock pins in the routed top
+---------------------------------
+
+``make top-clock-pins`` (four sessions at 3 threads, 1 min 16 s to
+1 min 30 s a top) ran on the two routed tops of top_eco_5, ``base`` before
+the ECO rounds and ``eco4`` after them, and on the top of top_route_3
+(variant ``spine1``), which has relays on its clock roots. Failing rows out
+of 12, and the highest end of clk_q's lag range over the four lanes, in ps:
+
+=====================  ============  ============  ============  ============
+top                    func SS       func FF       shift SS      shift FF
+=====================  ============  ============  ============  ============
+window, clk_q high     +139.5        +59.5         +139.5        +59.5
+top_eco_5, base        2, +206.7     4, +151.5     2, +188.2     4, +139.8
+top_eco_5, eco4        2, +206.7     4, +151.2     2, +188.2     4, +139.5
+top_route_3, spine1    0, +105.5     1, +61.0      0, +86.5      0, +49.0
+=====================  ============  ============  ============  ============
+
+Every failing row is a clk_q lag. On the tops of top_eco_5, clk_q reaches
+lanes 0 and 1 some 177 to 180 ps after clk_s at SS in func, behind the
+clk_q root net that routed over 308 um. The top of top_route_3 puts clk_q
+79 to 82 ps behind clk_s at SS, and its range at FF in func, 30.5 to
+61.0 ps over the four lanes, fills most of the 22.9 to 59.5 ps window.
+
+The check agrees with flat timing on eco4 in shift at FF: lane 0's clk_q
+range reaches +139.5 ps, 146.8 ps past the nominal lag, against 71.8 ps of
+hold on the chain link from clk_s into clk_q, so about -75 ps, where the
+flat timing of top_eco_5 read -70.5 ps on that link.
+
+We also ran the flat timing in shift at FF on top_route_3's top with the
+lane of rebuild_3 (``make check-flat-timing-shift-fast`` with the top's
+results set to ``spine1``, in a scratch folder). Its only failures are four
+hold endpoints, worst -1.8 ps, from ``u_lane2/u_config.shadow[73]`` (clk_q)
+into ``u_lane2/u_coef.mu_first[9]/D`` (clk_s). That is a D pin that shift
+never samples, the same pair that reads -37.3 ps in the lane alone and that
+the lane's shift constraints cut. The flat timing takes the top's shift
+constraints, which have one clock and no such cut, so it still times these
+paths. Func mode was not run flat on that top.
