@@ -35,13 +35,15 @@ check                                  holds                                    
 ``scripts/lane_place_checks.tcl``      SDC read without warnings, no              a misspelled port and missing
                                        unconstrained endpoint, legal fixed        ``prod_data`` delays; an SRAM turned and
                                        SRAMs, supplies connected                  moved; one cell without VSS
-``scripts/lane_floorplan_rules.tcl``   utilization 55 to 61% at global            a pin on the north edge; a flow routed
-                                       placement, SRAMs flush north facing        to M7; a database without rows; two
-                                       their logic, halos, pin sides and          flops' SI nets swapped across chains
-                                       layers, top routing layer, scan flops,     (chain 0 back from clk_q to clk_s)
-                                       chain order clk_s, clk_q, clk_h
-``scripts/lane_utilization.tcl``       cell area over the rows that can take      a database without rows
-                                       cells, SLVT share
+``scripts/lane_floorplan_rules.tcl``   utilization within 3 points of 58%         a pin on the north edge; a flow routed
+                                       placed and at most 62.6% from the tree     to M7; a database without rows; two
+                                       on, SRAMs flush north facing their logic,  flops' SI nets swapped across chains
+                                       halos, pin sides and layers, top routing   (chain 0 back from clk_q to clk_s); a
+                                       layer, scan flops, chain order clk_s,      limit of 60% on the routed lane
+                                       clk_q, clk_h
+``scripts/lane_utilization.tcl``       the lane's figures for the floorplan       a database without rows
+                                       rules, from ``scripts/utilization.tcl``,
+                                       and the SLVT share
 ``scripts/lane_clock_window.tcl``      a non-empty window of clk_h and clk_q      100 ps of hold uncertainty from clk_s
                                        lag at the lane's pins, in which every     to clk_q (func FF: ``empty window for
                                        crossing of the routed lane keeps its      clk_q``); a SPEF that does not exist
@@ -50,8 +52,11 @@ check                                  holds                                    
                                        clk_s in the routed top, and clk_h's       narrowed by hand to 100 ps (four rows
                                        behind clk_q, within the lane's window,    FAIL); a window file without the func
                                        func and shift at SS and FF                SS line of clk_q
-``scripts/top_utilization.tcl``        the same at the top, against 52%           a missing database; unplaced cells (the
-                                       within 3 points                            floorplan database); a 40% target
+``scripts/check_utilization.tcl``      utilization at either level: placed        ``UTIL_LANE_LIMIT=60`` (routed lane
+                                       within 3 points of 58% or 52%, every       62.29%); the placed top at 47.78% as
+                                       later stage at most 62.6% or 56.82%;       found; a missing database; a floorplan
+                                       ``top_utilization.tcl`` runs it for the    database
+                                       top
 ``flow/scripts/top_timing.tcl``        every clock timed, worst setup within      clk_s set to 500 ps: ``TIMING FAIL:
                                        5% of its period                           clk_s worst slack -167.6 ps``
 ``scripts/check_flat_timing.tcl``      the whole design flat in both modes at SS  a SPEF missing; the top's SPEF alone
@@ -245,8 +250,9 @@ target                   runs                                            report
 ``check-divider``        ``check_divider_alignment.tcl``, func, SS, FF   ``build/checks/divider_alignment``
 ``check-clock-tree``     ``check_clock_tree.tcl``, func, SS and FF       ``build/checks/clock_tree``
 ``check-vt``             ``check_vt_share.py`` on both netlists          printed
-``check-utilization``    ``lane-rules`` on the lane's database, then     printed
-                         ``top_utilization.tcl`` on the top's
+``check-utilization``    ``lane-rules`` on the lane's database, then     ``build/checks/utilization``
+                         ``check_utilization.tcl`` on each level's
+                         placed database and the checked one
 ``check-four-state``     ``check_four_state.sh``, RTL, then netlists     ``build/checks/four_state``
 ``check-scan``           ``top_scan_sim.sh``, shift through 20 chains    ``build/checks/scan``
 ``check-latency``        ``check_latency_netlist.sh``, RTL, then         ``build/checks/latency``
@@ -255,8 +261,11 @@ target                   runs                                            report
 
 On a routed top with one open clock net (run record top_eco_2), the flat
 timing stopped at once with ``1 drivers on a net are not fully annotated``,
-as it should. The top's utilization check fails on the routed top
-(56.7% against 52 +/- 3 points, checks_4), and stays as written.
+as it should. The utilization check fails on the placed top of top_eco_5
+(47.78% against 52% within 3 points, run record utilization_1), and stays
+as written. With ``UTIL_LANE_LIMIT=60`` on the command line it also failed
+on the routed lane at 62.29%, in the floorplan rules and in
+``check_utilization.tcl``.
 
 Before routing, ``CHECK_LANE_STAGE`` and ``CHECK_TOP_STAGE`` name the
 database of each level (``4_cts``, ``3_place``), and
@@ -266,8 +275,8 @@ line of every report then says that the parasitics are estimated.
 ``CHECK_PARASITICS=none`` runs without any SPEF and says so in the same
 place. The limits are make variables (``CHECK_SKEW_LIMIT``,
 ``CHECK_INSERTION_CLK_S``, ``CHECK_INSERTION_DIVIDED``,
-``CHECK_ALIGNMENT_LIMIT``, ``CHECK_SLVT_LIMIT``), so that a test can tighten
-them.
+``CHECK_ALIGNMENT_LIMIT``, ``CHECK_SLVT_LIMIT``, ``UTIL_TOLERANCE``,
+``UTIL_LANE_LIMIT``, ``UTIL_TOP_LIMIT``), so that a test can tighten them.
 
 Joined SPEF
    OpenSTA keeps one parasitic network for each net. With ``read_spef -path``

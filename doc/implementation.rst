@@ -143,6 +143,31 @@ and the floorplan measures 58.05%. The count itself (24,919) is close to
 the planned 24,000. The difference comes from the cells' mean area of
 0.132 um2 and from the scan flops.
 
+Placement adds 91.8 um2 of port and repair buffers and removes or resizes
+105.4 um2 of synthesized cells, so the placed lane measures 57.82%, well
+inside the 3-point tolerance derived under "Top floorplan". From the tree
+on the lane grows as follows (rebuild_3's lane, run record utilization_1):
+
+==========================================  ============  ==========
+step                                        area (um2)    utilization
+==========================================  ============  ==========
+placed                                      3,506.1       57.82%
+clock tree buffers                          +103.7
+hold buffers, tree stage                    +126.8
+other cells, tree stage                     +12.9         61.83%
+repair and hold buffers after global route  +26.6
+other cells after global route              +0.9          62.29%
+routed                                      3,776.9       62.29%
+==========================================  ============  ==========
+
+The routed lane must stay at or below 62.6%, the densest clean route of the
+lane on record (lane_route_3, 2,105 hold buffers, no overflow and no
+violations). With the same 4.47 points of growth, a lane placed above
+58.1% would pass that limit and needs a routing trial first. Of the
+126.8 um2 of hold buffers, 32.5 um2 sit on the clk_s to clk_q crossing into
+the capture word and have at least 67 ps of hold slack at FF on the routed
+lane (run record hold_census_1).
+
 Lane floorplan
 --------------
 
@@ -590,11 +615,46 @@ and the port buffer script removes it afterwards, so it neither counts as a
 keep-out nor binds the detailed placer. The north end then lies at 41% to
 43%, and no 10 um of the column holds more than 67%.
 
-Utilization is measured by ``scripts/top_utilization.tcl`` as the lane's
-script does: standard-cell area with taps and buffers, over the rows that
-can take cells. Rows under lanes are cut, and row stretches under a
-keep-out, with the cells on them, are left out. The check fails at more than
-3 points from 52%.
+Utilization follows the specification at both levels
+(``scripts/utilization.tcl``). At the top, rows under the lanes are cut, and
+the keep-outs are left out with the cells on them once they form the
+exclusive region, so the figure is comparable from detailed placement on.
+
+The placed tolerance is the placement step's own change, which a floorplan
+can only estimate from an earlier run. In the current build the top's
+placement added 81.1 um2 of port and repair buffers and removed or resized
+11.7 um2, a net 69.4 um2 or 3.0 points of its 2,309.5 um2 of rows. The
+lane's changed by a net -13.6 um2 (-0.2 points). The tolerance takes the
+larger, 3 points, at both levels.
+
+From placement to the final ECO round the top grows as follows
+(top_eco_5, run record utilization_1):
+
+==========================================  ============  ==========
+step                                        area (um2)    utilization
+==========================================  ============  ==========
+placed                                      1,103.5       47.78%
+clock tree and hold buffers, tree stage     +43.8
+repair buffers after global route           +26.6
+other cells                                 +0.8          50.86%
+hold buffers, ECO rounds                    +114.9
+repair buffers and repeaters, ECO rounds    +22.3
+tree, ECO rounds                            +0.4          56.82%
+==========================================  ============  ==========
+
+The routed top must stay at or below 56.82%, which is top_eco_5 itself,
+the densest top that has been routed clean (four incremental ECO routes
+with no violations, sign-off DRC passed). The top's only failed global
+route (top_grt_1) came at 54.4% mean from 74% to 90% local density at the
+north end, which the partial blockage above now prevents, so the limit is
+a proven figure and not a failure point.
+
+The column of 8.91 um was sized for 52% after the ECO rounds, and the
+placed top measures 47.78%, outside the tolerance. A column of 152 sites
+(8.21 um) would hold about 52% placed. With this build's growth the top
+would then reach about 61.7% after its ECO rounds, and about 56.3% without
+the 113.7 um2 of ECO hold buffers that clock skew causes (run record
+hold_census_1), so the column width rests on the skew fix.
 
 Top clock plan
 --------------

@@ -365,6 +365,16 @@ block. The trigger output register holds the first half of each acquisition
 word, and the control registers need 708 flops in all. The column is sized
 from the real count (implementation notes, "Top floorplan").
 
+Utilization is the standard-cell area over the area of the rows that can
+take cells. Taps, endcaps, clock tree, repair, port and hold buffers and ECO
+repeaters are counted, and fill and decap cells are not. Row stretches under
+a macro or its halo, a hard placement blockage or an exclusive region are
+left out, with any cell on them. The lane is sized for 58% and the top for
+52%. Both levels are judged by one rule. The placed design must lie within
+a tolerance of its target, and every later stage, ECO rounds included, at
+or below the level's routability limit. The routed figure is reported at both
+levels. The implementation notes derive the tolerance and the limits.
+
 Floorplan and clocking
 ----------------------
 

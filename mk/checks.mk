@@ -126,13 +126,40 @@ check-latency: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(ROOT)/scripts/check_latency_netlist.sh $(CHECK_DIR)/latency $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 # UTILIZATION
-# The lane through its floorplan rules, whose bounds from the tree on allow
-# for the clock and hold buffers, and the top against its 52%.
+# One rule at both levels: the placed database lies within UTIL_TOLERANCE
+# points of its level's target, and every later one at or below the level's
+# routability limit. The limits are the densest clean routes on record
+# (lane_route_3, top_eco_5), and a failure test may tighten them.
+UTIL_TOLERANCE   ?= 3
+UTIL_LANE_TARGET  = 58
+UTIL_TOP_TARGET   = 52
+UTIL_LANE_LIMIT  ?= 62.6
+UTIL_TOP_LIMIT   ?= 56.82
+UTIL_LANE_PLACED ?= $(CHECK_LANE_RESULTS)/3_place.odb
+UTIL_TOP_PLACED  ?= $(BUILD)/metope_brc/results/asap7/metope_brc/base/3_place.odb
+export UTIL_TOLERANCE UTIL_TOP_LIMIT
+
+UTIL_RUNS = LANE:$(UTIL_LANE_PLACED) LANE:$(CHECK_LANE_RESULTS)/$(CHECK_LANE_STAGE).odb \
+            TOP:$(UTIL_TOP_PLACED) TOP:$(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb
+
+# The lane's floorplan rules run on its database as well.
 check-utilization:
+	@mkdir -p $(CHECK_DIR)/utilization; failed=""; \
 	$(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) lane-rules \
-	    LANE_FLOW_ODB=$(CHECK_LANE_RESULTS)/$(CHECK_LANE_STAGE).odb
-	UTIL_DB=$(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb UTIL_TARGET=52 \
-	    openroad -exit -no_init $(ROOT)/scripts/top_utilization.tcl
+	    LANE_FLOW_ODB=$(CHECK_LANE_RESULTS)/$(CHECK_LANE_STAGE).odb || failed=" lane-rules"; \
+	for run in $(UTIL_RUNS); do \
+	  level=$${run%%:*}; database=$${run#*:}; \
+	  log=$(CHECK_DIR)/utilization/$${level}_$$(basename $$database .odb).log; \
+	  if [ $$level = LANE ]; then target=$(UTIL_LANE_TARGET); limit=$(UTIL_LANE_LIMIT); \
+	  else target=$(UTIL_TOP_TARGET); limit=$(UTIL_TOP_LIMIT); fi; \
+	  echo "== $$level $$database"; status=0; \
+	  UTIL_DB=$$database UTIL_TARGET=$$target UTIL_LIMIT=$$limit \
+	      timeout 600 openroad -exit -no_init $(ROOT)/scripts/check_utilization.tcl > $$log 2>&1 || status=$$?; \
+	  grep -E '^(rows|standard|  |utilization|placed|after|UTILIZATION)' $$log || tail -5 $$log; \
+	  grep -q '^UTILIZATION PASS' $$log && [ $$status -eq 0 ] || failed="$$failed $$level:$$(basename $$database)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-utilization: FAIL$$failed"; exit 1; fi; \
+	echo "check-utilization: PASS"
 
 # ALL
 # Every check runs, failing or not, and the summary names the ones that

@@ -113,13 +113,14 @@ lane-checks:
 	LANE_ODB=$(LANE_FLOW_ODB) LANE_SDC=constraints/brc_lane_func.sdc LANE_SCAN_EN_FREE=1 \
 	    $(LANE_FLOW_OPENROAD) scripts/lane_place_checks.tcl
 
-# The outline is sized for 58% at synthesis; global placement adds port
-# buffers and early repair, and from the tree on the clock buffers and some
-# 1,500 hold buffers add four points more.
-LANE_UTIL_MAX = $(if $(filter 4_% 5_% 6_%,$(LANE_FLOW_STAGE)),65,61)
+# The utilization check's rule: the placed lane within the tolerance of its
+# target, and from the tree on at or below the routability limit.
+LANE_UTIL_ROUTED = $(filter 4_% 5_% 6_%,$(LANE_FLOW_STAGE))
+LANE_UTIL_MIN = $(if $(LANE_UTIL_ROUTED),0,$(shell awk 'BEGIN { print $(UTIL_LANE_TARGET) - $(UTIL_TOLERANCE) }'))
+LANE_UTIL_MAX = $(if $(LANE_UTIL_ROUTED),$(UTIL_LANE_LIMIT),$(shell awk 'BEGIN { print $(UTIL_LANE_TARGET) + $(UTIL_TOLERANCE) }'))
 
 lane-rules:
-	LANE_ODB=$(LANE_FLOW_ODB) LANE_UTIL_MIN=55 LANE_UTIL_MAX=$(LANE_UTIL_MAX) \
+	LANE_ODB=$(LANE_FLOW_ODB) LANE_UTIL_MIN=$(LANE_UTIL_MIN) LANE_UTIL_MAX=$(LANE_UTIL_MAX) \
 	    LANE_HALO=$(call lane_flow_setting,MACRO_ROWS_HALO_X) \
 	    MAX_ROUTING_LAYER=$(call lane_flow_setting,MAX_ROUTING_LAYER) \
 	    LANE_LIMITS=signoff/brc_lane.limits.toml \
