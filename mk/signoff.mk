@@ -44,30 +44,3 @@ signoff: signoff-build
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS $(SIGNOFF_CHECK_STEPS)"
-
-# HAND-OFF VIEWS
-# What chip integration takes: the lane's abstract, Liberty, GDS, netlist
-# and SPEF, and the top's GDS, netlist, SPEF and constraints by mode.
-HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_LANE    = $(LANE_WORK)/brc_lane.lef $(LANE_WORK)/brc_lane_slow.lib $(LANE_WORK)/brc_lane_typical.lib \
-                  $(LANE_WORK)/brc_lane_fast.lib $(LANE_WORK)/6_final.gds $(LANE_WORK)/6_final.v \
-                  $(LANE_WORK)/6_final.spef
-HANDOFF_TOP_DIR = $(TOP_WORK)/results/asap7/metope_brc/$(TOP_FINAL_VARIANT)
-HANDOFF_TOP     = $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF_TOP_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final.spef
-
-.PHONY: handoff
-
-handoff:
-	@for file in $(HANDOFF_LANE) $(HANDOFF_TOP); do \
-	  test -f $$file || { echo "handoff: missing $$file"; exit 1; }; \
-	done
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/brc_lane $(HANDOFF_DIR)/metope_brc
-	for file in $(HANDOFF_LANE); do \
-	  name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/brc_lane/$${name/6_final/brc_lane}; \
-	done
-	for file in $(HANDOFF_TOP); do \
-	  name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/metope_brc/$${name/6_final/metope_brc}; \
-	done
-	cp constraints/metope_brc_func.sdc constraints/metope_brc_shift.sdc $(HANDOFF_DIR)/metope_brc/
-	ls -l $(HANDOFF_DIR)/*
