@@ -87,8 +87,11 @@ check                                  holds                                    
                                        word that shows it at each port, in RTL    the input of the buffer that drives
                                        and netlists, across three resets and a    ``trig_data[0]`` left open in the top's
                                        switch: at most 20 clk_s cycles            netlist (bench FAIL, ports not zero in
-                                       (trigger) and 24 (acquisition)             reset, no figures); a netlist that does
-                                                                                  not exist
+                                       (trigger) and 24 (acquisition); the        reset, no figures); a netlist that does
+                                       markers' edges after each release; the     not exist; a top netlist with
+                                       lane in four instances                     ``u_lane3`` renamed off ``brc_lane``;
+                                                                                  one with a ``brc_lane`` module of its
+                                                                                  own
 =====================================  =========================================  ==========================================
 
 The lane checks are described in the implementation notes ("Lane checks")
@@ -374,15 +377,20 @@ Scan shift
 Latency run
    ``scripts/check_latency_netlist.sh`` runs the testbench's ``latency`` run
    twice, on the RTL and on the top's netlist with the lane's netlist in
-   ``u_lane0`` to ``u_lane3``. The run resets the design three times with
-   samples flowing and then switches every lane to coefficient set 5. After
-   each of these four events it sends an impulse into every band at each of
-   the four word positions, and it compares the output words with its own
-   model throughout. The testbench holds each impulse to the design latency,
-   and the script holds the largest figures to 20 clk_s cycles at
-   ``trig_data`` and 24 at ``acq_data`` (``LATENCY_TRIG_LIMIT``,
-   ``LATENCY_ACQ_LIMIT``). A run that stops, times out or reports fewer than
-   the four rounds fails the check.
+   ``u_lane0`` to ``u_lane3``. ``make check-latency`` always takes the
+   routed netlists, the top's last ECO round (``6_final.v`` of ``eco4``) and
+   the lane's ``6_final.v``, whatever stage the other checks read, and the
+   script prints their checksums and stops unless the top instantiates the
+   lane exactly four times and holds no lane module of its own. The run
+   resets the design three times with samples flowing and then switches
+   every lane to coefficient set 5. After each of these four events it sends
+   an impulse into every band at each of the four word positions, and it
+   compares the output words and markers with its own model throughout. The
+   testbench holds each impulse to the design latency, and the script holds
+   the largest figures to 20 clk_s cycles at ``trig_data`` and 24 at
+   ``acq_data`` (``LATENCY_TRIG_LIMIT``, ``LATENCY_ACQ_LIMIT``). A run that
+   stops, times out, reports fewer than the four rounds, or fewer than four
+   releases with the markers first 1 at R+34 and R+36, fails the check.
 
    Icarus Verilog 13 cannot parse the testbench (unpacked structs, array
    patterns), so both builds use Verilator 5 with ``--timing``. The cell

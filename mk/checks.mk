@@ -122,8 +122,13 @@ check-scan: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(ROOT)/scripts/top_scan_sim.sh $(CHECK_DIR)/scan $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 # LATENCY OF THE NETLISTS
-check-latency: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
-	$(ROOT)/scripts/check_latency_netlist.sh $(CHECK_DIR)/latency $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+# Always the routed netlists, the top's last ECO round with the lane's in its
+# four instances, whatever stage or variant the other checks read.
+LATENCY_TOP_NETLIST  ?= $(BUILD)/metope_brc/results/asap7/metope_brc/$(TOP_FINAL_VARIANT)/6_final.v
+LATENCY_LANE_NETLIST ?= $(CHECK_LANE_RESULTS)/6_final.v
+
+check-latency: $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST)
+	$(ROOT)/scripts/check_latency_netlist.sh $(CHECK_DIR)/latency $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST)
 
 # UTILIZATION
 # One rule at both levels: the placed database lies within UTIL_TOLERANCE

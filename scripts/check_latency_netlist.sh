@@ -41,6 +41,10 @@ for file in $rtl_sources $rams "$root/tb/brc_tb.sv" "$top_netlist" "$lane_netlis
 done
 grep -q '^module metope_brc\b' "$top_netlist" || fail "$top_netlist holds no module metope_brc"
 grep -q '^module brc_lane\b' "$lane_netlist" || fail "$lane_netlist holds no module brc_lane"
+grep -q '^module brc_lane\b' "$top_netlist" && fail "$top_netlist holds a module brc_lane of its own"
+lanes=$(grep -cE '^ *brc_lane u_lane[0-3] ' "$top_netlist" || true)
+[ "$lanes" -eq 4 ] || fail "$top_netlist instantiates brc_lane $lanes times, not as u_lane0 to u_lane3"
+md5sum "$top_netlist" "$lane_netlist" | sed 's/^/latency: netlist /'
 
 # CELL MODELS
 # The same preparation as the four-state run: the kit's models cover RVT
@@ -88,7 +92,8 @@ build netlist "$top_netlist" "$lane_netlist" $rams $models
 
 # RUNS
 # The latency run has three resets in mid-traffic and a switch to set 5, each
-# followed by sixteen impulses (every band at every word position).
+# followed by sixteen impulses (every band at every word position), and
+# checks the phase markers' edges after the boot and each reset.
 # Registers and SRAM words start from random values, not zero.
 declare -A status
 run() {
@@ -113,7 +118,10 @@ for name in rtl netlist; do
     trig=$(sed -n 's/^FIGURE latency_trig_cycles \([0-9][0-9]*\)$/\1/p' "$log")
     acq=$(sed -n 's/^FIGURE latency_acq_cycles \([0-9][0-9]*\)$/\1/p' "$log")
     rounds=$(grep -cE '^(reset [123]|after switch to set 5): 16 impulses' "$log" || true)
+    markers=$(grep -cE '^markers after release [0-9]+ at edge [0-9]+: trig_phase first high at R\+34, acq_phase at R\+36$' \
+        "$log" || true)
     grep -E '^(reset [123]|after switch to set 5): ' "$log" | sed "s/^/$name: /" || true
+    grep -E '^markers after release ' "$log" | sed "s/^/$name: /" || true
     grep '^ERROR' "$log" | head -5 | sed "s/^/$name: /" || true
     if [ -z "$result" ]; then
         result="no verdict"
@@ -123,6 +131,11 @@ for name in rtl netlist; do
     fi
     if [ "$rounds" -ne 4 ]; then
         echo "latency: $name: $rounds of the 4 impulse rounds (three resets, one switch) reported"
+        verdict=1
+    fi
+    # boot and three resets, each with trig_phase first high at R+34 and acq_phase at R+36
+    if [ "$markers" -ne 4 ]; then
+        echo "latency: $name: markers at R+34 and R+36 after $markers of the 4 releases"
         verdict=1
     fi
     if [[ ! $trig =~ ^[0-9]+$ ]] || [[ ! $acq =~ ^[0-9]+$ ]]; then
