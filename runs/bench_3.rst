@@ -11,16 +11,16 @@ into the benches since bench_2:
 - its ``products`` run asserts each lane domain reset alone in mid-traffic;
 - the top bench checks the phase markers' edges after every release.
 
-=========================================  ===========  ===========
-figure                                     bench_2      bench_3
-=========================================  ===========  ===========
-top: mutants caught, all modules           29 of 30     29 of 30
-top: mutants caught, control logic         20 of 20     20 of 20
-lane: mutants caught, all modules          30 of 30     30 of 30
-lane: mutants caught, control logic        17 of 20     18 of 20
-top: lines / branches covered              99.7 / 99.2% 99.67 / 99.2%
-lane: lines / branches covered             100 / 100%   100 / 100%
-=========================================  ===========  ===========
+=========================================  ==============  ==============
+figure                                     bench_2         bench_3
+=========================================  ==============  ==============
+top: mutants caught, all modules           29 of 30        29 of 30
+top: mutants caught, control logic         20 of 20        20 of 20
+lane: mutants caught, all modules          30 of 30        30 of 30
+lane: mutants caught, control logic        17 of 20        18 of 20
+top: lines / branches covered              99.7 / 99.2%    99.67 / 99.2%
+lane: lines / branches covered             100 / 100%      100 / 100%
+=========================================  ==============  ==============
 
 Lane mutant 96 (the capture group loading at every clk_s edge) is now
 caught by ``brc_lane_tb.test=capture``. With clk_q late, the capture words
