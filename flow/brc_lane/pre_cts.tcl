@@ -9,6 +9,10 @@ foreach port {clk_h clk_q} {
     build_clock_tree $port 20 8
 }
 
+# clk_q's branches differ in depth, and the early ones are delayed until its
+# sinks lie within 45 ps of each other at the slow corner.
+balance_branches clk_q 45
+
 # CLK_S
 # The tree builder balances the clock gates' branches against the ungated
 # registers only when it finds them itself, so it builds all of clk_s. It

@@ -233,3 +233,156 @@ proc build_clock_tree {port_name leaf_sinks middle_fanout} {
     }
     puts "lane_clock_tree: $port_name root drives [llength $gates] clock gates, [llength $srams] SRAMs and [llength $middles] middle buffers for [llength $leaves] leaves and [llength $registers] registers"
 }
+
+# BRANCH BALANCE
+# Our own tree gives each branch of a divided clock the depth it needs, so
+# the branches end at different times: in the relay lane (rebuild_3) the
+# coefficient SRAM's clock came 59 ps before the earliest clk_q register,
+# the configuration stages' gates 40 ps before the shadow register's, and
+# the lane's clk_q sinks spread over 109 ps, against a skew limit of 100 ps
+# for the four lanes and the top together. Each branch whose earliest sink
+# comes more than spread before the clock's latest sink gets a chain of
+# delay buffers in front of it, at the slow corner with placement estimates.
+# The later SRAM clock costs hold at the SRAM inputs, which repair buys with
+# buffers in the room kept for them, and gives setup on the read data, which
+# has most of a clk_q cycle.
+proc sink_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    # In the constraints' unit, ps
+    return [get_property $pin arrival_max_rise]
+}
+
+# Register and SRAM clock pins below a net, through buffers and clock gates
+proc branch_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match SDF* $cell]} {
+            lappend sinks $iterm
+        } elseif {[string match BUF* $cell]} {
+            lappend sinks {*}[branch_sinks [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $cell] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+            lappend sinks {*}[branch_sinks [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $sinks
+}
+
+proc balance_branches {port_name spread} {
+    set block [ord::get_db_block]
+    set_propagated_clock [get_clocks $port_name]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+
+    # The branches start on the root net and on the relays' nets.
+    set branch_pins {}
+    foreach net [$block getNets] {
+        if {![regexp "^clknet_${port_name}_(root|relay\[0-9\]+)\$" [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match clkbuf_${port_name}_relay* [[$iterm getInst] getName]]} continue
+            lappend branch_pins $iterm
+        }
+    }
+
+    # The latest sink sets the target once. Each early branch is aimed at
+    # half the spread before it, so that the chains' steps land inside it.
+    set latest [tcl::mathfunc::max {*}[lmap iterm $branch_pins {
+        tcl::mathfunc::max {*}[lmap sink [branch_sinks_of $iterm] {sink_arrival $sink}]}]]
+    set aim [expr {$latest - $spread / 2.0}]
+    set chains {}
+    foreach iterm $branch_pins {
+        set earliest [tcl::mathfunc::min {*}[lmap sink [branch_sinks_of $iterm] {sink_arrival $sink}]]
+        if {$earliest < $latest - $spread} {
+            lappend chains [dict create pin $iterm net [$iterm getNet] length 0 \
+                                name ${port_name}_branch[llength $chains]]
+        }
+    }
+
+    # Each round sets every chain's length from its missing delay over the
+    # delay of one of its stages, measured once the chain has changed.
+    # Every branch is measured before any chain changes, since a change
+    # leaves the nets it touches without parasitics until they are estimated
+    # again.
+    for {set round 0} {$round < 6} {incr round} {
+        set changed 0
+        set earliest_of {}
+        foreach chain $chains {
+            lappend earliest_of [tcl::mathfunc::min {*}[lmap sink [branch_sinks_of [dict get $chain pin]] {sink_arrival $sink}]]
+        }
+        for {set index 0} {$index < [llength $chains]} {incr index} {
+            set chain [lindex $chains $index]
+            set iterm [dict get $chain pin]
+            set earliest [lindex $earliest_of $index]
+            set missing [expr {$aim - $earliest}]
+            set length [dict get $chain length]
+            if {[dict exists $chain last_length] && [dict get $chain last_length] != $length} {
+                set stage_delay [expr {max(5.0, ([dict get $chain last_missing] - $missing) / ($length - [dict get $chain last_length]))}]
+            } else {
+                set stage_delay 15.0
+            }
+            # Within most of a stage of the aim, a chain stays, else two
+            # lengths a stage apart can take turns.
+            set new_length $length
+            if {abs($missing) > 0.6 * $stage_delay} {
+                set new_length [expr {max(0, $length + int(round($missing / $stage_delay)))}]
+            }
+            if {$new_length > 12} {
+                error "lane_clock_tree: [[$iterm getInst] getName] would take $new_length delay buffers, $missing ps short"
+            }
+            puts [format "lane_clock_balance: %s %s/%s earliest sink at %.1f ps, aim %.1f ps, %d delay buffers" \
+                      $port_name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $earliest $aim $new_length]
+            dict set chain last_length $length
+            dict set chain last_missing $missing
+            if {$new_length != $length} {
+                set_branch_chain $block $chain $new_length
+                dict set chain length $new_length
+                set changed 1
+            }
+            lset chains $index $chain
+        }
+        if {!$changed} break
+        estimate_parasitics -placement
+    }
+    puts [format "lane_clock_balance: %s latest sink at %.1f ps at the slow corner, %d branches delayed" \
+              $port_name $latest [llength $chains]]
+}
+
+# A chain of delay buffers between a branch pin and the net that fed it.
+# Setting a new length removes the old chain first.
+proc set_branch_chain {block chain length} {
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set name [dict get $chain name]
+    set iterm [dict get $chain pin]
+    for {set stage 0} {$stage < [dict get $chain length]} {incr stage} {
+        set inst [$block findInst clkbuf_${name}_delay$stage]
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    lassign [tree_centre $iterm] x y
+    set net [dict get $chain net]
+    for {set stage 0} {$stage < $length} {incr stage} {
+        set buffer [tree_buffer $block $master clkbuf_${name}_delay$stage $x $y]
+        [$buffer findITerm A] connect $net
+        set net [tree_net $block clknet_${name}_delay$stage]
+        [$buffer findITerm Y] connect $net
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Sinks of one branch pin: the pin itself if it is a sink, else those below
+# its buffer or gate.
+proc branch_sinks_of {iterm} {
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match SDF* $cell]} {
+        return [list $iterm]
+    } elseif {[string match ICG* $cell]} {
+        return [branch_sinks [[$inst findITerm GCLK] getNet]]
+    }
+    return [branch_sinks [[$inst findITerm Y] getNet]]
+}
