@@ -123,15 +123,20 @@ if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
     set_multicycle_path -hold -start 9 -from [get_ports scan_en]
 }
 
-# The specification's BUFx2 drives the clock pins too, but the top drives
-# them from BUFx12f tap buffers, which bring clk_s to the registers earlier
-# than the divided clocks by 29 ps more at SS and 10 ps more at FF
-# (lane_route_5). With the few ps that flat timing takes from a block, flat
-# timing showed 8 ps of hold miss on clk_s to clk_q scan paths that the lane
-# alone passed with 7.5 ps, so the flow repairs hold from clk_s into the
-# divided clocks with 15 ps more.
+# The lane is signed off with clk_h and clk_q exactly the divider delay
+# behind clk_s at its pins, but the top's clocks reach the pins with their
+# own spread between early and late arrival, some 15 ps either way at FF
+# on the relay top (top_route_3), and the top's drive brings clk_s to the
+# registers earlier than the divided clocks by 29 ps more at SS and 10 ps
+# more at FF than the specification's BUFx2 (lane_route_5). The lane's
+# clock-pin window is its hold slack on the crossings, and with 15 ps more
+# on clk_s into the divided clocks alone it was 21.6 to 52.2 ps of clk_q
+# lag at FF (qbal1), narrower than the top's spread. The flow therefore
+# repairs hold across the crossings with 30 ps more from clk_s into the
+# divided clocks and 15 ps more the other way.
 if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
-    set_clock_uncertainty -hold 23 -from [get_clocks clk_s] -to [get_clocks {clk_h clk_q}]
+    set_clock_uncertainty -hold 38 -from [get_clocks clk_s] -to [get_clocks {clk_h clk_q}]
+    set_clock_uncertainty -hold 23 -from [get_clocks {clk_h clk_q}] -to [get_clocks clk_s]
 }
 
 # Each SRAM clock buffer hangs on a long root wire, whose routed delay came
