@@ -163,6 +163,54 @@ if {$mode eq "shift"} {
     }
 }
 
+# SHIFT MODE LANE EXCEPTION
+# The lane's shift constraints cut hold from its clk_q and clk_h registers
+# into the D pins of its clk_s scan flops and the ENA pins of its clk_s clock
+# gates, which shift mode never samples (scan_en at 1 selects SI and opens
+# every gate, by the cells' Liberty functions). The flat design reads the
+# lane's netlist, not its constraints, so the same cut is made here from
+# each lane's clock pins. Every other pin stays timed.
+proc check_clock_sinks {net} {
+    set sinks {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match BUF* $master]} {
+            lappend sinks {*}[check_clock_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
+            lappend sinks $cell
+            lappend sinks {*}[check_clock_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]]
+        } elseif {[string match SDF* $master]} {
+            lappend sinks $cell
+        }
+    }
+    return $sinks
+}
+if {$mode eq "shift"} {
+    set cut_pins 0
+    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+        set divided {}
+        foreach port {clk_q clk_h} {
+            foreach cell [check_clock_sinks [get_nets $lane/$port]] {
+                if {[string match SDF* [get_property $cell ref_name]]} {
+                    lappend divided $cell
+                }
+            }
+        }
+        set unsampled {}
+        foreach cell [check_clock_sinks [get_nets $lane/clk_s]] {
+            set pin_name [expr {[string match SDF* [get_property $cell ref_name]] ? "D" : "ENA"}]
+            lappend unsampled [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+        }
+        if {![llength $divided] || ![llength $unsampled]} {
+            check_fail "shift mode: $lane has [llength $divided] clk_q and clk_h registers and [llength $unsampled] clk_s D and ENA pins"
+        }
+        set_false_path -hold -from $divided -to $unsampled
+        incr cut_pins [llength $unsampled]
+    }
+    set ::shift_cut_pins $cut_pins
+}
+
 proc check_label {} {
     set label [dict get {slow "SS corner" fast "FF corner"} $::corner]
     append label ", mode $::mode, [dict get {propagated "propagated clocks" ideal "ideal clocks"} $::clocks_kind]"

@@ -50,6 +50,8 @@ dict for {heading names} $findings {
 if {$mode eq "shift"} {
     puts $report [format "flat_timing: scan_en and %d clock gate SE pins left free in shift mode, %d of them reported untimed" \
                       [expr {[llength $released_pins] - 1}] $released]
+    puts $report [format "flat_timing: hold cut from the lanes' clk_q and clk_h registers to %d clk_s D and ENA pins, as in the lane's shift constraints" \
+                      $::shift_cut_pins]
 }
 
 # SLACK BY GROUP
