@@ -1,7 +1,9 @@
 # FULL REBUILD AND SIGN-OFF
 # make signoff builds the lane to GDS and its views, the top on those views
-# to GDS with its three ECO rounds, then runs the sign-off command at both
-# levels and our own checks on the last round.
+# to GDS with its four ECO rounds, then runs the sign-off command at both
+# levels and our own checks on the last round. The top stops after its
+# detailed route when a lane pin's clk_h or clk_q lies outside the lane's
+# clock-pin window, since no ECO round mends that.
 # A failed build step stops the run, since every later step reads its
 # results. A failed check does not, and the summary names every step that
 # failed. Each sign-off run writes to build/signoff/NAME, where the top's
@@ -11,7 +13,8 @@ SIGNOFF_RECORD      ?=
 SIGNOFF_LOGS         = $(BUILD)/signoff_logs
 
 SIGNOFF_BUILD_STEPS = lane-place lane-cts lane-global-route lane-route lane-final lane-gds lane-views \
-                      top-place top-cts top-grt top-route top-final top-gds top-eco-rounds
+                      lane-clock-window top-place top-cts top-grt top-route top-final top-clock-pins \
+                      top-gds top-eco-rounds
 SIGNOFF_CHECK_STEPS = signoff-lane lane-scan signoff-top checks
 
 .PHONY: signoff signoff-build signoff-lane signoff-top
