@@ -42,3 +42,12 @@ rebuild_1,brc_lane,signoff,0.0425,,0.0054,0,,3755.3,,make signoff from a clean c
 lane_route_7,brc_lane,signoff,0.0405,,0.0075,0,0,3740.9,,variant relA: clk_q relay for the loads beyond the SRAMs; capture word branch 252.9 to 214.3 ps; clk_q skew 82.9 ps; alignment +79.1/-71.1 ps SS; sign-off 27 passed; fails record only
 rebuild_3,both,signoff,0.0160,,-0.0340,0,0,1165.5,,make signoff on a clean clone of d40d615 in 6842 s; lane SIGNOFF PASS; top fails slack (shift hold FF -34.0 ps) and electrical (24 slew pins; test_mode chain); checks fail flat timing (-19.7 setup; -42.3/-51.9 hold FF) and clk_q skew 129.3 ps; divider alignment passes at SS and FF
 top_eco_5,both,signoff,0.0192,,0.0035,0,0,1269.4,,top of 04f4f78 from its tree stage on rebuild_3's lane; test_mode chain; fourth ECO round (shift hold); top SIGNOFF OPEN (4 slew pins); checks fail flat timing, divider alignment +174.6 ps, clk_q skew 185.8 ps, utilization 56.8% from the clk_q root net routed over 308 um
+bench_3,both,bench,,,,,,,,lane capture run with divided clocks 100 ps late kills lane mutant 96; lane 92 and 107 and top 10 shown unobservable at their ports; mutants lane 30/30 and 18/20 top 29/30 and 20/20
+handoff_1,metope_brc,views,,,,,,,,make handoff on rebuild_3's lane and top_eco_5's eco4: every view read back; top SS Liberty clock-to-output within 3 ps of the routed top with a 5% derate; setup and hold 8 to 30 ps optimistic
+hold_census_1,both,census,,,,,,,,lane 1875 and top 1807 hold buffers by kind at FF; 2006 buffers (146.2 um2) come from clock skew: top clk_h to clk_q 920; top shift outputs 640; lane capture word 446
+utilization_1,both,utilization,,,,,,,,one definition; placed target within 3 points: lane 57.82% passes; top 47.78% fails; routed lane 62.29% top 56.82% (eco4 of top_eco_5)
+lane_window_1,brc_lane,window,,,,,,,,clock-pin window of the relay lane: clk_q at FF 22.9 to 59.5 ps of lag; top check fails on top_eco_5 (clk_q up to +206.7 ps SS) and one row on top_route_3 (+61.0 ps FF)
+latency_1,both,netlist sim,,,,,,,,routed netlists (rebuild_3 lane and top_eco_5 eco4): trigger 18 and acquisition 20 clk_s cycles after three resets and a coefficient switch; equal to RTL
+lane_route_8,brc_lane,route,0.0238,,0.0049,0,,,,variants qbal1 and qbal2: clk_q branch balance (lane clk_q skew 109.2 to 35.2 and 42.5 ps SS); crossing hold margin widens clk_q window at FF to 11.1 to 70.4 ps; own timing report not sign-off
+top_route_3,both,checks,0.0078,,0.0050,0,,,,variant spine1 on rebuild_3's lane: relays on the clock roots; clock nets within 1.4x span; flat timing passes func and shift at SS and FF; divider alignment passes SS; top slew 82 pins (ECO repeaters taken out in that trial)
+top_place_4,metope_brc,global route,,,,1,,,,narrow column 8.208 um: placed 51.69%; routed slew up to 849 ps; with SLEW_MARGIN 30 global route overflows 1 on M6; column kept at 8.91 um
