@@ -255,7 +255,11 @@ of our own (``flow/scripts/lane_clock_tree.tcl``), all of BUFx24:
   beside the gate and no middle buffer, so that the long wire around the
   SRAMs stands in for that stage and does not load the near leaves' net;
 - for each SRAM clock pin, a buffer of its own off the root, so that the
-  SRAM hangs on the register tree and not on a macro tree.
+  SRAM hangs on the register tree and not on a macro tree;
+- on clk_q, a chain of BUFx4f in front of every branch (a clock gate, the
+  ungated registers' middle buffer, an SRAM's buffer) whose earliest sink
+  comes more than 45 ps before the clock's latest sink, aimed at 22 ps
+  before it, at SS on placement estimates.
 
 The tree builder takes clk_s alone, which it balances over 1,479 ungated
 registers and six clock gates. It must not see the divided clocks, whose
@@ -288,13 +292,30 @@ along the route, now drives them, and the branch comes 36 ps earlier
 (variant relA). A relay in the middle of the lane, east of the SRAMs, left
 the whole 160 um detour on one wire and gained nothing.
 
+The branches of our clk_q tree have the depths they need and no more, so
+without the delay chains they ended 109 ps apart in the relay lane: the
+coefficient SRAM's clock at 108 ps, the configuration stages' gates at
+134 to 141 ps and the capture word, behind the relay, at 217 ps. The whole
+design's skew check counts the SRAM clock pins as sinks, and it read
+129.3 ps on clk_q in rebuild_3. The chains bring the lane's clk_q sinks
+within 35 to 43 ps (lane_route_8). The later SRAM clock costs hold at the
+SRAM inputs, which repair covers with buffers in the strip kept for them,
+and gives setup on the read data, which has most of a clk_q cycle.
+
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean arrival, the scan chains are stitched and
 timing is repaired with a hold margin of 10 ps, because hold inside the lane
 reads a few ps worse in the flat timing of the whole design. Each SRAM clock
 buffer hangs on a long root wire, whose routed delay came out up to 20 ps
 later than the global route's estimate, so the flow repairs hold at the SRAM
-inputs with 20 ps more uncertainty.
+inputs with 20 ps more uncertainty. Hold across the crossings is repaired
+with 30 ps more from clk_s into the divided clocks and 15 ps more back.
+The lane is timed with the divided clocks exactly the divider delay behind
+clk_s, but the top's clocks reach the pins with about 15 ps between early
+and late arrival at FF, and that spread must fit in the lane's clock pin
+window below: with 15 ps more on one side only, clk_q's window at FF was
+21.6 to 52.2 ps of lag, and with both margins 11.1 to 70.4 ps
+(lane_route_8).
 
 The routed lane (rebuild_3, the same as lane_route_7's relA) gives these
 tree latencies from the lane's pins, at the registers, with the final SPEF
@@ -730,9 +751,9 @@ BUFx8.
   the bypass muxes' test inputs, and drives the clk_s root. The dividers are
   the early branch that the clock plan calls for.
 - From that root, or from the clock mux for clk_h and clk_q, every clock has
-  the same three levels: a root level with the mean height of its four lane
-  pins, a buffer midway between each pair of lane pins, and a tap level with
-  each lane pin. Each tap drives its lane pin and a segment buffer for the
+  the same four levels: a root level with the mean height of its four lane
+  pins, a relay halfway to each half buffer, a half buffer midway between
+  each pair of lane pins, and a tap level with each lane pin. Each tap drives its lane pin and a segment buffer for the
   top's registers beside it. The generator-to-pin delay is therefore the same
   for all lanes and clocks, and clk_h and clk_q trail clk_s at the lane pins
   by the divider's own delay.
@@ -791,15 +812,23 @@ late derate, inside the 595 ps limit. clk_q ends near 590 ps at the latest,
 inside 714 ps. The lane's own clk_q registers spread over more than 100 ps
 (run record top_cts_2), which no tree at the top can narrow.
 
-The balance holds only while the root nets route as straight as the
-script's estimate. Each root drives its two half buffers, 65 um above and
-below it, over 130 um of wire. In rebuild_3 clk_s's root net routed over
-268 um (139 um on M7, 31 um on M2) and its halves took 115 ps at SS where
-clk_q's took 31 ps; in top_eco_5 it was clk_q's, over 308 um. Either way
-one clock moves by some 80 ps at every lane pin, which the lanes' divider
-delay of 90 ps (50 ps at FF) does not allow for. Nothing yet checks the
-routed root nets against the estimate, and this is the first item of the
-next pass.
+The balance holds only while the clock nets route as straight as the
+script's estimate. Without the relays each root drove its two half buffers,
+65 um above and below it, over 130 um of wire. In rebuild_3 clk_s's root
+net routed over 268 um (139 um on M7, 31 um on M2) and its halves took
+115 ps at SS where clk_q's took 31 ps; in top_eco_5 it was clk_q's, over
+308 um, and the global route's guides already held the detour. Either way
+one clock moved by some 80 ps at every lane pin. Wire delay grows with the
+square of a net's length, so the relays, which keep every net within
+65 um of span and every arm within 33 um, bound what a detour can cost.
+With them every clock net of the column routed within 1.4 times its span,
+and the lags at the lane pins came within 10 ps of the aim (top_route_3).
+The relays add about 12 ps of insertion.
+
+After the top's detailed route, ``make top-clock-pins`` measures every lane
+pin's clk_h and clk_q lag behind its clk_s at SS and FF in both modes and
+stops ``make signoff`` before the ECO rounds when one lies outside the
+lane's clock pin window (see Lane clock trees).
 
 ``scan_en`` and ``test_mode`` reach the whole column from their south pins.
 Both sign-off modes hold them constant, so neither ``buffer_ports`` nor
@@ -894,14 +923,15 @@ The last misses are repaired on the routed database by a scripted stage
 (``flow/scripts/top_eco.tcl``, ``make top-eco``), which writes a new flow
 variant and then runs the platform's final report and GDS on it. A round
 takes one corner, because a session with several mixes the generated
-clocks' latencies. ``make top-eco-rounds`` runs four on the flow's result:
+clocks' latencies. ``make top-eco-rounds`` runs five on the flow's result:
 
 - slow (``eco1``): the clk_s port registers, slew and capacitance, setup
   and hold;
-- slow again (``eco2``), for the nets that the first round's repeaters
-  leave over their limit once routed;
-- fast (``eco3``): hold in functional mode;
-- fast in shift mode (``eco4``): hold. The flow repairs shift-mode hold only
+- slow again (``eco2`` and ``eco3``), for the nets that each round's
+  repeaters leave over their limit once routed (two slow rounds left four
+  pins in top_eco_5);
+- fast (``eco4``): hold in functional mode;
+- fast in shift mode (``eco5``): hold. The flow repairs shift-mode hold only
   before routing (``top_hold.tcl``), and the routed top of rebuild_3 missed
   it by up to 34 ps on 60 band and scan inputs of the lanes. This is the
   top that is signed off.
@@ -931,7 +961,9 @@ slew or capacitance limit takes the next size of its family until none is
 over, and a net still over its limit gets repeaters (BUFx6f) evenly along
 the line from its driver to its loads' centre, inside the column, one for
 each multiple of the limit that its slew reaches, at most three. Setup and
-hold repair follow.
+hold repair follow. A trial that let repair_design buffer those nets on
+placement estimates in place of the repeaters added two buffers, since the
+estimates see no violation, and left 82 pins over the limit (top_route_3).
 
 Cells that existed before and kept their size are locked during
 legalization, and every net of a new, resized or moved cell, and of a moved
