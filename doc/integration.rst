@@ -155,17 +155,21 @@ The divider phase is therefore set by the clk_s edge at which ``rst_n``
 is seen high. To give the four copies the same clk_h and clk_q phase, the
 chip must release ``rst_n`` to all four in the same clk_s cycle, within the
 west input budget below. A neighbor finds the word phase from
-``trig_phase`` and ``acq_phase``. Sampling them with clk_s is not yet
-constrained (design review, case R12): ``trig_phase`` comes 706.7 ps after
-the clk_s pin at SS (handoff_1, with derates), against a clk_s period of
-888.89 ps.
+``trig_phase`` and ``acq_phase``, sampled with its own clk_h and clk_q
+within the trigger and acquisition output budgets, as the specification's
+section "Phase markers" states with the exact release edges. Sampling them
+with clk_s is not supported (design review, case R12): ``trig_phase`` comes
+706.7 ps after the clk_s pin at SS (handoff_1, with derates), against a
+clk_s period of 888.89 ps.
 
 Scan chains
 -----------
 
 Shift mode holds ``test_mode`` and ``scan_en`` at 1. clk_s at 100 MHz
 then shifts chains 0 to 18 through the bypass muxes and pclk at 100 MHz
-shifts chain 19. No chain mixes clocks. The SRAMs are disabled while
+shifts chain 19. Each lane chain runs through the lane's clk_s, then clk_q,
+then clk_h registers, all clocked by clk_s in shift, and no chain crosses
+between pclk and the sample side. The SRAMs are disabled while
 ``test_mode`` is high.
 
 =========  =======================  ============  ==========================  ==========
