@@ -306,7 +306,13 @@ Shift mode
    unconstrained endpoints. In shift mode the script releases ``scan_en``
    from case analysis and holds the scan flops' SE pins at 1 instead, so the
    gates pass their clocks. The gates' SE pins and ``scan_en`` itself are
-   then untimed, and the report counts them.
+   then untimed, and the report counts them. The lane's shift constraints
+   cut hold from its clk_q and clk_h registers into the D pins of its clk_s
+   flops and the enables of its clk_s gates, which shift never samples. The
+   flat design reads the lane's netlist and not those constraints, so the
+   script makes the same cut from each lane's clock pins and reports how
+   many pins it covers. It fails when a lane shows no such registers or
+   pins; that guard has not been seen to fail.
 
 Clock figures
    Every arrival is taken at a register's clock pin and counts from the die
@@ -314,7 +320,9 @@ Clock figures
    Skew is the spread of the mean of early and late arrival over a domain's
    registers, and insertion delay is the latest late arrival. The two divider
    flops in ``u_clock_gen`` are left out of clk_s and named in the report.
-   The SRAMs' clock pins are listed against the clk_q mean and not judged.
+   The SRAMs' clock pins are sinks of their clock's tree and count in its
+   skew and insertion like registers, and the report lists each one against
+   its domain's mean.
    ``all_registers -clock clk_s`` also returns the registers of clk_h and
    clk_q, so the scripts sort registers by the clock found at each pin.
 

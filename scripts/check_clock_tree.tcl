@@ -16,10 +16,31 @@ puts $report "clock_tree: [check_inputs]"
 puts $report "clock_tree: skew on the mean of early and late arrival, insertion on the late arrival, from the die pin clk_s"
 set failures {}
 
-# REGISTERS BY DOMAIN
+# SRAM CLOCKS
+# Each SRAM's clock pin is a sink of its clock's tree and counts in that
+# domain's skew and insertion like a register.
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $srams] != 8} {
+    lappend failures "expected eight SRAMs in the flat design, found [llength $srams]"
+}
+set sram_arrivals [dict create]
+foreach sram $srams {
+    set pin [get_pins [get_full_name $sram]/clk]
+    set pin_clocks [lmap item [get_property $pin clocks] {get_full_name $item}]
+    if {[llength $pin_clocks] != 1} {
+        check_fail "[get_full_name $pin] is reached by [llength $pin_clocks] clocks: $pin_clocks"
+    }
+    dict set sram_arrivals $pin_clocks [get_full_name $pin] [check_arrival $pin]
+}
+
+# SINKS BY DOMAIN
 puts $report [format "%-6s %-8s %7s %9s %9s %9s %9s %9s" clock level sinks min_ps mean_ps max_ps skew_ps late_ps]
 foreach clock {clk_s clk_h clk_q} {
     set arrivals [check_register_arrivals $clock]
+    set register_count [dict size $arrivals]
+    if {[dict exists $sram_arrivals $clock]} {
+        set arrivals [dict merge $arrivals [dict get $sram_arrivals $clock]]
+    }
     if {$clock eq "clk_s"} {
         foreach divider [check_dividers $arrivals] {
             lassign [dict get $arrivals $divider] early late mean
@@ -50,18 +71,15 @@ foreach clock {clk_s clk_h clk_q} {
         lappend failures [format "%s insertion delay %.1f ps is over %s ps" $clock $insertion [dict get $insertion_limits $clock]]
     }
     dict set domain_mean $clock $average
+    dict set domain_count $clock $register_count
 }
 
-# SRAM CLOCKS
-# The SRAMs are no registers and are shown against the clk_q mean only.
-set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-if {[llength $srams] != 8} {
-    lappend failures "expected eight SRAMs in the flat design, found [llength $srams]"
-}
-foreach sram $srams {
-    lassign [check_arrival [get_pins [get_full_name $sram]/clk]] early late mean
-    puts $report [format "clock_tree: SRAM %s clock at %.1f ps, %+.1f ps from the clk_q register mean" \
-                      [get_full_name $sram] $mean [expr {$mean - [dict get $domain_mean clk_q]}]]
+dict for {clock pins} $sram_arrivals {
+    dict for {pin times} $pins {
+        lassign $times early late mean
+        puts $report [format "clock_tree: SRAM %s on %s at %.1f ps, %+.1f ps from the %s mean, counted as a sink" \
+                          $pin $clock $mean [expr {$mean - [dict get $domain_mean $clock]}] $clock]
+    }
 }
 
 foreach failure $failures {
