@@ -31,7 +31,8 @@ pslverr                    out    1       pclk     APB
 test_mode                  in     1       -        selects clk_s for clk_h and clk_q, disables SRAMs
 scan_en                    in     1       clk_s    scan shift enable
 scan_in                    in     20      clk_s,   chains 0 to 15: lane b chain c at 4b + c;
-                                          pclk     16 to 18: top clk_s chains; 19: pclk chain
+                                          pclk     16, 17, 18: top clk_s, clk_h, clk_q chains, all
+                                                   shifted on clk_s; 19: pclk chain
 scan_out                   out    20      clk_s,   as scan_in
                                           pclk
 =========================  =====  ======  =======  ==========================================
@@ -114,33 +115,33 @@ written.
 Lane configuration address
 --------------------------
 
-=============  ====================  ===========================================
-cfg_addr[9]    cfg_addr[8:0]         target
-=============  ====================  ===========================================
-0              {set[5:0], word[2:0]} coefficient set ``set``, 32-bit word ``word``
-1              {addr[7:0], half}     capture word ``addr``, half 0 = bits 31:0,
-                                     half 1 = bits 63:32 (read only)
-=============  ====================  ===========================================
+=============  =======================  ===========================================
+cfg_addr[9]    cfg_addr[8:0]            target
+=============  =======================  ===========================================
+0              {set[5:0], word[2:0]}    coefficient set ``set``, 32-bit word ``word``
+1              {addr[7:0], half}        capture word ``addr``, half 0 = bits 31:0,
+                                        half 1 = bits 63:32 (read only)
+=============  =======================  ===========================================
 
 APB address map
 ---------------
 
 paddr is a byte address. Accesses are 32 bits wide and word aligned.
 
-===============  ========  ===  ===========================================================
-address          name      acc  contents
-===============  ========  ===  ===========================================================
-0x0000           ID        RO   0x4D425243
-0x0004           STATUS    RO   [0] switch pending, [1] capture busy, [2] capture done
-0x0008           SWITCH    RW   set index per band: [5:0] band 0, [13:8] band 1,
-                                [21:16] band 2, [29:24] band 3; a write requests a switch
-0x000C           ACTIVE    RO   sets applied at the last frame start, as SWITCH
-0x0010           CAPTURE   WO   write 1 to bit 0 to arm a capture; reads 0
-0x0014           FRAME     RO   frames started since reset, 32 bits, wrapping
-0x0018           OVR       W1C  [3:0] sticky over-range flag per band
-0x4000 + 0x1000b LANE b    RW   lane b configuration space, word address
-  + 4 cfg_addr                  cfg_addr (see above)
-===============  ========  ===  ===========================================================
+=================  ========  ===  ===========================================================
+address            name      acc  contents
+=================  ========  ===  ===========================================================
+0x0000             ID        RO   0x4D425243
+0x0004             STATUS    RO   [0] switch pending, [1] capture busy, [2] capture done
+0x0008             SWITCH    RW   set index per band: [5:0] band 0, [13:8] band 1,
+                                  [21:16] band 2, [29:24] band 3; a write requests a switch
+0x000C             ACTIVE    RO   sets applied at the last frame start, as SWITCH
+0x0010             CAPTURE   WO   write 1 to bit 0 to arm a capture; reads 0
+0x0014             FRAME     RO   frames started since reset, 32 bits, wrapping
+0x0018             OVR       W1C  [3:0] sticky over-range flag per band
+0x4000 + 0x1000b  LANE b    RW   lane b configuration space, word address
+  + 4 cfg_addr                    cfg_addr (see above)
+=================  ========  ===  ===========================================================
 
 Unused bits read 0. Writes to read-only registers are ignored.
 
