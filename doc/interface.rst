@@ -139,7 +139,7 @@ address            name      acc  contents
 0x0010             CAPTURE   WO   write 1 to bit 0 to arm a capture; reads 0
 0x0014             FRAME     RO   frames started since reset, 32 bits, wrapping
 0x0018             OVR       W1C  [3:0] sticky over-range flag per band
-0x4000 + 0x1000b  LANE b    RW   lane b configuration space, word address
+0x4000 + 0x1000b   LANE b    RW   lane b configuration space, word address
   + 4 cfg_addr                    cfg_addr (see above)
 =================  ========  ===  ===========================================================
 
