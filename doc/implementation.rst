@@ -317,27 +317,28 @@ window below: with 15 ps more on one side only, clk_q's window at FF was
 21.6 to 52.2 ps of lag, and with both margins 11.1 to 70.4 ps
 (lane_route_8).
 
-The routed lane (rebuild_3, the same as lane_route_7's relA) gives these
-tree latencies from the lane's pins, at the registers, with the final SPEF
-and the top's BUFx12f drive on the clock pins (``make lane-clocks``):
+The routed lane of rebuild_4 (the same as lane_route_8's ``qbal2``) gives
+these tree latencies from the lane's pins, at the registers and SRAM clock
+pins, with the final SPEF and the top's BUFx12f drive on the clock pins
+(``make lane-clocks``):
 
 =======  ========================  ========  ========================  ========
 clock    SS mean (range), ps       SS skew   FF mean (range), ps       FF skew
 =======  ========================  ========  ========================  ========
-clk_s    230 (209 to 260)          52        156 (134 to 173)          40
-clk_h    90 (87 to 92)             5         58 (55 to 61)             6
-clk_q    167 (134 to 217)          83        114 (91 to 156)           65
+clk_s    245 (207 to 266)          59        168 (132 to 191)          58
+clk_h    89 (87 to 93)             6         58 (55 to 61)             7
+clk_q    193 (173 to 215)          43        126 (112 to 156)          45
 =======  ========================  ========  ========================  ========
 
-The lane's clk_s insertion is therefore about 230 ps at SS, of the chip's
+The lane's clk_s insertion is therefore about 245 ps at SS, of the chip's
 595 ps. The divided clocks take the divider delay on top of their own. On
 every path between clk_s and a divided clock the two arrivals lie within
-79 ps at SS and 47 ps at FF, with the lanes' 90 and 50 ps of divider delay.
-clk_q's earliest registers are the stage registers near the root (134 ps)
-and its latest the capture word's, west of the SRAMs behind the relay
-(217 ps). The coefficient SRAM's clock pin, on a buffer of its own off the
-root, comes at 108 ps, before every clk_q register, which the whole
-design's skew check counts (rebuild_3: clk_q 129.3 ps over the four lanes).
+83 ps at SS and 48 ps at FF, with the lanes' 90 and 50 ps of divider delay.
+clk_q's earliest registers are the shadow register's near leaves (173 ps)
+and its latest the shadow's far leaves and the capture word (215 ps). The
+coefficient and capture SRAMs' clock pins come at 194 and 191 ps, among
+the registers. In the relay lane of rebuild_3, before the branch balance,
+clk_q spread from 108 ps (the coefficient SRAM) to 217 ps.
 
 Long clock wires through the strip south of the SRAMs route 30 to 40 ps
 slower than the estimate at the tree, and differently from one run to the
@@ -370,35 +371,36 @@ the routed lane in one session for each mode at SS and FF:
 - Each bound comes 5 ps inward, because hold inside a block reads 4 to 6 ps
   worse in the flat timing of the whole design than in the block alone.
 
-The window of the relay lane of rebuild_3 (run lane_window_1), in ps:
+The window of the lane of rebuild_4, in ps (the relay lane of rebuild_3
+had 22.9 to 59.5 ps for clk_q at FF, run lane_window_1):
 
 =====  ======  ===========  =======  ===================  ==========================
 mode   corner  lag          nominal  window               bounds set by
 =====  ======  ===========  =======  ===================  ==========================
-func   SS      clk_h        +80.8    -492.1 to +165.4     setup and hold clk_s->clk_h
-func   SS      clk_q        +80.9    -1.0 to +139.5       hold clk_q->clk_s, clk_s->clk_q
-func   SS      clk_h-clk_q  -0.1     -1450.4 to +92.8     setup and hold clk_q->clk_h
-func   FF      clk_h        +42.6    -646.3 to +85.1      setup and hold clk_s->clk_h
-func   FF      clk_q        +42.7    +22.9 to +59.5       hold clk_q->clk_s, clk_s->clk_q
-func   FF      clk_h-clk_q  -0.1     -1561.9 to +49.0     setup and hold clk_q->clk_h
-shift  SS      clk_h        -9.2     -9356.5 to +165.4    setup and hold clk_s->clk_h
-shift  SS      clk_q        -9.1     -9107.0 to +139.5    setup and hold clk_s->clk_q
-shift  SS      clk_h-clk_q  -0.1     -9425.9 to +92.8     setup and hold clk_q->clk_h
-shift  FF      clk_h        -7.4     -9510.7 to +85.1     setup and hold clk_s->clk_h
-shift  FF      clk_q        -7.3     -9345.2 to +59.5     setup and hold clk_s->clk_q
-shift  FF      clk_h-clk_q  -0.1     -9537.4 to +49.0     setup and hold clk_q->clk_h
+func   SS      clk_h        +81.4    -490.5 to +165.2     setup and hold clk_s->clk_h
+func   SS      clk_q        +81.5    -9.8 to +160.2       hold clk_q->clk_s, clk_s->clk_q
+func   SS      clk_h-clk_q  -0.0     -1439.2 to +130.0    setup and hold clk_q->clk_h
+func   FF      clk_h        +43.2    -645.7 to +84.8      setup and hold clk_s->clk_h
+func   FF      clk_q        +43.2    +11.1 to +70.4       hold clk_q->clk_s, clk_s->clk_q
+func   FF      clk_h-clk_q  -0.0     -1562.9 to +67.9     setup and hold clk_q->clk_h
+shift  SS      clk_h        -8.6     -9355.0 to +165.2    setup and hold clk_s->clk_h
+shift  SS      clk_q        -8.5     -9165.5 to +160.2    setup and hold clk_s->clk_q
+shift  SS      clk_h-clk_q  -0.0     -9414.8 to +130.0    setup and hold clk_q->clk_h
+shift  FF      clk_h        -6.8     -9510.2 to +84.8     setup and hold clk_s->clk_h
+shift  FF      clk_q        -6.8     -9383.1 to +70.4     setup and hold clk_s->clk_q
+shift  FF      clk_h-clk_q  -0.0     -9538.4 to +67.9     setup and hold clk_q->clk_h
 =====  ======  ===========  =======  ===================  ==========================
 
 No register path runs from clk_h into clk_s or clk_q. In shift the hold from
 clk_q into clk_s is cut (see Lane scan chains), so the low bounds there come
 from setup at the 10 ns shift period, and only the high bounds matter. The
-narrowest window is clk_q's in functional mode at FF, 36.6 ps wide, between
-the hold from clk_q into clk_s (+24.8 ps, at ``u_coef.mu_first[9]``) and the
-hold from clk_s into clk_q (+21.8 ps, at the chain link into
-``u_config.g_stage[4].stage_q[5]``). The top's own derates widen every lag
-into a range, and on the routed tops of top_eco_5 and top_route_3 the range
-of that lag at FF is 28 to 36 ps wide once the shared clock path is taken back, so the
-top has to place clk_q within a few ps of its nominal lag there. The
+narrowest window is clk_q's in functional mode at FF, 59.3 ps wide, between
+the hold from clk_q into clk_s (+37.1 ps, at ``u_coef.weight[18]``) and the
+hold from clk_s into clk_q (+32.2 ps, at the chain link into
+``u_config.shadow[35]``). The flow repairs both with extra margin for that
+reason (see above). The top's own derates widen every lag into a range,
+and on the routed tops of top_eco_5 and top_route_3 the range of that lag
+at FF is 28 to 36 ps wide once the shared clock path is taken back. The
 window moves every register of a clock by the same amount, and the slew
 that the top brings to a pin is not in it. Paths through the SRAMs rest on
 their typical-only views, so the bounds that they set are estimates.
