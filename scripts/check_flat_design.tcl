@@ -91,8 +91,9 @@ if {$clocks_kind eq "propagated"} {
 read_sdc $sdc
 check_read_parasitics
 
-# Every driver with a net must be annotated in full. Drivers without one
-# (the tree's dummy loads, unused address bits) have no wire.
+# Every driver with a load must be annotated in full. Drivers without one
+# (the tree's dummy loads, unused address bits, a leaf whose registers an
+# ECO round moved to a leaf of their own) have no wire.
 if {$parasitics ne "none"} {
     set annotation_file [file rootname [check_setting CHECK_REPORT]].annotation
     file mkdir [file dirname $annotation_file]
@@ -108,7 +109,11 @@ if {$parasitics ne "none"} {
             set pin [get_pins -quiet $driver]
             if {[llength $pin]} {
                 set net [get_nets -quiet -of_objects $pin]
-                set loaded [expr {$net ne "NULL" && [llength $net]}]
+                set loaded 0
+                if {$net ne "NULL" && [llength $net]} {
+                    set loads [get_pins -quiet -of_objects $net -filter "direction != output"]
+                    set loaded [expr {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]}]
+                }
             } else {
                 set net [get_nets -quiet $driver]
                 set loaded [expr {[llength $net] && [llength [get_pins -quiet -of_objects $net]]}]
