@@ -160,10 +160,13 @@ other cells after global route              +0.9          62.29%
 routed                                      3,776.9       62.29%
 ==========================================  ============  ==========
 
-The routed lane must stay at or below 62.6%, the densest clean route of the
-lane on record (lane_route_3, 2,105 hold buffers, no overflow and no
-violations). With the same 4.47 points of growth, a lane placed above
-58.1% would pass that limit and needs a routing trial first. Of the
+The routed lane must stay at or below 63.01%, the densest clean route of
+the lane on record. The limit was 62.6% from lane_route_3 (2,105 hold
+buffers, no overflow and no violations) until the lanes of rebuild_4 and
+rebuild_5 routed at 63.01% with no violations and passed sign-off, which is
+the routing trial that a figure above the limit asks for. With rebuild_5's
+5.19 points of growth from placement, a lane placed above 57.82% would pass
+that limit and needs a routing trial first. Of the
 126.8 um2 of hold buffers, 32.5 um2 sit on the clk_s to clk_q crossing into
 the capture word and have at least 67 ps of hold slack at FF on the routed
 lane (run record hold_census_1).
@@ -953,6 +956,9 @@ SS, 15 ps before the lanes' earliest clk_s registers, and the whole
 design's clk_s skew to 103.6 ps (checks_4). The latest stage inside the bar
 left them 2.5 ps inside it, because the other registers came 23 ps earlier
 once their leaf had lost the port registers' load (variant ``ecotest9``).
+A leaf that has lost all its registers this way drives nothing, and the
+round removes it with its net. rebuild_5 still kept two such buffers, whose
+nets had no wire and therefore no parasitics for the flat checks.
 
 Every routed net keeps its extracted parasitics. A net that a round makes
 has none, so the round does not let repair buffer nets: with the SPEF read,
@@ -966,6 +972,17 @@ each multiple of the limit that its slew reaches, at most three. Setup and
 hold repair follow. A trial that let repair_design buffer those nets on
 placement estimates in place of the repeaters added two buffers, since the
 estimates see no violation, and left 82 pins over the limit (top_route_3).
+
+Setup is repaired with a margin of 50 ps (``TOP_SETUP_MARGIN``). The round
+times the lanes by their Liberty views, and in rebuild_5 the top's worst
+setup path, from its ``rst_s_n`` register into lane 0, read +27.8 ps there,
+while flat timing found lane 0's tap clock gate enable 16.5 ps short from
+the top's ``ctl_frame`` register. The view therefore reads these lane
+inputs about 44 ps better than the whole design does, and the margin
+covers it. Hold is repaired with a margin of 10 ps. The port budgets count
+from the port registers' clock arrival, which the slow round moves, and
+with 5 ps four scan inputs of lane 0 came out 0.6 ps short at sign-off
+after the first trial of the setup margin (top_eco_6).
 
 Cells that existed before and kept their size are locked during
 legalization, and every net of a new, resized or moved cell, and of a moved

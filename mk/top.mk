@@ -5,8 +5,14 @@ TOP_RESULTS  := $(TOP_WORK)/results/asap7/metope_brc/$(TOP_VARIANT)
 TOP_CONFIG   := $(ROOT)/flow/metope_brc/config.mk
 TOP_THREADS  ?= 4
 
-# Hold margin of the repair sessions outside the flow (see top-cts)
+# Hold margin of the repair sessions outside the flow (see top-cts), and the
+# ECO rounds' margins (see flow/scripts/top_eco.tcl). The rounds repair hold
+# with 10 ps, since at 5 ps four scan inputs of lane 0 came out 0.6 ps short
+# at sign-off once the slow round had moved the port registers' leaves
+# (top_eco_6).
 TOP_HOLD_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_SETUP_MARGIN ?= 50
 
 # The platform overwrites DONT_USE_CELLS, so the list is given to make on its
 # command line. DFFHQx4 is barred because it has no scan twin.
@@ -83,7 +89,7 @@ top-eco:
 	cp $(TOP_ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	TOP_ECO_INPUT=$(TOP_ECO_SOURCE)/6_final.odb TOP_ECO_SPEF=$(TOP_ECO_SOURCE)/6_final.spef \
 	  TOP_ECO_CORNER=$(TOP_ECO_CORNER) TOP_ECO_SDC=$(ROOT)/constraints/metope_brc_$(TOP_ECO_MODE).sdc \
-	  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  TOP_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(TOP_ECO_CORNER)_$(TOP_ECO_MODE)
 	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
 

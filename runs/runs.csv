@@ -51,3 +51,8 @@ latency_1,both,netlist sim,,,,,,,,routed netlists (rebuild_3 lane and top_eco_5 
 lane_route_8,brc_lane,route,0.0238,,0.0049,0,,,,variants qbal1 and qbal2: clk_q branch balance (lane clk_q skew 109.2 to 35.2 and 42.5 ps SS); crossing hold margin widens clk_q window at FF to 11.1 to 70.4 ps; own timing report not sign-off
 top_route_3,both,checks,0.0078,,0.0050,0,,,,variant spine1 on rebuild_3's lane: relays on the clock roots; clock nets within 1.4x span; flat timing passes func and shift at SS and FF; divider alignment passes SS; top slew 82 pins (ECO repeaters taken out in that trial)
 top_place_4,metope_brc,global route,,,,1,,,,narrow column 8.208 um: placed 51.69%; routed slew up to 849 ps; with SLEW_MARGIN 30 global route overflows 1 on M6; column kept at 8.91 um
+rebuild_4,both,signoff,0.0238,,0.0049,0,0,1166.9,,make signoff on a clean clone of 445bcb8; lane SIGNOFF PASS; top failed only on a stale pending row; databases lost with the machine before its checks ended; record in rebuild_5
+rebuild_5,both,signoff,0.0238,,0.0049,0,0,1166.9,,make signoff on a clean clone of 01f3e4f in 6256 s; SIGNOFF PASS at both levels; checks rerun with the load-only annotation rule: flat func SS setup -16.5 ps; utilization lane routed 63.01% and top placed 47.78% miss; all else passes
+handoff_2,both,views,,,,,,,,make handoff on rebuild_5 (eco5): every view read back; top SS Liberty outputs within 1.5 ps of the routed top with a 5% derate; inputs 8 to 32 ps optimistic
+hold_census_2,both,census,,,,,,,,rebuild_5: lane 2395 hold buffers (1519 at SRAM inputs for their 50 ps hold); top 366 against 1807 in top_eco_5
+top_eco_6,metope_brc,eco,0.0120,,-0.0006,0,,,,ECO rounds on rebuild_5's top with a 50 ps setup margin and emptied leaves removed: flat timing passes in both modes at SS and FF; top sign-off hold func FF -0.6 ps on 4 scan inputs; hold margin of the rounds raised to 10 ps

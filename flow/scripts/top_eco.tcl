@@ -1,4 +1,4 @@
-foreach name {TOP_ECO_INPUT TOP_ECO_SPEF TOP_ECO_CORNER TOP_ECO_SDC TOP_HOLD_MARGIN} {
+foreach name {TOP_ECO_INPUT TOP_ECO_SPEF TOP_ECO_CORNER TOP_ECO_SDC TOP_HOLD_MARGIN TOP_SETUP_MARGIN} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "Error: $name is not set."
     exit 1
@@ -125,6 +125,7 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
     $others [llength $port_pins] $target $earliest $latest]
 
   set new_leaves [dict create]
+  set leaf_nets {}
   foreach clock_pin $port_pins {
     set inst [$clock_pin getInst]
     set offset [expr { [arrival $clock_pin] - $target }]
@@ -179,10 +180,34 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
       lappend touched_nets $best_net
     }
     lappend touched_nets $leaf_net
+    lappend leaf_nets $leaf_net
     $clock_pin disconnect
     $clock_pin connect [dict get $new_leaves [$best_net getName]]
     utl::info FLW 992 [format "%s at %+.1f ps from the mean: clocked from %s through a leaf of its own." \
       [$inst getName] $offset [$best_net getName]]
+  }
+
+  # EMPTIED LEAVES
+  # A leaf whose registers all moved to leaves of their own drives nothing,
+  # and goes with its net. rebuild_5 kept two such buffers, and their nets
+  # had no parasitics for the flat checks.
+  foreach leaf_net [lsort -unique $leaf_nets] {
+    set loads [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if { [llength $loads] || [llength [$leaf_net getBTerms]] } {
+      continue
+    }
+    foreach iterm [$leaf_net getITerms] {
+      set leaf [$iterm getInst]
+      set input_net [[$leaf findITerm A] getNet]
+      if { $input_net != "NULL" } {
+        lappend touched_nets $input_net
+      }
+      utl::info FLW 997 "[$leaf getName] drives nothing once its registers have moved, and is removed."
+      odb::dbInst_destroy $leaf
+    }
+    set name [$leaf_net getName]
+    set touched_nets [lmap net $touched_nets {expr {[$net getName] == $name ? [continue] : $net}}]
+    odb::dbNet_destroy $leaf_net
   }
 
 }
@@ -318,9 +343,12 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
   utl::info FLW 996 "[dict size $worst] nets still over their slew limit, $repeaters repeaters."
 
   # SETUP AND HOLD
-  # Hold is repaired here at the slow corner too, since the earlier leaves
-  # above shorten hold paths out of their registers there as well.
-  repair_timing -setup -verbose -skip_pin_swap
+  # Setup keeps a margin, because flat timing read a path into a lane 44 ps
+  # worse than the lane's Liberty view did (rebuild_5: +27.8 ps on the view,
+  # -16.5 ps flat from ctl_frame to a clock gate enable in lane 0). Hold is
+  # repaired here at the slow corner too, since the earlier leaves above
+  # shorten hold paths out of their registers there as well.
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -verbose -skip_pin_swap
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 } else {
   # HOLD

@@ -11,91 +11,103 @@ acquisition port (clk_q, sixteen samples a word). Each lane holds a 64 x 256
 coefficient SRAM (64 sets, switched at frame boundaries over APB) and a
 256 x 64 capture SRAM.
 
-![routed top](runs/rebuild_3_routing.png)
+![routed top](runs/rebuild_5_routing.png)
 
 The routed top: four lanes on the west, the top's logic column on the east,
 and the column's vertical nets on M7 over the lanes' east third (run
-rebuild_3, picture written by the flow's final report).
+rebuild_5, picture written by the flow's final report).
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS at full size,
-and `make signoff` has run as one command from a clean checkout
-(rebuild_3, at d40d615): the lane to GDS and its views, the top on them to
-GDS with its ECO rounds, the sign-off command at both levels in both modes,
-and our own checks on the routed design.
+Both levels sign off. `make signoff` ran as one command on a clean clone of
+01f3e4f (run rebuild_5): the lane to GDS and its views, the top on them to
+GDS with its five ECO rounds, the sign-off command at both levels, and our
+own checks on the routed design.
 
-- The lane signs off: SIGNOFF PASS with 26 checks (rebuild_3). The lane at
-  this commit is the same.
-- The top at this commit (variant `eco4`, run top_eco_5) passes setup and
-  hold in both modes at SS, TT and FF, DRC, LVS, IR drop and every other
-  check of the sign-off command but slew: SIGNOFF OPEN, with four slew pins
-  over 320 ps pending. The clean rebuild's top (rebuild_3) missed
-  shift-mode hold and had the `test_mode` slew, which this commit mends.
-- Whole-design checks on rebuild_3: divider alignment passes at SS and FF,
-  as do scan, latency, the four-state run, the SLVT share, utilization and
-  insertion delay; flat timing (hold at FF) and clk_q skew miss. On
-  top_eco_5 divider alignment and utilization miss as well. Both trace to
-  the top's clock root nets, one of which routed at twice its length in
-  each run; see `signoff/pending`.
+- `brc_lane`: SIGNOFF PASS, 28 checks passed (rebuild_5).
+- `metope_brc`: SIGNOFF PASS, 29 checks passed (rebuild_5).
+- Our checks on the same build: scan through all 20 chains, netlist
+  latency, four-state run, SLVT share, divider alignment at SS and FF,
+  clock skew and insertion at SS and FF, and flat timing in shift mode at
+  SS and FF and in functional mode at FF pass. Flat setup in functional mode
+  at SS misses by 16.5 ps on two endpoints, and utilization misses at both
+  levels (see below and `signoff/pending`).
+- The design is therefore not yet signed off by the specification's own
+  definition, which also asks for every one of our checks to pass.
+- The flat checks ran on rebuild_5's build a second time, with the
+  annotation rule of 2f08a63: in the first pass they stopped on two clock
+  buffers that drive nothing (run record rebuild_5).
 - The RTL is frozen at de47ca7 (`runs/rtl_freeze.rst`).
 
 | item | state |
 |---|---|
 | specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
 | RTL, both levels, TAPS 5 | frozen at de47ca7 |
-| bench, coverage and mutants, both levels | pass (bench_2, and in CI) |
-| lane: route, GDS, LEF and Liberty for three corners | done; SIGNOFF PASS (rebuild_3) |
-| top: route, GDS with the lanes, four ECO rounds | done; SIGNOFF OPEN, slew pending (top_eco_5) |
-| whole-design checks on the routed design | run (rebuild_3, top_eco_5); flat timing and clk_q skew miss |
-| scan shift through all 20 chains, netlist latency | pass (rebuild_3) |
-| `make signoff` from a clean checkout | run as one command (rebuild_3, 114 min) |
-| phase-marker timing against a clk_s capture (review case R12) | open, see `doc/design_review.rst` |
+| bench, coverage and mutants, both levels | pass (bench_3, rebuild_5, and in CI) |
+| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_5) |
+| top: route, GDS with the lanes, five ECO rounds | SIGNOFF PASS (rebuild_5) |
+| whole-design checks on the routed design | pass but flat func SS setup and utilization (rebuild_5) |
+| hand-off views (`make handoff`) | built and read back from rebuild_5 (handoff_2) |
+| phase markers (design review R12) | settled, see `doc/design_review.rst` and `doc/integration.rst` |
 
-Known weaknesses, besides the pending misses:
+Open items, each with its figure in `signoff/pending`:
 
-- Mutants that survive without a test: top 10, lane 92, 96 and 107. The
-  lane's three change registers whose effect no bench run brings to a port.
+- Flat setup, func SS: -16.5 ps at lane 0's tap clock gate enable from the
+  top's `ctl_frame` register. The top reads the path through the lane's
+  Liberty view about 44 ps better than flat timing does. The slow ECO rounds
+  now repair setup with a 50 ps margin (top_eco_6), which no clean
+  `make signoff` has run yet.
+- Utilization: the placed top is at 47.78% against 52% within 3 points
+  (routed 52.13%), a miss that three column widths have not cleared. The
+  routed lane, at 63.01%, was over the routed limit of 62.6% of that
+  commit. It routed with no violations and signs off, which by the rule
+  makes 63.01% the new limit (run record rebuild_5).
+
+Known weaknesses:
+
+- Mutants that survive without a test: top 10, lane 92 and 107, shown
+  unobservable at the ports in `tb/README.rst`. At a `--release` run the lane's
+  mutants 91 and 96 survive as well, because only the lane-port bench
+  catches them and a release does not count it.
 - The SRAMs have typical-only views, so their timing, power and IR drop are
   estimates.
-- The top's clock root nets are routed without a check against the tree's
-  estimate, and one of them (clk_s in rebuild_3, clk_q in top_eco_5) came
-  out at 268 to 308 um for a 130 um span. The divided clocks' lag at the
-  lane pins, which the lanes are built for, then moves by up to 76 ps.
-- Every figure of the top at this commit comes from top_eco_5, which
-  reran the top from its tree stage on the build of rebuild_3's lane, and
-  not from a clean `make signoff` of this commit.
+- The lane holds 2,395 hold buffers (174.6 um2), 1,519 of them at SRAM
+  inputs for the SRAM model's 50 ps hold time and 601 on crossings from
+  clk_s, where the divided clocks reach the lane 38 ps after clk_s at FF
+  by design (hold_census_2).
 
 ## Targets and results
 
-Figures are from the run named beside them. The SRAMs have typical-only
-views, so every path through them, and power and IR drop, are estimates
-with a 10% derate on their timing. Flat figures combine the top's and four
-lanes' netlists with both extracted SPEFs.
+Figures are from rebuild_5 (`make signoff` on a clean clone of 01f3e4f)
+unless another run is named. The SRAMs have typical-only views, so every
+path through them, and power and IR drop, are estimates with a 10% derate
+on their timing. Flat figures combine the top's and four lanes' netlists
+with their extracted SPEFs, joined at the lane pins.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_3 (bench `workload`) |
-| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | bench `latency` / rebuild_3 |
-| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | bench `latency` / rebuild_3 |
-| lane setup at SS / hold at FF, both modes | not negative | +40.5 / +7.5 ps | rebuild_3 |
-| top setup at SS / hold at FF, both modes (lane views) | not negative | +19.2 / +3.5 ps | top_eco_5 |
-| flat timing, func SS setup | not negative | -19.7 ps (rebuild_3), -45.2 ps (top_eco_5) | rebuild_3, top_eco_5 |
-| flat timing, hold, func FF / shift FF | not negative | -42.3 / -51.9 ps (rebuild_3), -82.3 / -70.5 ps (top_eco_5) | rebuild_3, top_eco_5 |
-| slew, top at SS | at most 320 ps | 4 pins over, worst 693 ps | top_eco_5 |
-| clock skew per domain (flat, SS) | at most 100 ps | clk_s 73.4, clk_h 48.9, clk_q 129.3 ps (rebuild_3); clk_q 185.8 ps (top_eco_5) | rebuild_3, top_eco_5 |
-| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 575.2, clk_h 488.4, clk_q 580.8 ps (rebuild_3); 512.2, 471.7, 661.9 ps (top_eco_5) | rebuild_3, top_eco_5 |
-| divider alignment at crossings, SS / FF | at most 100 ps | SS -79.8 to +82.9 ps, FF -74.0 to +94.6 ps (rebuild_3); SS -166.5 to +174.6 ps (top_eco_5) | rebuild_3, top_eco_5 |
-| lane clk_q skew at SS (lane alone) | at most 100 ps | 82.9 ps | lane_route_7 |
-| lane utilization | 58% | 57.9% placed, 62.3% routed | lane_place_3, rebuild_3 |
-| top utilization | 52% | 52.1% placed; 52.2% routed (rebuild_3), 56.8% (top_eco_5) | top_place_3, rebuild_3, top_eco_5 |
+| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_5 (bench `workload`) |
+| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_5 |
+| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_5 |
+| lane setup at SS / hold at FF, both modes | not negative | +23.8 / +4.9 ps | rebuild_5 |
+| top setup at SS / hold at FF, both modes (lane views) | not negative | +27.8 / +5.0 ps | rebuild_5 |
+| flat timing, func SS setup / hold | not negative | -16.5 ps (2 endpoints) / +20.6 ps | rebuild_5 |
+| flat timing, func FF setup / hold | not negative | +208.2 / +4.8 ps | rebuild_5 |
+| flat timing, shift SS / FF hold | not negative | +20.6 / +2.5 ps | rebuild_5 |
+| slew, worst pin at SS (lane / top) | at most 320 ps | 283 / 318 ps | rebuild_5 |
+| clock skew per domain (flat, SS) | at most 100 ps | clk_s 76.1, clk_h 67.0, clk_q 85.0 ps | rebuild_5 |
+| clock skew per domain (flat, FF) | at most 100 ps | clk_s 84.8, clk_h 38.3, clk_q 82.3 ps | rebuild_5 |
+| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 540.8, clk_h 509.5, clk_q 578.6 ps | rebuild_5 |
+| divider alignment at crossing registers, SS / FF | at most 100 ps | -76.0 to +85.2 ps / -50.9 to +45.6 ps | rebuild_5 |
+| lane utilization, placed / routed | 58% | 57.82% / 63.01% | rebuild_5 |
+| top utilization, placed / routed | 52% | 47.78% / 52.13% | rebuild_5 |
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
-| SLVT share | at most 32% of cells | 9.1% lane, 15.5% top, 9.6% whole design | rebuild_3 |
-| static IR drop, lane / top | 1% / 2% (3% shared) | 0.44% / 1.98% | rebuild_3 |
-| DRC, LVS, both levels | clean | pass | rebuild_3, top_eco_5 |
-| power, lane / whole design (estimate) | none | 15.6 / 64.4 mW | rebuild_3 |
-| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | lane_place_3 |
-| top size | planned 11,000 cells | 7,277 cells synthesized | rebuild_3 |
+| SLVT share | at most 32% of cells | 8.9% lane, 15.4% top, 9.4% whole design | rebuild_5 |
+| static IR drop, lane / top | 1% / 2% (3% shared) | 0.44% / 1.98% | rebuild_5 |
+| DRC, LVS, both levels | clean | pass | rebuild_5 |
+| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | rebuild_5 |
+| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | rebuild_5 |
+| top size | planned 11,000 cells | 7,277 cells synthesized | rebuild_5 |
 
 ## Tools
 
@@ -127,15 +139,22 @@ machine:
 ## Full rebuild
 
 `make signoff` rebuilds both levels from a clean checkout: the lane to GDS
-and its views, the top on them to GDS with its four ECO rounds
-(`make top-eco-rounds`), then the sign-off command at both levels and our
-own checks (`make checks`: flat timing, divider alignment, clock skew and
-insertion, utilization, SLVT share, four-state run, scan shift through all
-20 chains, netlist latency). It runs outside CI. On a clean clone of
-d40d615 it took 114 minutes at 8 threads for the lane and 4 for the top
-(rebuild_3). `make handoff` then gathers the hand-off views in
-`build/handoff/`: the lane's LEF, Liberty for three corners, GDS, netlist
-and SPEF, and the top's GDS, netlist, SPEF and constraints by mode.
+and its views, the lane's clock-pin window, the top on them to GDS, the
+check of the lanes' clock pins on the routed top, and the top's five ECO
+rounds (`make top-eco-rounds`: three at SS for slew, setup and the clk_s
+port registers, then hold at FF in each mode). It then runs the sign-off
+command at both levels, the lane's scan shift, and our own checks
+(`make checks`: flat timing, divider alignment, clock skew and insertion,
+utilization, SLVT share, four-state run, scan shift through all 20 chains,
+netlist latency). It runs outside CI. On a clean clone of 01f3e4f it took
+1 h 44 min at 8 threads for the lane and 4 for the top (rebuild_5).
+
+`make handoff` then gathers the hand-off views in `build/handoff/` and reads
+each back: the lane's LEF, Liberty for SS, TT and FF, GDS, netlist and SPEF,
+and the top's GDS, netlist, SPEF, SDC by mode, and its own LEF and Liberty
+for the three corners. `make handoff-compare` sets the top's SS Liberty
+beside the routed top's own timing (handoff_2). `make hold-census` sorts
+every hold buffer of both levels by cause (hold_census_2).
 
 ## Layout of the repository
 
