@@ -56,3 +56,5 @@ rebuild_5,both,signoff,0.0238,,0.0049,0,0,1166.9,,make signoff on a clean clone 
 handoff_2,both,views,,,,,,,,make handoff on rebuild_5 (eco5): every view read back; top SS Liberty outputs within 1.5 ps of the routed top with a 5% derate; inputs 8 to 32 ps optimistic
 hold_census_2,both,census,,,,,,,,rebuild_5: lane 2395 hold buffers (1519 at SRAM inputs for their 50 ps hold); top 366 against 1807 in top_eco_5
 top_eco_6,metope_brc,eco,0.0120,,-0.0006,0,,,,ECO rounds on rebuild_5's top with a 50 ps setup margin and emptied leaves removed: flat timing passes in both modes at SS and FF; top sign-off hold func FF -0.6 ps on 4 scan inputs; hold margin of the rounds raised to 10 ps
+rebuild_6,both,signoff,0.0238,,0.0042,0,0,1175.9,,make signoff on a clean clone of 6feb634 in 7418 s; SIGNOFF PASS at both levels and with --release; flat timing passes both modes at SS and FF (func SS setup +7.4 ps); every own check passes but the placed top utilization 47.78%; release v1.0
+handoff_3,both,views,,,,,,,,make handoff and hold-census on rebuild_6 (eco5): every view read back; top hold buffers 467 with the ECO rounds' 10 ps hold margin

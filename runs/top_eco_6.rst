@@ -59,6 +59,26 @@ ECO rounds therefore repair hold with a margin of 10 ps
 We reran the two fast rounds from ``ecom3`` with it as ``ecomh4`` and
 ``ecomh5``.
 
-Not checked here: the divider alignment and clock tree checks on
-``ecom5``, and the sign-off of ``ecomh5``, were still running when the
-next clean rebuild started from these scripts.
+Divider alignment and the clock tree on ``ecom5`` pass as on rebuild_5:
+registers within -76.2 to +85.3 ps at SS and -51.0 to +45.7 ps at FF, skew
+at SS clk_s 67.4, clk_h 67.2 and clk_q 87.2 ps, late insertion at SS clk_s
+538.4, clk_h 509.9 and clk_q 582.1 ps.
+
+With 10 ps, the fast round in functional mode (``ecomh4``) inserted 208
+hold buffers, where ``ecom4`` had inserted 95. The top's sign-off on
+``ecomh5`` then passed every check but the record, whose figures moved
+with the new margins (no ``--record`` on a trial)::
+
+    figures: ... cell_area_um2=1176.2 ... power_mw=64.487 ... setup_slack_ns=0.052435 hold_slack_ns=0.004381 ...
+    SIGNOFF FAIL metope_brc (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+=====================  ==================  ==================  ==================
+top sign-off           rebuild_5 (eco5)    top_eco_6 (ecom5)   top_eco_6 (ecomh5)
+=====================  ==================  ==================  ==================
+setup, func SS         +27.8 ps            not read            +52.4 ps
+hold, FF               +5.0 ps             -0.6 ps             +4.4 ps
+cell area              1,166.9 um2         not read            1,176.2 um2
+=====================  ==================  ==================  ==================
+
+The flat checks did not run on ``ecomh5``. The clean rebuild that followed
+(rebuild_6) runs them on the same scripts.
