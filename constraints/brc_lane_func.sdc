@@ -53,11 +53,7 @@ if {![info exists ::env(LANE_SCAN_EN_FREE)]} {
 }
 
 # PORT ELECTRICAL
-# The lane's views are written without the driver, because write_timing_model
-# would count it into every arc.
-if {![info exists ::env(LANE_VIEWS)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the lane's registers.

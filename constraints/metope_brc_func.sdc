@@ -38,6 +38,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The lanes' views carry the lanes' own derates in their check arcs. Their
+# clock-to-output arcs hold the latest arrival, and the earliest comes up to
+# 5% sooner, so those arcs take 10% early (integration notes, "Timing
+# views"). Flat timing reads the lanes' netlists and finds no such cell.
+set lane_views [get_lib_cells -quiet */brc_lane]
+if {[llength $lane_views]} {
+    set_timing_derate -early 0.90 -cell_delay $lane_views
+}
+
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

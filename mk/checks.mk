@@ -58,6 +58,20 @@ $(CHECK_INPUTS)/flat_$(CHECK_LANE_STAGE)_$(CHECK_TOP_STAGE).spef: $(CHECK_LANE_S
 check-inputs: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_FLAT_SPEF)
 	ls -l $^
 
+# Port delays as sign-off reads them from the top with the lanes' views,
+# for each mode and corner (see scripts/check_flat_design.tcl)
+CHECK_PORT_DELAYS = $(CHECK_INPUTS)/port_delays_$(CHECK_TOP_STAGE)_$(1)_$(2).sdc
+
+$(CHECK_INPUTS)/port_delays_$(CHECK_TOP_STAGE)_%.sdc: $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb $(CHECK_TOP_SPEF)
+	mkdir -p $(CHECK_INPUTS)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	PORT_ODB=$< PORT_SPEF=$(CHECK_TOP_SPEF) PORT_SDC=$(ROOT)/constraints/metope_brc_$$mode.sdc PORT_CORNER=$$corner \
+	    PORT_LANE_LIB=$(CHECK_LANE_RESULTS)/brc_lane_$$corner.lib PORT_DELAYS=$@ FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/scripts/port_delays.tcl \
+	    > $(CHECK_INPUTS)/port_delays_$(CHECK_TOP_STAGE)_$*.log 2>&1 \
+	    || { tail -5 $(CHECK_INPUTS)/port_delays_$(CHECK_TOP_STAGE)_$*.log; exit 1; }
+	grep '^port_delays' $(CHECK_INPUTS)/port_delays_$(CHECK_TOP_STAGE)_$*.log
+
 # FLAT SESSIONS
 # One sta session for each mode and corner; the report and its log go to
 # build/checks/CHECK/MODE_CORNER.
@@ -73,6 +87,7 @@ define check_session
 	rm -f $(CHECK_DIR)/$(1)/$(3)_$(4).rpt
 	status=0; \
 	CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_CLOCKS=$(5) CHECK_SDC=$(ROOT)/constraints/metope_brc_$(3).sdc \
+	    CHECK_PORT_DELAYS=$(call CHECK_PORT_DELAYS,$(3),$(4)) \
 	    CHECK_REPORT=$(CHECK_DIR)/$(1)/$(3)_$(4).rpt $(CHECK_STA) $(ROOT)/scripts/$(2) \
 	    > $(CHECK_DIR)/$(1)/$(3)_$(4).log 2>&1 || status=$$?; \
 	if [ -f $(CHECK_DIR)/$(1)/$(3)_$(4).rpt ]; then \
@@ -90,17 +105,18 @@ CHECK_TIMING_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNE
 
 check-flat-timing: $(CHECK_TIMING_RUNS)
 
-check-flat-timing-%: check-inputs
+.SECONDEXPANSION:
+check-flat-timing-%: check-inputs $$(call CHECK_PORT_DELAYS,$$(word 1,$$(subst -, ,$$*)),$$(word 2,$$(subst -, ,$$*)))
 	$(call check_session,flat_timing,check_flat_timing.tcl,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECK_CLOCKS))
 
 check-divider: $(foreach corner,$(CHECK_CORNERS),check-divider-$(corner))
 
-check-divider-%: check-inputs
+check-divider-%: check-inputs $$(call CHECK_PORT_DELAYS,func,$$*)
 	$(call check_session,divider_alignment,check_divider_alignment.tcl,func,$*,propagated)
 
 check-clock-tree: $(foreach corner,$(CHECK_CORNERS),check-clock-tree-$(corner))
 
-check-clock-tree-%: check-inputs
+check-clock-tree-%: check-inputs $$(call CHECK_PORT_DELAYS,func,$$*)
 	$(call check_session,clock_tree,check_clock_tree.tcl,func,$*,propagated)
 
 # SLVT SHARE

@@ -12,6 +12,12 @@ HANDOFF_LANE_DB  = $(LANE_WORK)
 HANDOFF_TOP_DB   = $(TOP_WORK)/results/asap7/metope_brc/$(TOP_FINAL_VARIANT)
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS  = slow typical fast
+HANDOFF_KIT_LIBS = $(foreach file,$(foreach vt,LVT RVT SLVT,\
+                     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)),\
+                     $(if $(findstring 250407,$(file)),,$(file)))
+HANDOFF_KIT_LIBS_slow    = $(call HANDOFF_KIT_LIBS,SS)
+HANDOFF_KIT_LIBS_typical = $(call HANDOFF_KIT_LIBS,TT)
+HANDOFF_KIT_LIBS_fast    = $(call HANDOFF_KIT_LIBS,FF)
 HANDOFF_MODES    = func shift
 
 HANDOFF_LANE_FILES = brc_lane.lef brc_lane_slow.lib brc_lane_typical.lib brc_lane_fast.lib \
@@ -26,7 +32,7 @@ HANDOFF_INPUTS     = $(addprefix $(HANDOFF_LANE_DB)/,$(HANDOFF_LANE_FILES)) \
 # warning or error line that the pattern ACCEPTED does not match.
 handoff_run = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) FAILED, see $(HANDOFF_WORK)/$(1).log"; exit 1; }; \
-	grep -E '^(top_views|handoff_[a-z]+):' $(HANDOFF_WORK)/$(1).log \
+	grep -E '^(block_views|handoff_[a-z]+):' $(HANDOFF_WORK)/$(1).log \
 	  || { echo "handoff: $(1) printed no result, see $(HANDOFF_WORK)/$(1).log"; exit 1; }; \
 	found=$$(grep -E -i '^\[?(warning|error)' $(HANDOFF_WORK)/$(1).log | grep -v -E '$(3)' || true); \
 	if [ -n "$$found" ]; then \
@@ -50,13 +56,17 @@ handoff:
 	done
 	cp $(HANDOFF_SDC_FILES) $(HANDOFF_STAGE)/metope_brc/
 
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_run,top_views_$$corner,TOP_ODB=$(HANDOFF_TOP_DB)/6_final.odb TOP_SPEF=$(HANDOFF_TOP_DB)/6_final.spef \
-	    TOP_SDC=$(ROOT)/constraints/metope_brc_func.sdc TOP_CORNER=$$corner \
-	    TOP_LANE_VIEWS=$(HANDOFF_STAGE)/brc_lane TOP_VIEW_DIR=$(HANDOFF_STAGE)/metope_brc \
-	    TOP_VIEW_WORK=$(HANDOFF_WORK) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -threads $(HANDOFF_THREADS) -exit $(ROOT)/flow/scripts/top_views.tcl,STA-1010|STA-1212|ORD-2056); \
-	done
+# The top's views are measured like the lane's, on the routed top with the
+# lanes' views of the same corner. Every arc refers to clk_s or pclk, and
+# presetn gets no clk_q arc, because its path into the clk_q synchronizer is
+# bounded by a maximum delay rather than clocked.
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_run,top_views_$(corner),VIEW_BLOCK=metope_brc VIEW_CORNER=$(corner) \
+	    VIEW_LIBS="$(strip $(HANDOFF_KIT_LIBS_$(corner))) $(HANDOFF_STAGE)/brc_lane/brc_lane_$(corner).lib" \
+	    VIEW_ODB=$(HANDOFF_TOP_DB)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP_DB)/6_final.spef \
+	    VIEW_SDC=$(ROOT)/constraints/metope_brc_func.sdc VIEW_CLOCKS="clk_s clk_s clk_h clk_s clk_q clk_s pclk pclk" \
+	    VIEW_SKIP=presetn:clk_q VIEW_DIR=$(HANDOFF_STAGE)/metope_brc VIEW_WORK=$(HANDOFF_WORK) \
+	    openroad -no_init -threads $(HANDOFF_THREADS) -exit $(ROOT)/flow/scripts/block_views.tcl,STA-1010|STA-1212|ORD-2056);)
 
 # Read back: the abstracts in OpenROAD on the kit's technology, the Liberty
 # views in OpenSTA alone, and each netlist linked and annotated with its SPEF
@@ -75,21 +85,77 @@ handoff:
 	    sta -no_init -threads $(HANDOFF_THREADS) -exit $(ROOT)/flow/scripts/handoff_netlist.tcl,Warning (1010|1212):); \
 	done
 
+# Every arc of both blocks' views against flat timing of the routed design
+	$(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) handoff-arcs \
+	    HANDOFF_ARCS_LANE_VIEWS=$(HANDOFF_STAGE)/brc_lane HANDOFF_ARCS_TOP_VIEWS=$(HANDOFF_STAGE)/metope_brc
+
 	rm -rf $(HANDOFF_OUT)
 	mv $(HANDOFF_STAGE) $(HANDOFF_OUT)
 	@ls -l $(HANDOFF_OUT)/*
 	@echo "handoff: PASS, views of brc_lane and metope_brc ($(TOP_FINAL_VARIANT)) in $(HANDOFF_OUT)"
 
-# The top's Liberty at SS against the routed top's own timing, port by port,
-# for the run record of the hand-off
-.PHONY: handoff-compare
+# ARCS AGAINST FLAT TIMING
+# Every arc of the lane's views, timed in the routed top as sign-off times
+# it, and of the top's views, timed alone, against flat timing of the routed
+# design, for both modes at SS and FF. A func arc more than
+# HANDOFF_ARCS_LIMIT ps optimistic fails, and shift is reported unless
+# HANDOFF_ARCS_FAILING names it too. Each mode and corner takes four
+# sessions in this order, because the flat sessions take the port delays
+# that the views session read and the top's sessions the port slews that
+# the flat lane session found.
+HANDOFF_ARCS_LANE_VIEWS ?= $(HANDOFF_OUT)/brc_lane
+HANDOFF_ARCS_TOP_VIEWS  ?= $(HANDOFF_OUT)/metope_brc
+HANDOFF_ARCS_WORK        = $(HANDOFF_WORK)/arcs
+HANDOFF_ARCS_FLAT_SPEF  ?= $(HANDOFF_ARCS_WORK)/flat.spef
+HANDOFF_ARCS_CORNERS     = slow fast
+HANDOFF_ARCS_LIMIT      ?= 3
+HANDOFF_ARCS_FAILING    ?= func
 
-handoff-compare:
-	mkdir -p $(HANDOFF_WORK)
-	TOP_ODB=$(HANDOFF_TOP_DB)/6_final.odb TOP_SPEF=$(HANDOFF_TOP_DB)/6_final.spef \
-	  TOP_SDC=$(ROOT)/constraints/metope_brc_func.sdc TOP_LANE_VIEWS=$(HANDOFF_OUT)/brc_lane \
-	  TOP_LIBERTY=$(HANDOFF_OUT)/metope_brc/metope_brc_slow.lib COMPARE_REPORT=$(HANDOFF_WORK)/compare_slow.txt \
-	  FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -threads $(HANDOFF_THREADS) -exit $(ROOT)/flow/scripts/handoff_compare.tcl \
-	  > $(HANDOFF_WORK)/compare_slow.log 2>&1 || { tail -5 $(HANDOFF_WORK)/compare_slow.log; exit 1; }
-	cat $(HANDOFF_WORK)/compare_slow.txt
+# Besides the kit's own Liberty warnings and the missing common period of
+# pclk, the flat sessions accept the warning of the shift mode walk in
+# check_flat_design.tcl, which looks up the net of unconnected clock buffer
+# outputs.
+HANDOFF_ARCS_FLAT_WARNINGS = Warning (1010|1212):|Warning 101: check_flat_design.tcl line [0-9]+, object .NULL. not found
+
+HANDOFF_ARCS_STA = FLOW_HOME=$(FLOW_HOME) HANDOFF_ARCS_TOP_NETLIST=$(HANDOFF_TOP_DB)/6_final.v \
+                   HANDOFF_ARCS_LANE_NETLIST=$(HANDOFF_LANE_DB)/6_final.v HANDOFF_ARCS_TOP_SPEF=$(HANDOFF_TOP_DB)/6_final.spef \
+                   HANDOFF_ARCS_FLAT_SPEF=$(HANDOFF_ARCS_FLAT_SPEF) HANDOFF_ARCS_LANE_VIEWS=$(HANDOFF_ARCS_LANE_VIEWS) \
+                   HANDOFF_ARCS_TOP_VIEWS=$(HANDOFF_ARCS_TOP_VIEWS)
+
+# $(call handoff_arcs_session,SCRIPT,KIND,TABLE) for $$mode and $$corner
+handoff_arcs_session = $(HANDOFF_ARCS_STA) HANDOFF_ARCS_KIND=$(2) HANDOFF_ARCS_MODE=$$mode HANDOFF_ARCS_CORNER=$$corner \
+	  HANDOFF_ARCS_SDC=$(ROOT)/constraints/metope_brc_$$mode.sdc HANDOFF_ARCS_TABLE=$(HANDOFF_ARCS_WORK)/$(3)_$${mode}_$$corner.tsv \
+	  HANDOFF_ARCS_PORT_DELAYS=$(HANDOFF_ARCS_WORK)/port_delays_$${mode}_$$corner.sdc \
+	  HANDOFF_ARCS_SLEWS=$(HANDOFF_ARCS_WORK)/slews_$${mode}_$$corner.tsv \
+	  timeout 3600 sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(ROOT)/flow/scripts/$(1)
+
+HANDOFF_ARCS_TABLES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_ARCS_CORNERS),\
+                        $(foreach table,lane_views lane_flat top_flat top_views,$(HANDOFF_ARCS_WORK)/$(table)_$(mode)_$(corner).tsv)))
+
+.PHONY: handoff-arcs
+
+$(HANDOFF_ARCS_FLAT_SPEF): $(HANDOFF_LANE_DB)/6_final.spef $(HANDOFF_TOP_DB)/6_final.spef
+	mkdir -p $(dir $@)
+	python3 $(ROOT)/scripts/check_spef_stitch.py --top $(HANDOFF_TOP_DB)/6_final.spef \
+	    --lane $(HANDOFF_LANE_DB)/6_final.spef --out $@
+
+handoff-arcs: $(HANDOFF_ARCS_FLAT_SPEF)
+	@missing=""; \
+	for file in $(foreach corner,$(HANDOFF_ARCS_CORNERS),$(HANDOFF_ARCS_LANE_VIEWS)/brc_lane_$(corner).lib \
+	    $(HANDOFF_ARCS_TOP_VIEWS)/metope_brc_$(corner).lib) $(HANDOFF_LANE_DB)/6_final.v $(HANDOFF_TOP_DB)/6_final.v \
+	    $(HANDOFF_TOP_DB)/6_final.spef; do \
+	  test -f $$file || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "handoff-arcs: FAILED, missing$$missing"; exit 1; fi
+	mkdir -p $(HANDOFF_ARCS_WORK)
+	find $(HANDOFF_ARCS_WORK) -mindepth 1 ! -path $(HANDOFF_ARCS_FLAT_SPEF) -delete
+
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_ARCS_CORNERS); do \
+	  $(call handoff_run,arcs/lane_views_$${mode}_$$corner,$(call handoff_arcs_session,handoff_lane_arcs.tcl,views,lane_views),Warning 1212:); \
+	  $(call handoff_run,arcs/lane_flat_$${mode}_$$corner,$(call handoff_arcs_session,handoff_lane_arcs.tcl,flat,lane_flat),$(HANDOFF_ARCS_FLAT_WARNINGS)); \
+	  $(call handoff_run,arcs/top_flat_$${mode}_$$corner,$(call handoff_arcs_session,handoff_top_arcs.tcl,flat,top_flat),$(HANDOFF_ARCS_FLAT_WARNINGS)); \
+	  $(call handoff_run,arcs/top_views_$${mode}_$$corner,$(call handoff_arcs_session,handoff_top_arcs.tcl,views,top_views),^$$); \
+	done; done
+
+	python3 $(ROOT)/flow/scripts/handoff_arcs_compare.py --limit $(HANDOFF_ARCS_LIMIT) --failing "$(HANDOFF_ARCS_FAILING)" \
+	    --report $(HANDOFF_ARCS_WORK)/arcs.rpt $(HANDOFF_ARCS_TABLES)

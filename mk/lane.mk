@@ -73,7 +73,9 @@ lane-clean:
 
 # LANE VIEWS
 # The abstract and the Liberty views of the routed lane go where the top's
-# flow looks for them. Each corner is written in a session of its own.
+# flow looks for them. Each corner is written in a session of its own, from
+# the functional constraints with scan_en free, so that one view serves
+# both of the top's modes (see doc/integration.rst, "Timing views").
 LANE_VIEW_DIR ?= $(LANE_FLOW_RESULTS)
 LANE_VIEW_LIBS_slow    = $(call lane_flow_setting,SLOW_LIB_FILES)
 LANE_VIEW_LIBS_fast    = $(call lane_flow_setting,FAST_LIB_FILES)
@@ -84,10 +86,11 @@ LANE_VIEW_LIBS_typical = $(call lane_flow_setting,TC_NLDM_LIB_FILES) $(call lane
 lane-views: lane-view-slow lane-view-typical lane-view-fast
 
 lane-view-slow lane-view-typical lane-view-fast: lane-view-%:
-	LANE_ODB=$(LANE_FLOW_RESULTS)/6_final.odb LANE_SPEF=$(LANE_FLOW_RESULTS)/6_final.spef \
-	    LANE_SDC=constraints/brc_lane_func.sdc LANE_CORNER=$* LANE_LIBS="$(LANE_VIEW_LIBS_$*)" \
-	    LANE_VIEW_DIR=$(LANE_VIEW_DIR) \
-	    $(LANE_FLOW_OPENROAD) flow/scripts/lane_views.tcl
+	VIEW_BLOCK=brc_lane VIEW_CORNER=$* VIEW_LIBS="$(LANE_VIEW_LIBS_$*)" \
+	    VIEW_ODB=$(LANE_FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_FLOW_RESULTS)/6_final.spef \
+	    VIEW_SDC=constraints/brc_lane_func.sdc VIEW_CLOCKS="clk_s clk_s clk_h clk_h clk_q clk_q" VIEW_FREE=scan_en \
+	    VIEW_DIR=$(LANE_VIEW_DIR) VIEW_WORK=$(LANE_FLOW_WORK)/views LANE_CORNER=$* \
+	    $(LANE_FLOW_OPENROAD) flow/scripts/block_views.tcl
 
 # CHECKS
 # The checks read the global placement, as CI does, unless LANE_FLOW_ODB

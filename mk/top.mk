@@ -9,10 +9,11 @@ TOP_THREADS  ?= 4
 # ECO rounds' margins (see flow/scripts/top_eco.tcl). The rounds repair hold
 # with 10 ps, since at 5 ps four scan inputs of lane 0 came out 0.6 ps short
 # at sign-off once the slow round had moved the port registers' leaves
-# (top_eco_6).
+# (top_eco_6). Setup takes 10 ps, derived in the implementation notes
+# ("ECO rounds").
 TOP_HOLD_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 10
-TOP_SETUP_MARGIN ?= 50
+TOP_SETUP_MARGIN ?= 10
 
 # The platform overwrites DONT_USE_CELLS, so the list is given to make on its
 # command line. DFFHQx4 is barred because it has no scan twin.

@@ -84,11 +84,37 @@ proc check_read_parasitics {} {
     }
 }
 
+# PORT DELAYS
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as sign-off reads them with the lanes hardened. Here the lanes'
+# registers would join the mean and move the reference pin, so the SDC is
+# read without its port delays and the delays that port_delays.tcl wrote
+# from the routed top take their place.
+set port_delays [check_file CHECK_PORT_DELAYS]
+set constraints [file rootname [check_setting CHECK_REPORT]].sdc
+file mkdir [file dirname $constraints]
+set source [open $sdc]
+set copy [open $constraints w]
+set dropped 0
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*set_(input|output)_delay\M} $line]} {
+        incr dropped
+        continue
+    }
+    puts $copy $line
+}
+close $source
+close $copy
+if {$dropped == 0} {
+    check_fail "no port delay line in $sdc"
+}
+
 check_read_parasitics
 if {$clocks_kind eq "propagated"} {
     set ::clock_tree_built 1
 }
-read_sdc $sdc
+read_sdc $constraints
+read_sdc $port_delays
 check_read_parasitics
 
 # Every driver with a load must be annotated in full. Drivers without one
@@ -232,7 +258,7 @@ proc check_inputs {} {
     if {$::parasitics ne "none"} {
         append inputs ", SPEF $::spef"
     }
-    return "$inputs, $::sdc"
+    return "$inputs, $::sdc, port delays $::port_delays"
 }
 
 # CLOCK ARRIVALS

@@ -19,12 +19,34 @@ foreach file $files {
 }
 
 # SLOW CORNER
+# The kit's ICG has its rising CLK to GCLK arc in the default arc set only,
+# beside a falling arc with a when condition. With SE held at 1 in shift
+# mode, OpenSTA keeps the conditional arc alone, and every register behind a
+# gate goes unclocked and untimed. Each SEQ library is therefore read from a
+# copy without that condition, as sign-off reads it.
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
     foreach file [glob $platform/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
-        if {![string match "*250407*" $file]} {
-            read_liberty $file
+        if {[string match "*250407*" $file]} {
+            continue
         }
+        if {![string match "*_SEQ_*" $file]} {
+            read_liberty $file
+            continue
+        }
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        set gates [regexp -all {cell \(ICG} $text]
+        set arcs [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {$gates == 0 || $arcs != $gates} {
+            error "handoff_netlist: $file has $gates clock gates and $arcs conditional GCLK falling arcs"
+        }
+        set stream [file tempfile copy [file tail $file]]
+        puts -nonewline $stream $text
+        close $stream
+        read_liberty $copy
+        file delete $copy
     }
 }
 # The SRAMs have a typical view only.
@@ -86,6 +108,21 @@ if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SDC)
     read_spef $spef
+
+    # CLOCKED REGISTERS
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        foreach edge {rise fall} {
+            if {[get_property $pin arrival_max_$edge] in {"" INF -INF}} {
+                lappend unclocked [get_full_name $pin]
+                break
+            }
+        }
+    }
+    if {[llength $unclocked]} {
+        error "handoff_netlist: [llength $unclocked] register clock pins miss an edge of their clock, first [lindex $unclocked 0]"
+    }
+
     foreach side {max min} {
         set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
         if {[llength $paths] == 0} {

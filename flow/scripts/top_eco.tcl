@@ -214,6 +214,12 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
 
 
 if { $::env(TOP_ECO_CORNER) == "slow" } {
+  # The slow rounds repair slew to 300 ps, 20 ps inside the kit's and the
+  # lane views' 320 ps, since routing the repaired nets again left a lane
+  # pin 1.2 ps over 320 ps in a trial (top_eco_7). Clock nets stay far below
+  # either figure.
+  set_max_transition 300 [current_design]
+
   # SLEW AND CAPACITANCE
   # A buffer or inverter that drives a net over its slew or capacitance
   # limit takes the next size of its family, on the extracted parasitics,
@@ -343,9 +349,8 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
   utl::info FLW 996 "[dict size $worst] nets still over their slew limit, $repeaters repeaters."
 
   # SETUP AND HOLD
-  # Setup keeps a margin, because flat timing read a path into a lane 44 ps
-  # worse than the lane's Liberty view did (rebuild_5: +27.8 ps on the view,
-  # -16.5 ps flat from ctl_frame to a clock gate enable in lane 0). Hold is
+  # Setup keeps the margin that the lane views' largest difference from
+  # flat timing asks for (implementation notes, "ECO rounds"). Hold is
   # repaired here at the slow corner too, since the earlier leaves above
   # shorten hold paths out of their registers there as well.
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -verbose -skip_pin_swap
