@@ -18,6 +18,7 @@ HANDOFF_KIT_LIBS = $(foreach file,$(foreach vt,LVT RVT SLVT,\
 HANDOFF_KIT_LIBS_slow    = $(call HANDOFF_KIT_LIBS,SS)
 HANDOFF_KIT_LIBS_typical = $(call HANDOFF_KIT_LIBS,TT)
 HANDOFF_KIT_LIBS_fast    = $(call HANDOFF_KIT_LIBS,FF)
+HANDOFF_SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeram_256x64.lib)
 HANDOFF_MODES    = func shift
 
 HANDOFF_LANE_FILES = brc_lane.lef brc_lane_slow.lib brc_lane_typical.lib brc_lane_fast.lib \
@@ -32,7 +33,7 @@ HANDOFF_INPUTS     = $(addprefix $(HANDOFF_LANE_DB)/,$(HANDOFF_LANE_FILES)) \
 # warning or error line that the pattern ACCEPTED does not match.
 handoff_run = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) FAILED, see $(HANDOFF_WORK)/$(1).log"; exit 1; }; \
-	grep -E '^(block_views|handoff_[a-z]+):' $(HANDOFF_WORK)/$(1).log \
+	grep -E '^(block_[a-z]+|handoff_[a-z]+):' $(HANDOFF_WORK)/$(1).log \
 	  || { echo "handoff: $(1) printed no result, see $(HANDOFF_WORK)/$(1).log"; exit 1; }; \
 	found=$$(grep -E -i '^\[?(warning|error)' $(HANDOFF_WORK)/$(1).log | grep -v -E '$(3)' || true); \
 	if [ -n "$$found" ]; then \
@@ -56,17 +57,24 @@ handoff:
 	done
 	cp $(HANDOFF_SDC_FILES) $(HANDOFF_STAGE)/metope_brc/
 
-# The top's views are measured like the lane's, on the routed top with the
-# lanes' views of the same corner. Every arc refers to clk_s or pclk, and
-# presetn gets no clk_q arc, because its path into the clk_q synchronizer is
-# bounded by a maximum delay rather than clocked.
+# The top's views are measured like the lane's, but in flat timing of the
+# routed design (the top's netlist with the lane's netlist in every lane
+# instance, and the stitched SPEF), so that no error of the lanes' views
+# reaches them. Every arc refers to clk_s or pclk, and presetn gets no clk_q
+# arc, because its path into the clk_q synchronizer is bounded by a maximum
+# delay rather than clocked. The flat session has no database, so the
+# top's abstract is written in OpenROAD on its own.
+	$(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) $(HANDOFF_ARCS_FLAT_SPEF)
+	@$(call handoff_run,top_abstract,VIEW_BLOCK=metope_brc VIEW_ODB=$(HANDOFF_TOP_DB)/6_final.odb \
+	    VIEW_DIR=$(HANDOFF_STAGE)/metope_brc openroad -no_init -threads 1 -exit $(ROOT)/flow/scripts/block_abstract.tcl,^$$)
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_run,top_views_$(corner),VIEW_BLOCK=metope_brc VIEW_CORNER=$(corner) \
-	    VIEW_LIBS="$(strip $(HANDOFF_KIT_LIBS_$(corner))) $(HANDOFF_STAGE)/brc_lane/brc_lane_$(corner).lib" \
-	    VIEW_ODB=$(HANDOFF_TOP_DB)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP_DB)/6_final.spef \
+	    VIEW_LIBS="$(strip $(HANDOFF_KIT_LIBS_$(corner))) $(HANDOFF_SRAM_LIBS)" \
+	    VIEW_NETLIST=$(HANDOFF_TOP_DB)/6_final.v VIEW_LANE_NETLIST=$(HANDOFF_LANE_DB)/6_final.v \
+	    VIEW_SPEF=$(HANDOFF_ARCS_FLAT_SPEF) \
 	    VIEW_SDC=$(ROOT)/constraints/metope_brc_func.sdc VIEW_CLOCKS="clk_s clk_s clk_h clk_s clk_q clk_s pclk pclk" \
 	    VIEW_SKIP=presetn:clk_q VIEW_DIR=$(HANDOFF_STAGE)/metope_brc VIEW_WORK=$(HANDOFF_WORK) \
-	    openroad -no_init -threads $(HANDOFF_THREADS) -exit $(ROOT)/flow/scripts/block_views.tcl,STA-1010|STA-1212|ORD-2056);)
+	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(ROOT)/flow/scripts/block_views.tcl,Warning (1010|1212):);)
 
 # Read back: the abstracts in OpenROAD on the kit's technology, the Liberty
 # views in OpenSTA alone, and each netlist linked and annotated with its SPEF

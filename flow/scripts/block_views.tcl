@@ -1,9 +1,15 @@
-foreach name {VIEW_BLOCK VIEW_CORNER VIEW_LIBS VIEW_ODB VIEW_SPEF VIEW_SDC VIEW_DIR VIEW_WORK VIEW_CLOCKS} {
+# VIEW_LANE_NETLIST selects flat timing, in an sta session, of the top's
+# netlist with the lane's netlist linked into every lane instance and one
+# SPEF of both levels in VIEW_SPEF. Otherwise the routed database is timed
+# in OpenROAD with the lanes' views.
+set flat [expr {[info exists ::env(VIEW_LANE_NETLIST)] && $::env(VIEW_LANE_NETLIST) ne ""}]
+set design_files [expr {$flat ? {VIEW_NETLIST VIEW_LANE_NETLIST} : {VIEW_ODB}}]
+foreach name [list VIEW_BLOCK VIEW_CORNER VIEW_LIBS VIEW_SPEF VIEW_SDC VIEW_DIR VIEW_WORK VIEW_CLOCKS {*}$design_files] {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "block_views: $name is not set"
     }
 }
-foreach file [list $::env(VIEW_ODB) $::env(VIEW_SPEF) $::env(VIEW_SDC) {*}$::env(VIEW_LIBS)] {
+foreach file [list {*}[lmap name $design_files {set ::env($name)}] $::env(VIEW_SPEF) $::env(VIEW_SDC) {*}$::env(VIEW_LIBS)] {
     if {![file exists $file]} {
         error "block_views: $file does not exist"
     }
@@ -33,7 +39,24 @@ set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
-read_db $::env(VIEW_ODB)
+if {$flat} {
+    read_verilog $::env(VIEW_LANE_NETLIST)
+    read_verilog $::env(VIEW_NETLIST)
+    if {![link_design $block]} {
+        error "block_views: $block does not link"
+    }
+    set lanes [get_cells -quiet -filter "ref_name == brc_lane" *]
+    if {![llength $lanes]} {
+        error "block_views: $::env(VIEW_NETLIST) holds no brc_lane instance"
+    }
+    foreach lane $lanes {
+        if {![llength [get_cells -quiet [get_full_name $lane]/*]]} {
+            error "block_views: [get_full_name $lane] is empty, so the lane netlist did not link into it"
+        }
+    }
+} else {
+    read_db $::env(VIEW_ODB)
+}
 
 # CONSTRAINTS
 # The block's constraints keep their clocks, derates and case analysis.
@@ -66,6 +89,62 @@ set_propagated_clock [all_clocks]
 unset_clock_latency -source [all_clocks]
 foreach port $free_ports {
     unset_case_analysis [get_ports $port]
+}
+
+# FLAT DESIGN CHECKS
+# The top's constraints leave the SRAMs' derate to the lane's, which the
+# flat design does not read, so it is applied here as the lane applies it.
+# Every driver with a load must be annotated in full, or the lanes' wires
+# would be timed as pin loads alone.
+if {$flat} {
+    set srams [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram_256x64}]
+    if {![llength $srams]} {
+        error "block_views: no SRAM Liberty view in VIEW_LIBS"
+    }
+    set_timing_derate -early 0.90 -cell_delay $srams
+    set_timing_derate -late 1.10 -cell_delay $srams
+
+    set annotation_file $work/${block}_views_$corner.annotation
+    report_parasitic_annotation -report_unannotated > $annotation_file
+    set stream [open $annotation_file]
+    set annotation [read $stream]
+    close $stream
+    set kind ""
+    set missing {}
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            continue
+        }
+        if {[regexp {^ (\S+)$} $line -> driver]} {
+            if {$kind eq "partially unannotated"} {
+                lappend missing $driver
+                continue
+            }
+            set pin [get_pins -quiet $driver]
+            if {[llength $pin]} {
+                set net [get_nets -quiet -of_objects $pin]
+                set loaded 0
+                if {$net ne "NULL" && [llength $net]} {
+                    set loaded [expr {[llength [get_pins -quiet -of_objects $net -filter "direction != output"]]
+                                      || [llength [get_ports -quiet -of_objects $net]]}]
+                }
+            } else {
+                set net [get_nets -quiet $driver]
+                set loaded [expr {[llength $net] && [llength [get_pins -quiet -of_objects $net]]}]
+            }
+            if {$loaded} {
+                lappend missing $driver
+            }
+        } elseif {![regexp {^  \S+$} $line] && [string trim $line] ne ""} {
+            error "block_views: unparsed line in $annotation_file: $line"
+        }
+    }
+    if {$kind eq ""} {
+        error "block_views: no annotation summary in $annotation_file"
+    }
+    if {[llength $missing]} {
+        error "block_views: [llength $missing] loaded drivers are not fully annotated by $::env(VIEW_SPEF), first [lindex $missing 0]"
+    }
 }
 
 set liberty $directory/${block}_$corner.lib
@@ -116,6 +195,10 @@ proc record {key value} {
 proc measure_pass {clock period kind} {
     foreach clock_slew $::clock_slews {
         set_input_transition $clock_slew [get_ports $::clock_ports]
+        # After a new slew at a clock pin OpenSTA keeps the generated clocks'
+        # latency from the first timing update, so the arrivals are computed
+        # again for every clock slew.
+        sta::arrivals_invalid
         for {set index 0} {$index < [llength $::loads]} {incr index} {
             set_input_transition [lindex $::data_slews $index] [get_ports $::inputs]
             set_load [lindex $::loads $index] [get_ports $::outputs]
@@ -329,6 +412,18 @@ if {![regsub {\n\s*lu_table_template\(template_1\)} $text "\n$templates&" text]}
     error "block_views: no table template in $liberty.part"
 }
 
+# The netlist has no supply ports, so the flat model lacks the VDD and VSS
+# pins that the database gives. They are added as OpenROAD writes them, to
+# keep the pins of the Liberty and the LEF the same.
+if {$flat && ![regexp {pin\("VDD"\)} $text]} {
+    set supplies [join [lmap supply {VSS VDD} {
+        string cat "\\1pin(\"$supply\") \{\n\\1  direction : input;\n\\1  capacitance : 0.0000;\n\\1\}"
+    }] \n]
+    if {![regsub {\n(\s*)is_macro_cell\s*:\s*true\s*;} $text "&\n$supplies" text]} {
+        error "block_views: no is_macro_cell line in $liberty.part"
+    }
+}
+
 proc pin_groups {port} {
     set groups {}
     set indent "      "
@@ -421,7 +516,9 @@ close $stream
 file rename -force $liberty.part $liberty
 puts "block_views: wrote $liberty, $written timing groups, [expr {[clock seconds] - $start}] s"
 
-if {$corner eq "slow"} {
+# The top's flat session has no database, so its abstract is written by
+# block_abstract.tcl.
+if {!$flat && $corner eq "slow"} {
     set lef $directory/$block.lef
     write_abstract_lef -bloat_occupied_layers $lef.part
     file rename -force $lef.part $lef
