@@ -94,24 +94,27 @@ top-eco:
 	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(TOP_ECO_CORNER)_$(TOP_ECO_MODE)
 	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
 
-# The rounds that make signoff runs after the flow: three at the slow
+# The rounds that make signoff runs after the flow: five at the slow
 # corner, since each round's repeaters leave some nets over their limit
-# once they are routed (two rounds left four pins in top_eco_5), then hold
-# at the fast corner in each mode. The flow repairs shift-mode hold before
-# routing only, and the routed top of rebuild_3 missed it by up to 34 ps on
-# 60 band and scan inputs of the lanes. eco5 is the top that is signed off
-# and handed over.
+# once they are routed (two rounds left four pins in top_eco_5, and with
+# the 300 ps target three left seven, up to 599 ps, in rebuild_7), then
+# hold at the fast corner in each mode. The flow repairs shift-mode hold
+# before routing only, and the routed top of rebuild_3 missed it by up to
+# 34 ps on 60 band and scan inputs of the lanes. eco7 is the top that is
+# signed off and handed over.
 TOP_ECO_PREFIX   ?= eco
 TOP_ECO_BASE     ?= base
-TOP_FINAL_VARIANT = $(TOP_ECO_PREFIX)5
+TOP_FINAL_VARIANT = $(TOP_ECO_PREFIX)7
 TOP_ECO_MAKE = $(MAKE) --no-print-directory --file=$(firstword $(MAKEFILE_LIST)) top-eco
 
 top-eco-rounds:
 	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_BASE) TOP_VARIANT=$(TOP_ECO_PREFIX)1 TOP_ECO_CORNER=slow
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)1 TOP_VARIANT=$(TOP_ECO_PREFIX)2 TOP_ECO_CORNER=slow
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)2 TOP_VARIANT=$(TOP_ECO_PREFIX)3 TOP_ECO_CORNER=slow
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)3 TOP_VARIANT=$(TOP_ECO_PREFIX)4 TOP_ECO_CORNER=fast
-	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)4 TOP_VARIANT=$(TOP_ECO_PREFIX)5 TOP_ECO_CORNER=fast \
+	for round in 2 3 4 5; do \
+	  $(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)$$((round - 1)) TOP_VARIANT=$(TOP_ECO_PREFIX)$$round \
+	      TOP_ECO_CORNER=slow || exit 1; \
+	done
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)5 TOP_VARIANT=$(TOP_ECO_PREFIX)6 TOP_ECO_CORNER=fast
+	$(TOP_ECO_MAKE) TOP_ECO_FROM=$(TOP_ECO_PREFIX)6 TOP_VARIANT=$(TOP_ECO_PREFIX)7 TOP_ECO_CORNER=fast \
 	    TOP_ECO_MODE=shift
 
 # The top's GDS takes the lane's as it stands in the lane flow's results.
