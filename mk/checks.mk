@@ -202,7 +202,7 @@ checks:
 # to the stage or ECO round that added it.
 CENSUS_DIR         = $(CHECK_DIR)/hold_census
 CENSUS_TOP_RESULTS = $(TOP_WORK)/results/asap7/metope_brc
-CENSUS_ROUNDS      = base $(foreach round,1 2 3 4 5,$(TOP_ECO_PREFIX)$(round))
+CENSUS_ROUNDS      = base $(foreach round,1 2 3 4 5 6 7,$(TOP_ECO_PREFIX)$(round))
 CENSUS_SESSION     = timeout 3600 openroad -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/scripts/hold_census.tcl
 
 .PHONY: hold-census
