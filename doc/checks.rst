@@ -62,7 +62,25 @@ check                                  holds                                    
 ``scripts/check_flat_timing.tcl``      the whole design flat in both modes at SS  a SPEF missing; the top's SPEF alone
                                        and FF: no negative setup or hold slack    (107,162 drivers not annotated); an SDC
                                        in any path group, no finding of           without the ``trig_phase`` output delay;
-                                       ``check_setup``, every driver annotated    the placed top without its tree
+                                       ``check_setup``, every driver annotated,   the placed top without its tree; a port
+                                       the port delays as sign-off reads them     delay file that does not exist
+``flow/scripts/port_delays.tcl``       the top's port delays with the reference   constraints without port delays
+                                       pins that sign-off picks, written for the
+                                       flat sessions
+``flow/scripts/block_views.tcl``       both blocks' Liberty views, measured; the  an early derate of 0.91 (``leaves
+                                       documented 10% early derate covers every   ctl_capture_busy rise optimistic for
+                                       clock-to-output arc's earliest arrival     hold, it needs 0.9012``)
+``flow/scripts/handoff_netlist.tcl``   the hand-off read-back, with sign-off's    the kit's SEQ Liberty left as it is (263
+                                       clock gate arcs in shift mode; every       register clock pins miss an edge); a SEQ
+                                       register clocked on both edges of its      library already patched (0 conditional
+                                       clock                                      arcs); one gate's ENA held at 0
+``make handoff-arcs``                  every lane pin's setup and hold in the     the flat table relabelled as views with
+                                       top on the lane views, and every top       one slack raised 10 ps; a lane view with
+                                       port's arcs on the top's view, against     ``ctl_frame`` setup lowered 10 ps (that
+                                       flat timing at SS and FF; func fails on    arc in all four lanes); a top view with
+                                       an arc more than 3 ps optimistic or        one arc lowered, one with an arc group
+                                       missing, shift is reported                 deleted; tables cut, empty, missing or
+                                                                                  with an unparsed line
 ``scripts/check_spef_stitch.py``       one SPEF of the whole design, each lane    a SPEF cut short in mid-net (unparsed
                                        pin joining the two sides of its net       line)
 ``check_divider_alignment.tcl``        clk_s against clk_h or clk_q at every      the limit tightened to 40 ps (-62.8 and
@@ -161,6 +179,27 @@ and ran the rules on the copy::
 The swap also sends chain 0 to ``scan_out[1]`` and chain 1 to
 ``scan_out[0]``, which fail on their own lines. The routed lane itself
 passes, with chains of 703, 703, 702 and 702 flops.
+
+View comparison
+---------------
+
+``make handoff-arcs``, which ``make handoff`` runs before it replaces
+``build/handoff``, times the routed design four ways for each mode at SS
+and FF: the top on the lanes' views, as sign-off does, flat, and the top's
+own view alone, and flat again for the top's ports. A lane input's slack
+is the view's at the lane pin and the worst flat slack over that net's
+loads inside the lane, and a lane output's is the worst slack over its
+net's loads in the top, in both. Both kinds read the port delays that the
+views session wrote, so that a different reference register cannot pass
+for a view error. A top port's arcs are its setup and hold constraints and
+its latest and earliest clock-to-output arrival, with each input's slew
+taken from flat timing, and the top's view takes 1.05 late and 0.90 early
+on its delay arcs. An arc more than ``HANDOFF_ARCS_LIMIT`` (3 ps) optimistic
+in a mode named in ``HANDOFF_ARCS_FAILING`` (func), an arc timed flat but
+missing from a view, or a table that is short, empty or unparsed fails the
+step. The report lists the largest optimism and pessimism of each group.
+Each pin is judged by its worst path, so a view error on a path that is
+not the pin's worst does not show.
 
 Lane clock pins
 ---------------

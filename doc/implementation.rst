@@ -455,18 +455,38 @@ single-load nets up to 9% over their 320 ps limit. The kit has no antenna
 rules. Fill and decap cells fill the rows after detailed routing, and the
 GDS is merged with the kit's cells.
 
-The top reads the lane through views written from the final database and
-its SPEF by ``make lane-views``, each corner in a session of its own, because
-with several corners loaded write_timing_model gives every view the slow
-corner's clock-to-output. The constraints are read without the port driver,
-which write_timing_model would count into every arc, and with ``scan_en``
-free, so that the scan arcs are in the views. The divider delay is left
-out, because it belongs to the top. write_timing_model gives the pins no
-slew limit, so the script adds the kit's 320 ps to every signal input and
-as the library default, which OpenSTA applies to outputs. Without it the
-top's repair and sign-off let the configuration bits and ``ctl_frame`` reach
-the lanes with up to 1.3 ns of slew (120 lane pins over 320 ps in
-top_eco_3), which only flat timing showed.
+The top reads the lane through Liberty views that ``make lane-views``
+measures on the final database and its SPEF with
+``flow/scripts/block_views.tcl``, each corner in a session of its own,
+because with several corners loaded the fast view takes the slow corner's
+delays. write_timing_model gave scalar checks from an ideal edge, without
+the lane's derates, and left the clock gate enables' checks out of some
+arcs, so its views read the lane's inputs up to 96 ps better than flat
+timing did (run record views_1). The script now times one lane clock at a
+time, with every input and output delayed 0 on it and the other clocks
+cut off by false paths, and reads each pin's slack:
+
+- setup and hold of every input over the clock pin's transition (5 to
+  100 ps) and the data pin's (5 to 320 ps), with the lane's own 5% derates
+  and the SRAMs' 10%, so that the check arcs carry the lane's OCV;
+- clock to output over the clock pin's transition and the load (1.44 to
+  92.16 fF), without derates, since the top's 5% cell derate reaches these
+  arcs. An arc holds the latest arrival, because OpenSTA times early paths
+  on the same arc. The earliest arrival comes up to 5% sooner (smaller
+  pin capacitance on early paths, and some shorter paths), so the top
+  derates the lanes' delay arcs by 10% early, and the script fails if any
+  arc would need more.
+
+The constraints are read without the port driver, the port delays and the
+uncertainty, which are the top's, and with ``scan_en`` free, so that one
+view serves both of the top's modes. The divider delay is left out,
+because it belongs to the top. Every signal input takes the kit's 320 ps
+slew limit, also the library default, which OpenSTA applies to outputs.
+Without it the top's repair and sign-off let the configuration bits and
+``ctl_frame`` reach the lanes with up to 1.3 ns of slew (120 lane pins over
+320 ps in top_eco_3). The clock pins keep write_timing_model's insertion
+delays, which the top's clock tree reads. ``make handoff`` compares every
+arc with flat timing (see checks notes, "View comparison").
 
 The files lie in ``build/brc_lane/results/asap7/brc_lane/base``:
 
@@ -928,15 +948,16 @@ The last misses are repaired on the routed database by a scripted stage
 (``flow/scripts/top_eco.tcl``, ``make top-eco``), which writes a new flow
 variant and then runs the platform's final report and GDS on it. A round
 takes one corner, because a session with several mixes the generated
-clocks' latencies. ``make top-eco-rounds`` runs five on the flow's result:
+clocks' latencies. ``make top-eco-rounds`` runs seven on the flow's result:
 
 - slow (``eco1``): the clk_s port registers, slew and capacitance, setup
   and hold;
-- slow again (``eco2`` and ``eco3``), for the nets that each round's
+- slow again (``eco2`` to ``eco5``), for the nets that each round's
   repeaters leave over their limit once routed (two slow rounds left four
-  pins in top_eco_5);
-- fast (``eco4``): hold in functional mode;
-- fast in shift mode (``eco5``): hold. The flow repairs shift-mode hold only
+  pins in top_eco_5, and three left seven in rebuild_7, where a fourth
+  left two and a fifth none);
+- fast (``eco6``): hold in functional mode;
+- fast in shift mode (``eco7``): hold. The flow repairs shift-mode hold only
   before routing (``top_hold.tcl``), and the routed top of rebuild_3 missed
   it by up to 34 ps on 60 band and scan inputs of the lanes. This is the
   top that is signed off.
@@ -973,16 +994,22 @@ hold repair follow. A trial that let repair_design buffer those nets on
 placement estimates in place of the repeaters added two buffers, since the
 estimates see no violation, and left 82 pins over the limit (top_route_3).
 
-Setup is repaired with a margin of 50 ps (``TOP_SETUP_MARGIN``). The round
-times the lanes by their Liberty views, and in rebuild_5 the top's worst
-setup path, from its ``rst_s_n`` register into lane 0, read +27.8 ps there,
-while flat timing found lane 0's tap clock gate enable 16.5 ps short from
-the top's ``ctl_frame`` register. The view therefore reads these lane
-inputs about 44 ps better than the whole design does, and the margin
-covers it. Hold is repaired with a margin of 10 ps. The port budgets count
-from the port registers' clock arrival, which the slow round moves, and
-with 5 ps four scan inputs of lane 0 came out 0.6 ps short at sign-off
-after the first trial of the setup margin (top_eco_6).
+Setup is repaired with a margin of 10 ps (``TOP_SETUP_MARGIN``). The
+round times the lanes by their views, which read the lanes' setup checks
+at most 5.0 ps better than flat timing does (``cfg_sel`` into lane 0 at
+SS, with the new views on rebuild_6's top, views_1), and the
+round's own estimate read the trial top's worst path 4.5 ps better than
+flat timing (top_eco_7). The two give 9.5 ps. The margin was 50 ps while
+the views read those inputs 44 ps too well (rebuild_5). Hold is repaired
+with a margin of 10 ps. The port budgets count from the port registers'
+clock arrival, which the slow round moves, and with 5 ps four scan inputs
+of lane 0 came out 0.6 ps short at sign-off after the first trial of the
+setup margin (top_eco_6).
+
+The slow rounds repair slew to 300 ps, 20 ps inside the 320 ps limit,
+because routing their repeaters again left ``u_lane0/cfg_addr[4]`` 1.2 ps
+over 320 ps in the trial (top_eco_7). Clock nets stay far below either
+figure.
 
 Cells that existed before and kept their size are locked during
 legalization, and every net of a new, resized or moved cell, and of a moved

@@ -17,30 +17,37 @@ estimate.
 Status
 ------
 
-Both levels sign off in rebuild_6, a clean build of the whole design
-(SIGNOFF PASS, 28 checks on the lane and 29 on the top). The top handed
-over is variant ``eco5`` of that run, and the views are those of
-handoff_3. The whole-design checks on rebuild_6's build give:
+Both levels sign off in rebuild_7 (SIGNOFF PASS, 28 checks on the lane and
+29 on the top). The top handed over is variant ``eco7`` of that run, and
+the views are those of handoff_4. The whole-design checks on rebuild_7's
+build give:
 
 =====================  ==============================================  =======
 check                  result                                          verdict
 =====================  ==============================================  =======
-flat timing, func SS   setup +7.4 ps, hold +26.4 ps                    pass
-flat timing, func FF   setup +195.9 ps, hold +5.3 ps                   pass
-flat timing, shift SS  hold +26.4 ps                                   pass
-flat timing, shift FF  hold +2.7 ps                                    pass
+flat timing, func SS   setup +19.2 ps, hold +26.3 ps                   pass
+flat timing, func FF   setup +249.6 ps, hold +7.0 ps                   pass
+flat timing, shift SS  hold +12.0 ps                                   pass
+flat timing, shift FF  hold +5.9 ps                                    pass
 divider alignment      within 100 ps at SS and FF                      pass
 clock skew, insertion  within the limits at SS and FF (see "Clock      pass
                        pins")
 utilization, lane      routed 63.01% (limit 63.01%)                    pass
-utilization, top       placed 47.78% (52% within 3 points)             fail
+utilization, top       placed 47.76% (52% within 3 points)             fail
 =====================  ==============================================  =======
 
 The top's placed utilization is the one rule left open, so the design does
-not yet pass as a whole. The worst flat setup path at SS runs from
-``scan_in[15]`` into lane 3 in functional mode. Every figure is from
-rebuild_6's own run of the checks, in which the SLVT share, four-state,
-scan shift and netlist latency checks pass as well.
+not yet pass as a whole. Flat timing counts the port budgets from the
+reference registers that sign-off picks. Every figure is from rebuild_7's
+own run of the checks, in which the SLVT share, four-state, scan shift and
+netlist latency checks pass as well.
+
+The top's Liberty views agree with flat timing of the routed design within
+3 ps on every functional arc at SS and FF (largest 0.8 ps). The lane's do
+not yet: 437 lane arcs at SS and 551 at FF are more than 3 ps optimistic,
+most on ``prod_data`` into the top (up to 28.7 ps), so ``make handoff``
+fails and these views are not a release (handoff_4). They serve the top's
+sign-off, not the chip.
 
 Hand-off views
 --------------
@@ -70,23 +77,46 @@ file                                 content
 
 The SRAM cells in the lane's GDS have no layout in the kit and stay empty.
 
-The block's Liberty views are written from the routed top in functional
-mode, one corner per session. Note these properties:
+Timing views
+~~~~~~~~~~~~
 
-- They are nominal. write_timing_model leaves out the block's 5% derates.
-  With the chip's own 5% late derate on cell delays, the clock-to-output
-  arcs come within 1.5 ps of the routed top at SS. The setup and hold arcs
-  are single values that no derate reaches, and they are 8 to 33 ps
-  optimistic at SS (run record handoff_3). Either add that margin to the
-  block's input checks or time the block from its netlist and SPEF.
+Both blocks' Liberty views are measured on the routed database with its
+extracted SPEF, one corner per session (``flow/scripts/block_views.tcl``),
+the block's from its functional constraints in flat timing of the whole
+design, the lanes' netlists and SPEF included. The
+tables run over the clock pin's transition (5 to 100 ps) and, for checks,
+the data pin's (5 to 320 ps) or, for clock to output, the load (1.44 to
+92.16 fF). Apply these derates and no others:
+
+==============================  ==========================================
+arcs of the block               derate
+==============================  ==========================================
+setup and hold checks           none; they carry the block's own 5% OCV
+                                and the SRAMs' 10%
+clock to output                 1.05 late and 0.90 early on cell delay
+==============================  ==========================================
+
+A clock-to-output arc holds the latest arrival. The earliest comes up to
+5% sooner, and 0.90 covers it with the chip's 5% (the view writer fails
+when an arc would need more). Uncertainty, the port budgets and the clock
+latency up to the pins are the chip's.
+
+Further properties:
+
 - Every arc is referred to clk_s or pclk. The outputs on clk_h
   (``trig_*``) and clk_q (``acq_*``) are launched only at every second or
   fourth clk_s edge, which the views cannot say (see "Chip constraints").
 - ``test_mode`` and ``scan_en`` are held at 0, so they have no arcs, and
   ``paddr[1:0]`` are not used. Shift mode is timed from the netlist with
   the shift constraints.
+- ``presetn`` has no clk_q arc, because its path into the clk_q
+  synchronizer is bounded by a maximum delay rather than clocked.
 - Every signal input carries the kit's 320 ps slew limit, which is also the
   library default for the outputs.
+
+``make handoff`` compares every arc of both blocks' views with flat timing
+of the routed design, and fails on an arc more than 3 ps optimistic. Its
+result for this hand-off is in "Status".
 
 Pins
 ----
@@ -127,21 +157,19 @@ dividers:
 =======  ===========  ===========  ===========  ======
 clock    period       SS (ps)      FF (ps)      limit
 =======  ===========  ===========  ===========  ======
-clk_s    888.89 ps    538.4        368.7        595
-clk_h    1777.78 ps   509.8        310.9        714
-clk_q    3555.56 ps   582.0        386.4        714
+clk_s    888.89 ps    533.4        363.8        595
+clk_h    1777.78 ps   514.7        314.9        714
+clk_q    3555.56 ps   579.7        383.8        714
 =======  ===========  ===========  ===========  ======
 
-These are from rebuild_6's clock tree check. The mean arrival at the clk_s
-registers is 475.9 ps at SS and 316.9 ps at FF. pclk's insertion is not
-measured by our checks.
-The Liberty views give both clock pins their minimum and maximum clock
-tree path, nominal: pclk 113 to 137 ps at SS and 66 to 73 ps at FF, clk_s
-up to 524 ps at SS and 302 ps at FF (handoff_3). clk_s's minimum, 95 ps at
-SS, is the divider flops, which take clk_s ahead of the tree.
+These are from rebuild_7's clock tree check. pclk's insertion is not
+measured by our checks. The Liberty views give both clock pins the
+minimum and maximum clock tree path that write_timing_model finds in flat
+timing. clk_s's minimum is the divider flops, which take clk_s ahead of
+the tree.
 
-Every clock's skew is within its 100 ps limit in rebuild_6: clk_s 67.8,
-clk_h 67.0 and clk_q 87.6 ps at SS, and 79.8, 38.5 and 84.8 ps at FF. The
+Every clock's skew is within its 100 ps limit in rebuild_7: clk_s 65.3,
+clk_h 74.9 and clk_q 89.2 ps at SS, and 72.6, 44.1 and 85.0 ps at FF. The
 SRAM clock pins are counted among the clk_q sinks.
 
 Lane clock-pin window
@@ -199,7 +227,7 @@ chains     block                    flops         functional clock            in
 Every scan flop has only an inverting output, so a chain of N flops shows
 at ``scan_out`` the bit shifted in N cycles earlier, inverted when N is
 odd. The lengths were found by shifting all 20 chains of the routed
-netlists of rebuild_6 (4 x 2,810 lane flops and 708 top flops). Each lane
+netlists of rebuild_7 (4 x 2,810 lane flops and 708 top flops). Each lane
 chain covers one band of its lane and ends near the lane's east edge. Each
 top chain climbs the west half of the column and returns down the east
 half to the south pins. No top chain
@@ -213,7 +241,12 @@ Every port budget counts from the mean clock arrival at the block's
 registers of that clock (``at_mean_arrival``), not from the clock pin.
 The constraints source the sign-off command's SDC helper for that
 procedure, so a chip timing run must provide it or replace each reference
-pin by the mean arrival it stands for. Minimum delays are 0 throughout.
+pin by the mean arrival it stands for. Note that the helper leaves hardened
+blocks out of the mean only in OpenROAD with the database loaded. In sta
+the lanes' clock pins count as registers, the reference register moves,
+and the port paths' slack moves with it: rebuild_7's shift hold reads
++6.2 ps there against sign-off's +9.6 ps (handoff_4). Minimum delays are 0
+throughout.
 
 The chip must meet these budgets at the pins:
 
@@ -234,6 +267,13 @@ every port          shift   clk_s, pclk     4 ns in and out, 10 ns period
 Each input is timed with a BUFx2_ASAP7_75t_L driver and each output with
 5 fF, setup uncertainty is 3% of the period and hold uncertainty 8 ps. A
 stronger driver or a larger load at the chip must be timed again.
+
+In shift mode ``scan_en`` holds the clock gates' SE pins at 1. The kit's
+ICG Liberty keeps its rising CLK to GCLK arc in the default arc set beside
+a falling arc conditioned on ``(ENA) + (!ENA * SE)``, and OpenSTA then
+disables the default arc, so every register behind a clock gate goes
+unclocked. A shift-mode run on the netlist must read the SEQ libraries
+without that condition, as the sign-off command and our read-back do.
 
 Every port belongs to one clock, and the crossings between pclk and the
 sample side lie inside the block, so the chip needs no exception between
@@ -264,10 +304,10 @@ estimates, because the SRAMs have typical-only views.
 ============================  ========  ==============  =======================
 figure                        limit     measured        run
 ============================  ========  ==============  =======================
-static IR drop, lane          1%        0.44%           rebuild_6
-static IR drop, top           2%        1.98%           rebuild_6
-power, one lane               none      15.6 mW         rebuild_6
-power, block                  none      64.5 mW         rebuild_6
+static IR drop, lane          1%        0.44%           rebuild_7
+static IR drop, top           2%        1.98%           rebuild_7
+power, one lane               none      15.6 mW         rebuild_7
+power, block                  none      64.5 mW         rebuild_7
 ============================  ========  ==============  =======================
 
 Four copies therefore take about 258 mW.
@@ -288,7 +328,7 @@ port           sample         RTL    netlist   bound
 =============  =============  =====  ========  =====================================
 
 The RTL figures are from the bench run ``latency`` (bench_2) and the
-netlist figures from the routed netlists of rebuild_6, each after three
+netlist figures from the routed netlists of rebuild_7, each after three
 resets and a coefficient switch. The later samples of a word come one to
 three cycles sooner, as the specification gives in section "Pipeline and
 latency".

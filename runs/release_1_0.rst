@@ -4,8 +4,8 @@ release_1_0: Metope-BRC 1.0
 Release 1.0 is commit 6feb634 on main. It holds the frozen RTL at TAPS 5,
 both levels routed to GDS with their constraints, floorplan, clock trees,
 power grid and five ECO rounds, the testbench, our checks and the hand-off
-targets. The commits that followed it up to 1.0.1 added only documents and
-run records.
+targets. The commits that followed it up to dd2314f added only documents and run
+records.
 
 It rests on rebuild_6, ``make signoff SIGNOFF_RECORD=--record`` from a
 clean clone of 6feb634:
@@ -31,7 +31,7 @@ run on another machine of the same kind, gave rebuild_6's figures again to
 the last digit. It took 3 h 50 min there and exited with status 2 on the
 pending top utilization.
 
-Known limits of 1.0, mended in 1.0.1 (release_1_0_1):
+Known limits of 1.0, taken up after it (views_1, rebuild_7, handoff_4):
 
 - The lane's Liberty views read the lane's inputs up to 44 ps better than
   flat timing, and the top's views were 8 to 33 ps optimistic on setup and

@@ -58,3 +58,8 @@ hold_census_2,both,census,,,,,,,,rebuild_5: lane 2395 hold buffers (1519 at SRAM
 top_eco_6,metope_brc,eco,0.0120,,-0.0006,0,,,,ECO rounds on rebuild_5's top with a 50 ps setup margin and emptied leaves removed: flat timing passes in both modes at SS and FF; top sign-off hold func FF -0.6 ps on 4 scan inputs; hold margin of the rounds raised to 10 ps
 rebuild_6,both,signoff,0.0238,,0.0042,0,0,1175.9,,make signoff on a clean clone of 6feb634 in 7418 s; SIGNOFF PASS at both levels and with --release; flat timing passes both modes at SS and FF (func SS setup +7.4 ps); every own check passes but the placed top utilization 47.78%; release v1.0
 handoff_3,both,views,,,,,,,,make handoff and hold-census on rebuild_6 (eco5): every view read back; top hold buffers 467 with the ECO rounds' 10 ps hold margin
+views_1,both,views,,,,,,,,rebuild_6's build: old lane views up to 96.5 ps optimistic against flat timing (5147 arcs over 3 ps at SS); measured views 23.2 ps (362 over 3 ps) with lane outputs the largest; top views from flat timing within 0.8 ps; flat timing with sign-off's port delays: func SS setup +16.4 ps and func FF hold -9.0 ps
+top_eco_7,metope_brc,eco,0.0158,,0.0046,0,,,,top rebuilt on rebuild_6's lane with the measured views and a 10 ps ECO setup margin; sign-off timing fails one pin at 321.2 ps slew; flat func SS setup +11.3 ps and FF hold +7.0 ps
+boundary_1,metope_brc,trial,0.0264,,0.0095,0,,,,trial of 1180 BUFx4f at the lane outputs (not adopted): lane arcs over 3 ps 146 at SS and 158 at FF (largest 11.9 ps); routed utilization 59.39% over the 56.82% limit; slew fails on six pins
+rebuild_7,both,signoff,0.0240,,0.0049,0,0,1192.6,,make signoff on a clean clone of 22ba626 carried on from eco3 at 7841357 (five slow ECO rounds); SIGNOFF PASS at both levels and the lane with --release; flat func SS setup +19.2 ps and FF hold +7.0 ps; every own check passes but the placed top utilization 47.76%
+handoff_4,both,views,,,,,,,,make handoff on rebuild_7 (eco7): every view read back; top views within 0.8 ps of flat timing; lane views fail the comparison (437 arcs at SS and 551 at FF over 3 ps, largest 28.7 ps on prod_data)

@@ -17,17 +17,17 @@ brc_lane,wire_length_um,130181
 metope_brc,bench_latency_acq_cycles,20
 metope_brc,bench_latency_trig_cycles,18
 metope_brc,bench_samples_per_cycle,4
-metope_brc,cell_area_um2,1175.89
+metope_brc,cell_area_um2,1192.57
 metope_brc,core_area_um2,38729.1
 metope_brc,die_area_um2,38809.8
 metope_brc,excepted_endpoints,337
 metope_brc,exceptions,15
-metope_brc,hold_slack_ns,0.00419
+metope_brc,hold_slack_ns,0.004863
 metope_brc,max_delays_ns,13.5556
 metope_brc,output_rate_gsps,4.49999
 metope_brc,period_ns,0.88889
-metope_brc,power_mw,64.4875
-metope_brc,setup_slack_ns,0.053083
+metope_brc,power_mw,64.5185
+metope_brc,setup_slack_ns,0.02404
 metope_brc,synth_cells,7277
 metope_brc,timed_endpoints,4120
-metope_brc,wire_length_um,162654
+metope_brc,wire_length_um,164425

@@ -11,81 +11,111 @@ acquisition port (clk_q, sixteen samples a word). Each lane holds a 64 x 256
 coefficient SRAM (64 sets, switched at frame boundaries over APB) and a
 256 x 64 capture SRAM.
 
-![routed top](runs/rebuild_6_routing.png)
+![routed top](runs/rebuild_7_routing.png)
 
 The routed top: four lanes on the west, the top's logic column on the east,
 and the column's vertical nets on M7 over the lanes' east third (run
-rebuild_6, picture written by the flow's final report).
+rebuild_7, picture written by the flow's final report).
 
 ## Status
 
-Both levels sign off, and release 1.0 is tagged (`v1.0`, on 6feb634).
-`make signoff` ran as one command on a clean clone of 6feb634 (run
-rebuild_6): the lane to GDS and its views, the top on them to GDS with its
-five ECO rounds, the sign-off command at both levels, and our own checks on
-the routed design. The sign-off command then ran with the release bars at
-both levels on the same build.
+Both levels sign off in rebuild_7, `make signoff` from a clean clone of
+22ba626 carried on from its ECO rounds at 7841357 (see below):
 
-- `brc_lane`: SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed
-  (rebuild_6).
+- `brc_lane`: SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed.
 - `metope_brc`: SIGNOFF PASS, 29 checks passed; with `--release`,
-  30 passed (rebuild_6).
-- Our checks on the same build: flat timing in both modes at SS and FF,
-  divider alignment and clock skew and insertion at SS and FF, scan through
-  all 20 chains, netlist latency, the four-state run, the SLVT share and the
-  lane's utilization pass.
-- One miss is left, and three attempts have not cleared it: the placed top
-  is at 47.78% utilization against 52% within 3 points (52.60% routed). It
-  stands in `signoff/pending` with its figure and cause. By the
-  specification's definition, which asks for every one of our checks to
-  pass, the design is therefore not fully signed off.
-- The commits after 6feb634 change only documents and run records
-  (`README.md`, `doc/`, `runs/`, `signoff/pending`).
+  30 passed.
+- Our checks on the same build: flat timing in both modes at SS and FF
+  (func SS setup +19.2 ps, func FF hold +7.0 ps), divider alignment, clock
+  skew and insertion at SS and FF, scan through all 20 chains, netlist
+  latency, the four-state run, the SLVT share and the lane's utilization
+  pass.
+- The placed top is at 47.76% utilization against 52% within 3 points
+  (53.16% routed). Three attempts have not cleared it, and it stands
+  in `signoff/pending` with its figure and cause. `make signoff` therefore
+  ends with `checks: FAIL check-utilization` and exits non-zero, as it
+  does for every pending item that fails. By the specification's
+  definition the design is not fully signed off.
+- The timing views of both blocks are now measured on the routed design,
+  and `make handoff` compares every arc with flat timing. The top's views
+  agree within 3 ps. The lane's views do not yet: 437 lane arcs at SS and
+  551 at FF are more than 3 ps optimistic, most of them on the lane
+  outputs into the top's summation (up to 22.2 ps at SS and 28.7 ps at
+  FF), and 31 inputs at SS by 3.3 to 5.6 ps (handoff_4). `make handoff`
+  therefore fails, and release 1.0.1 is not made (see below).
 - The RTL is frozen at de47ca7 (`runs/rtl_freeze.rst`).
+
+rebuild_7 ran `make signoff SIGNOFF_RECORD=--record` on a clean clone of
+22ba626. Sign-off failed the top's slew on seven pins after its three slow
+ECO rounds. We stopped the run, added two slow rounds (7841357), and ran
+those and the two fast rounds on the same build, then the sign-off command
+at both levels and our checks. The lane, the top's flow and its first
+three rounds are those of the clean run. 85004dd, also in that checkout,
+changes only the writer of the hand-off views, and the lane's views it
+writes are byte for byte those of the run. Later commits let the hold
+census trace seven rounds and change documents and records only. A
+single clean `make signoff` of the final commit has not been run.
 
 | item | state |
 |---|---|
 | specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
 | RTL, both levels, TAPS 5 | frozen at de47ca7 |
-| bench, coverage and mutants, both levels | pass (bench_3, rebuild_6, and in CI) |
-| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_6) |
-| top: route, GDS with the lanes, five ECO rounds | SIGNOFF PASS (rebuild_6) |
-| whole-design checks on the routed design | pass, but the placed top utilization (rebuild_6) |
-| hand-off views (`make handoff`) | built and read back from rebuild_6 (handoff_3) |
+| bench, coverage and mutants, both levels | pass (bench_3, rebuild_7, and in CI) |
+| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_7) |
+| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF PASS (rebuild_7) |
+| whole-design checks on the routed design | pass, but the placed top utilization (rebuild_7) |
+| hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (handoff_4) |
 | phase markers (design review R12) | settled, see `doc/design_review.rst` and `doc/integration.rst` |
 
 Known weaknesses:
 
+- The lane's Liberty views read some lane outputs up to 28.7 ps better
+  than flat timing, where a lane's BUFx2 output buffer drives a long top
+  net, and a few inputs up to 5.6 ps (views_1, handoff_4). A trial with
+  a top buffer at every lane output halved the output error but broke the
+  top's routed utilization and slew (boundary_1).
+- Read back in sta, the top's shift hold is +6.2 ps where sign-off gives
+  +9.6 ps, because sta counts the lanes' clock pins among the registers
+  whose mean arrival the port budgets count from (handoff_4).
 - Mutants that survive without a test: top 10, lane 92 and 107, shown
   unobservable at the ports in `tb/README.rst`. At a `--release` run the
-  lane's mutants 91 and 96 survive as well (16 of 20 control mutants, at
-  least 14 needed), because only the lane-port bench catches them and a
-  release does not count it.
+  lane's mutants 91 and 96 survive as well, because only the lane-port
+  bench catches them and a release does not count it: 16 of the 20 control
+  mutants are caught (80%), where 14 (70%) are needed.
 - The SRAMs have typical-only views, so their timing, power and IR drop are
   estimates.
 - The lane holds 2,395 hold buffers (174.6 um2), 1,519 of them at SRAM
   inputs for the SRAM model's 50 ps hold time and 601 on crossings from
   clk_s, where the divided clocks reach the lane about 38 ps after clk_s at
-  FF by design (hold_census_2, handoff_3).
-- The top's ECO rounds time the lanes by their Liberty views, which read
-  the lanes' inputs about 44 ps better than flat timing (rebuild_5). The
-  50 ps setup margin of the rounds covers that, with little to spare.
+  FF by design (hold_census_2).
 
-## Release 1.0
+## Releases
 
-`v1.0` is 6feb634: the frozen RTL at TAPS 5, both levels routed to GDS with
+A tag does not land with main, so each release is recorded here and in a
+run record, with the command that tags it in a checkout.
+
+| release | commit | run | tag command | record |
+|---|---|---|---|---|
+| 1.0 | 6feb634 | rebuild_6 | `git tag -a v1.0 6feb634 -m "Metope-BRC 1.0, rebuild_6"` | `runs/release_1_0.rst` |
+
+Release 1.0 holds the frozen RTL at TAPS 5, both levels routed to GDS with
 their constraints, floorplan, clock trees, power grid and five ECO rounds,
-the testbench, our checks and the hand-off targets. It rests on rebuild_6,
-`make signoff` from a clean clone of that commit, with SIGNOFF PASS at both
-levels, with and without the release bars. Pending at release:
+the testbench, our checks and the hand-off targets, with SIGNOFF PASS at
+both levels, with and without the release bars. Pending at release:
 
 | item | figure | cause |
 |---|---|---|
 | top utilization, placed | 47.78% against 52% within 3 points (52.60% routed) | column sized for 52% after routing; two narrower columns failed slew or global route (top_place_4) |
 
+Release 1.0.1 is to give timing views that agree with the routed design
+and to mend the hand-off read-back. The read-back is mended, both blocks'
+views are measured, and the top's agree with flat timing, but the lane's
+outputs do not yet (above), so 1.0.1 is not made.
+
 ## Targets and results
 
-Figures are from rebuild_6 (`make signoff` on a clean clone of 6feb634)
+Figures are from rebuild_7 (`make signoff` on a clean clone of 22ba626,
+carried on from its ECO rounds at 7841357)
 unless another run is named. The SRAMs have typical-only views, so every
 path through them, and power and IR drop, are estimates with a 10% derate
 on their timing. Flat figures combine the top's and four lanes' netlists
@@ -93,28 +123,28 @@ with their extracted SPEFs, joined at the lane pins.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_6 (bench `workload`) |
-| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_6 |
-| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_6 |
-| lane setup at SS / hold at FF, both modes | not negative | +23.8 / +4.9 ps | rebuild_6 |
-| top setup at SS / hold at FF, both modes (lane views) | not negative | +53.1 / +4.2 ps | rebuild_6 |
-| flat timing, func SS setup / hold | not negative | +7.4 / +26.4 ps | rebuild_6 |
-| flat timing, func FF setup / hold | not negative | +195.9 / +5.3 ps | rebuild_6 |
-| flat timing, shift SS / FF hold | not negative | +26.4 / +2.7 ps | rebuild_6 |
-| slew, worst pin at SS (lane / top) | at most 320 ps | 283 / 316 ps | rebuild_6 |
-| clock skew per domain (flat, SS) | at most 100 ps | clk_s 67.8, clk_h 67.0, clk_q 87.6 ps | rebuild_6 |
-| clock skew per domain (flat, FF) | at most 100 ps | clk_s 79.8, clk_h 38.5, clk_q 84.8 ps | rebuild_6 |
-| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 538.4, clk_h 509.8, clk_q 582.0 ps | rebuild_6 |
-| divider alignment at crossing registers, SS / FF | at most 100 ps | -76.5 to +85.7 ps / -51.2 to +45.9 ps | rebuild_6 |
-| lane utilization, placed / routed | 58% | 57.82% / 63.01% | rebuild_6 |
-| top utilization, placed / routed | 52% | 47.78% / 52.60% | rebuild_6 |
+| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_7 (bench `workload`) |
+| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_7 |
+| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_7 |
+| lane setup at SS / hold at FF, both modes | not negative | +23.8 / +4.9 ps | rebuild_7 |
+| top setup at SS / hold at FF, both modes (lane views) | not negative | +24.0 / +4.9 ps | rebuild_7 |
+| flat timing, func SS setup / hold | not negative | +19.2 / +26.3 ps | rebuild_7 |
+| flat timing, func FF setup / hold | not negative | +249.6 / +7.0 ps | rebuild_7 |
+| flat timing, shift SS / FF hold | not negative | +12.0 / +5.9 ps | rebuild_7 |
+| slew, worst pin at SS (lane / top) | at most 320 ps | 283 / 296 ps | rebuild_7 |
+| clock skew per domain (flat, SS) | at most 100 ps | clk_s 65.3, clk_h 74.9, clk_q 89.2 ps | rebuild_7 |
+| clock skew per domain (flat, FF) | at most 100 ps | clk_s 72.6, clk_h 44.1, clk_q 85.0 ps | rebuild_7 |
+| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 533.4, clk_h 514.7, clk_q 579.7 ps | rebuild_7 |
+| divider alignment at crossing registers, SS / FF | at most 100 ps | -79.1 to +88.2 ps / -53.7 to +48.4 ps | rebuild_7 |
+| lane utilization, placed / routed | 58% | 57.82% / 63.01% | rebuild_7 |
+| top utilization, placed / routed | 52% | 47.76% / 53.16% | rebuild_7 |
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
-| SLVT share | at most 32% of cells | 8.9% lane, 15.2% top, 9.4% whole design | rebuild_6 |
-| static IR drop, lane / top | 1% / 2% (3% shared) | 0.44% / 1.98% | rebuild_6 |
-| DRC, LVS, both levels | clean | pass | rebuild_6 |
-| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | rebuild_6 |
-| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | rebuild_6 |
-| top size | planned 11,000 cells | 7,277 cells synthesized | rebuild_6 |
+| SLVT share | at most 32% of cells | 8.9% lane, 15.0% top, 9.4% whole design | rebuild_7 |
+| static IR drop, lane / top | 1% / 2% (3% shared) | 0.44% / 1.98% | rebuild_7 |
+| DRC, LVS, both levels | clean | pass | rebuild_7 |
+| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | rebuild_7 |
+| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | rebuild_7 |
+| top size | planned 11,000 cells | 7,277 cells synthesized | rebuild_7 |
 
 ## Tools
 
@@ -147,22 +177,24 @@ machine:
 
 `make signoff` rebuilds both levels from a clean checkout: the lane to GDS
 and its views, the lane's clock-pin window, the top on them to GDS, the
-check of the lanes' clock pins on the routed top, and the top's five ECO
-rounds (`make top-eco-rounds`: three at SS for slew, setup and the clk_s
+check of the lanes' clock pins on the routed top, and the top's seven ECO
+rounds (`make top-eco-rounds`: five at SS for slew, setup and the clk_s
 port registers, then hold at FF in each mode). It then runs the sign-off
 command at both levels, the lane's scan shift, and our own checks
 (`make checks`: flat timing, divider alignment, clock skew and insertion,
 utilization, SLVT share, four-state run, scan shift through all 20 chains,
-netlist latency). It runs outside CI. On a clean clone of 01f3e4f it took
-1 h 44 min at 8 threads for the lane and 4 for the top (rebuild_5), and on
-6feb634 2 h 4 min with trial runs beside it (rebuild_6).
+netlist latency). It runs outside CI, and it exits non-zero while an item
+in `signoff/pending` fails, today the placed top utilization. It has taken
+1 h 44 min to 3 h 50 min on machines of this kind: 1 h 44 min at 8
+threads for the lane and 4 for the top on a clean clone of 01f3e4f
+(rebuild_5), 2 h 4 min on 6feb634 with trial runs beside it (rebuild_6),
+and 3 h 50 min for dd2314f on another machine of the same kind.
 
-`make handoff` then gathers the hand-off views in `build/handoff/` and reads
-each back: the lane's LEF, Liberty for SS, TT and FF, GDS, netlist and SPEF,
-and the top's GDS, netlist, SPEF, SDC by mode, and its own LEF and Liberty
-for the three corners. `make handoff-compare` sets the top's SS Liberty
-beside the routed top's own timing (handoff_3). `make hold-census` sorts
-every hold buffer of both levels by cause (hold_census_2, handoff_3).
+`make handoff` then gathers the hand-off views in `build/handoff/`, reads
+each back, and compares every arc of both blocks' views with flat timing
+of the routed design (`make handoff-arcs`). It fails on a view arc more
+than 3 ps optimistic, and on any other fault of a view. `make hold-census`
+sorts every hold buffer of both levels by cause (hold_census_2, handoff_4).
 
 ## Layout of the repository
 
