@@ -4,6 +4,8 @@ source $::env(FLOW_SCRIPTS)/lane_clock_balance.tcl
 # SCAN CHAINS
 # Chains are stitched along the leaves of the finished tree.
 source $::env(FLOW_SCRIPTS)/lane_scan_stitch.tcl
+set scan_stitched 1
+source $::env(FLOW_SCRIPTS)/lane_port_cells.tcl
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists

@@ -28,10 +28,15 @@ set skipped [expr {[info exists ::env(VIEW_SKIP)] ? $::env(VIEW_SKIP) : ""}]
 
 # INDEX
 # Clock pin slew, data pin slew and output load of the tables. The data
-# slews reach the 320 ps limit of every input.
+# slews reach the 320 ps limit of every input, and lie closer from 60 to
+# 250 ps, where the top delivers the lanes' reset and control inputs (132 ps
+# at rst_h_n on rebuild_7).
 set clock_slews {5 20 50 100}
-set data_slews {5 15 30 60 120 200 320}
-set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set data_slews {5 15 30 60 90 120 160 200 250 320}
+set loads {1.44 2.88 5.76 11.52 17.28 23.04 34.56 46.08 69.12 92.16}
+if {[llength $data_slews] != [llength $loads]} {
+    error "block_views: each pass steps data slew and load together, so both lists need one length"
+}
 
 # ONE CORNER
 # With several corners loaded, the fast view takes the slow corner's

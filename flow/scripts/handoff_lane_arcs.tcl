@@ -202,6 +202,15 @@ proc arcs_clock_pin {pin lane} {
     return $clocked
 }
 
+# CRPR
+# OpenSTA's pin slacks take clock reconvergence credit only approximately:
+# on rebuild_7 the view gave 270.8 ps of hold at the load of
+# u_lane2/prod_data[42] at SS where its worst path through that pin has
+# 257.3 ps, and flat timing 257.3 ps. The credit lies in the top's tree,
+# which both kinds share, so it is switched off in both, and the pin slacks
+# then equal their worst paths' (222.3 ps on either side there).
+sta::set_crpr_enabled 0
+
 # ROWS
 set arcs {setup_rise slack_max_rise setup_fall slack_max_fall hold_rise slack_min_rise hold_fall slack_min_fall}
 set rows {}
