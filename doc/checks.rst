@@ -199,7 +199,11 @@ in a mode named in ``HANDOFF_ARCS_FAILING`` (func), an arc timed flat but
 missing from a view, or a table that is short, empty or unparsed fails the
 step. The report lists the largest optimism and pessimism of each group.
 Each pin is judged by its worst path, so a view error on a path that is
-not the pin's worst does not show.
+not the pin's worst does not show. Both lane sessions run with clock
+reconvergence pessimism removal off: OpenSTA's pin slacks take that credit
+only approximately (13.5 ps apart from the worst path at one lane output of
+rebuild_7, views_2), the credit lies in the top's tree that both sessions
+share, and without it every pin slack equals its worst path's.
 
 Lane clock pins
 ---------------

@@ -226,6 +226,18 @@ and no cell is more than 25 um from a tap in its own row, inside the kit's
 30 um. Endcaps close every row segment, including the short rows beside the
 SRAMs.
 
+Every signal port except the clocks has exactly one cell behind it, the
+buffer that the flow puts at each port (``test_mode`` an inverter, the scan
+ports a buffer of the chain stitching). The placer left some of them far
+from their pins, up to 35 um along the east edge, and the wire between
+cell and pin then lies in series with the top's net, which no Liberty
+table can carry (run record views_2). ``flow/scripts/lane_port_cells.tcl``
+moves each of them to its pin after detailed placement, and the scan ports'
+buffers after stitching, legalizes, and makes them FIRM and dont_touch, so
+that later legalization and repair leave them where they are. The script
+fails when a port has more or fewer than one cell or a cell ends up more
+than 3 um from its pin.
+
 Lane clock trees
 ----------------
 
@@ -467,10 +479,12 @@ time, with every input and output delayed 0 on it and the other clocks
 cut off by false paths, and reads each pin's slack:
 
 - setup and hold of every input over the clock pin's transition (5 to
-  100 ps) and the data pin's (5 to 320 ps), with the lane's own 5% derates
+  100 ps) and the data pin's (ten steps from 5 to 320 ps, closer from 60
+  to 250 ps, where the top delivers the reset and control inputs), with
+  the lane's own 5% derates
   and the SRAMs' 10%, so that the check arcs carry the lane's OCV;
-- clock to output over the clock pin's transition and the load (1.44 to
-  92.16 fF), without derates, since the top's 5% cell derate reaches these
+- clock to output over the clock pin's transition and the load (ten
+  steps from 1.44 to 92.16 fF), without derates, since the top's 5% cell derate reaches these
   arcs. An arc holds the latest arrival, because OpenSTA times early paths
   on the same arc. The earliest arrival comes up to 5% sooner (smaller
   pin capacitance on early paths, and some shorter paths), so the top

@@ -5,19 +5,18 @@
 # top's net, which a timing view cannot carry: the top read those outputs up
 # to 28.7 ps early (views_2). Each such cell is moved to its pin, legalized, and
 # made FIRM and dont_touch, so that later legalization leaves it there and
-# repair neither moves nor resizes it into its neighbours. The scan
-# ports get their buffers when the chains are stitched after the tree, and
-# this script runs again then with scan_stitched set.
+# repair neither moves nor resizes it into its neighbours. The scan_in and
+# scan_out ports get their buffers when the chains are stitched after the
+# tree, which removes the tie cells at scan_out, so this script leaves them
+# until it runs again then with scan_stitched set.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set port_cells {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_s clk_h clk_q}} continue
+    if {![info exists scan_stitched] && [regexp {^scan_(in|out)\[} [$bterm getName]]} continue
     set iterms [$net getITerms]
-    if {![llength $iterms] && [string match scan_in* [$bterm getName]] && ![info exists scan_stitched]} {
-        continue
-    }
     if {[llength $iterms] != 1} {
         error "lane_port_cells: port [$bterm getName] has [llength $iterms] cell pins, expected one"
     }
