@@ -3,25 +3,26 @@
 # (test_mode an inverter). The placer left some of them up to 35 um from
 # their pins, and the wire between cell and pin then sat in series with the
 # top's net, which a timing view cannot carry: the top read those outputs up
-# to 28.7 ps early (views_2). Each such cell is moved to its pin, legalized, and
-# made FIRM and dont_touch, so that later legalization leaves it there and
-# repair neither moves nor resizes it into its neighbours. The scan_in and
-# scan_out ports get their buffers when the chains are stitched after the
-# tree, which removes the tie cells at scan_out, so this script leaves them
-# until it runs again then with scan_stitched set.
+# to 28.7 ps early (views_2). Each such cell is moved to its pin and
+# legalized, after detailed placement and twice after the tree: once the
+# chains have their scan_in and scan_out buffers, and once timing repair
+# has resized cells or put hold buffers at the ports. The cells stay movable,
+# since fixed or dont_touch port cells stopped hold repair (RSZ-3009) and
+# could not be resized.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set port_cells {}
+set unplaced {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_s clk_h clk_q}} continue
     if {![info exists scan_stitched] && [regexp {^scan_(in|out)\[} [$bterm getName]]} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} {
-        error "lane_port_cells: port [$bterm getName] has [llength $iterms] cell pins, expected one"
+        lappend unplaced "[$bterm getName] ([llength $iterms] cell pins)"
+        continue
     }
     set inst [[lindex $iterms 0] getInst]
-    if {[$inst getPlacementStatus] eq "FIRM"} continue
     set master [$inst getMaster]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
@@ -35,6 +36,15 @@ foreach bterm [$block getBTerms] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend port_cells [list $inst $bterm]
+}
+
+# Before the tree every port must have its one cell. Later, a port whose net
+# repair has split is left where it is and named.
+if {[llength $unplaced] && ![info exists scan_stitched]} {
+    error "lane_port_cells: ports without exactly one cell: [join $unplaced {, }]"
+}
+if {[llength $unplaced]} {
+    puts "lane_port_cells: left in place, [join $unplaced {, }]"
 }
 
 detailed_placement
@@ -53,10 +63,8 @@ foreach pair $port_cells {
         set worst $distance
         set worst_port [$bterm getName]
     }
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
 }
-puts [format "lane_port_cells: %d port cells placed and fixed, farthest %.2f um from its pin (%s)" \
+puts [format "lane_port_cells: %d port cells placed, farthest %.2f um from its pin (%s)" \
           [llength $port_cells] $worst $worst_port]
 if {$worst > 3.0} {
     error "lane_port_cells: a port cell lies more than 3 um from its pin"
