@@ -15,5 +15,4 @@ source $::env(LANE_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
-source $::env(FLOW_SCRIPTS)/lane_port_cells.tcl
 global_connect

@@ -4,11 +4,13 @@
 # their pins, and the wire between cell and pin then sat in series with the
 # top's net, which a timing view cannot carry: the top read those outputs up
 # to 28.7 ps early (views_2). Each such cell is moved to its pin and
-# legalized, after detailed placement and twice after the tree: once the
-# chains have their scan_in and scan_out buffers, and once timing repair
-# has resized cells or put hold buffers at the ports. The cells stay movable,
-# since fixed or dont_touch port cells stopped hold repair (RSZ-3009) and
-# could not be resized.
+# legalized, after detailed placement and again after the tree, once the
+# chains have their scan_in and scan_out buffers, ahead of timing repair.
+# The cells stay movable, since fixed or dont_touch port cells stopped hold
+# repair (RSZ-3009) and could not be resized. Moving them once more after
+# the repair displaced its hold buffers: the hold from clk_s into clk_q at
+# u_config.shadow[35] fell to +20.9 ps at FF and clk_q's window at the
+# lane pins closed to 59.0 ps, below the routed top's lag (rebuild_8).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set port_cells {}

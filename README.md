@@ -179,11 +179,11 @@ machine:
 and its views, the lane's clock-pin window, the top on them to GDS, the
 check of the lanes' clock pins on the routed top, and the top's seven ECO
 rounds (`make top-eco-rounds`: five at SS for slew, setup and the clk_s
-port registers, then hold at FF in each mode). It then runs the sign-off
-command at both levels, the lane's scan shift, and our own checks
-(`make checks`: flat timing, divider alignment, clock skew and insertion,
-utilization, SLVT share, four-state run, scan shift through all 20 chains,
-netlist latency). It runs outside CI, and it exits non-zero while an item
+port registers, then hold at FF in each mode). The lane's sign-off and scan
+shift run beside the top's build, and the top's sign-off beside our own
+checks (`make checks`: flat timing, divider alignment, clock skew and
+insertion, utilization, SLVT share, four-state run, scan shift through all
+20 chains, netlist latency). Each step's log is in `build/signoff_logs/`. It runs outside CI, and it exits non-zero while an item
 in `signoff/pending` fails, today the placed top utilization. It has taken
 1 h 44 min to 3 h 50 min on machines of this kind: 1 h 44 min at 8
 threads for the lane and 4 for the top on a clean clone of 01f3e4f
