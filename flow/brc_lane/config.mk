@@ -107,8 +107,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANE_HOOKS)/pre_global_route.tcl
 
 # The first routed lane had five pins up to 9% over their 320 ps slew limit
 # at the slow corner, all on long nets with a single load, so repair after
-# global route keeps 15% in hand.
-export SLEW_MARGIN = 15
+# global route kept 15% in hand. rebuild_9's lane still had six pins at
+# 324.7 ps on one 70 um net of a BUFx2, so it keeps 20%.
+export SLEW_MARGIN = 20
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

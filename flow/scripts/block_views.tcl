@@ -178,6 +178,27 @@ set outputs [lsort [lmap port [get_ports -filter "direction == output"] {
 }]]
 puts "block_views: $block $corner, [llength $inputs] inputs, [llength $outputs] outputs, clock ports $clock_ports"
 
+# INPUT CAPACITANCE
+# write_timing_model gives an input one capacitance, the largest of its
+# loads' and the wire. The kit's cells have a range, and the top's early
+# paths take its low end, so a view with one value read the lanes' reset
+# inputs up to 5.5 ps late on hold (views_2). Each input gets the range of
+# its net: the loads' pin capacitance, lowest to highest, and the wire.
+set capacitance_ranges {}
+set scene [sta::cmd_scene]
+foreach port $inputs {
+    set net [get_nets -quiet $port]
+    if {[llength $net] != 1} {
+        error "block_views: no net named after input $port"
+    }
+    set range {}
+    foreach side {min max} {
+        set farads [expr {[$net pin_capacitance $scene $side] + [$net wire_capacitance $scene $side]}]
+        lappend range [expr {$farads * 1e15}]
+    }
+    dict set capacitance_ranges $port $range
+}
+
 # MEASUREMENT
 # Every input takes an input delay of 0 and every output an output delay of
 # 0 on the clock of the arcs' pin, and one clock of the block at a time is
@@ -498,6 +519,12 @@ foreach line [split $text \n] {
         if {$pin in $::inputs || $pin in $clock_ports} {
             regexp {^(\s*)} $line -> lead
             lappend result "$lead  max_transition : 320;"
+        }
+        if {$pin in $::inputs} {
+            lassign [dict get $capacitance_ranges $pin] low high
+            foreach edge {rise fall} {
+                lappend result [format "%s  %s_capacitance_range (%.4f, %.4f);" $lead $edge $low $high]
+            }
         }
         incr depth [expr {$opens - $closes}]
         continue

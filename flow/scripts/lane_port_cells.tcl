@@ -13,6 +13,7 @@
 # lane pins closed to 59.0 ps, below the routed top's lag (rebuild_8).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set port_cells {}
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -25,6 +26,14 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set inst [[lindex $iterms 0] getInst]
+
+    # Outputs other than prod_data drive long nets in the top (cfg_rdata to
+    # the APB read mux, scan_out to the next chain), where a view read a
+    # BUFx2 at the pin up to 7.9 ps early (views_2), so they get a BUFx6f.
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match prod_data* [$bterm getName]]
+        && [regexp {^BUFx(2|3|4f?)_} [[$inst getMaster] getName]]} {
+        $inst swapMaster $strong_buffer
+    }
     set master [$inst getMaster]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
