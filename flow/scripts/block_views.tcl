@@ -182,11 +182,13 @@ puts "block_views: $block $corner, [llength $inputs] inputs, [llength $outputs] 
 # write_timing_model gives an input one capacitance, the largest of its
 # loads' and the wire. The kit's cells have a range, and the top's early
 # paths take its low end, so a view with one value read the lanes' reset
-# inputs up to 5.5 ps late on hold (views_2). Each input gets the range of
-# its net: the loads' pin capacitance, lowest to highest, and the wire.
+# inputs up to 5.5 ps late on hold, and through the clock pins the top's
+# clk_s tree late on setup at ctl_frame by up to 4.3 ps (views_2). Each
+# input and clock pin gets the range of its net: the loads' pin
+# capacitance, lowest to highest, and the wire.
 set capacitance_ranges {}
 set scene [sta::cmd_scene]
-foreach port $inputs {
+foreach port [concat $inputs $clock_ports] {
     set net [get_nets -quiet $port]
     if {[llength $net] != 1} {
         error "block_views: no net named after input $port"
@@ -520,7 +522,7 @@ foreach line [split $text \n] {
             regexp {^(\s*)} $line -> lead
             lappend result "$lead  max_transition : 320;"
         }
-        if {$pin in $::inputs} {
+        if {$pin in $::inputs || $pin in $clock_ports} {
             lassign [dict get $capacitance_ranges $pin] low high
             foreach edge {rise fall} {
                 lappend result [format "%s  %s_capacitance_range (%.4f, %.4f);" $lead $edge $low $high]
