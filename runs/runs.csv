@@ -63,3 +63,6 @@ top_eco_7,metope_brc,eco,0.0158,,0.0046,0,,,,top rebuilt on rebuild_6's lane wit
 boundary_1,metope_brc,trial,0.0264,,0.0095,0,,,,trial of 1180 BUFx4f at the lane outputs (not adopted): lane arcs over 3 ps 146 at SS and 158 at FF (largest 11.9 ps); routed utilization 59.39% over the 56.82% limit; slew fails on six pins
 rebuild_7,both,signoff,0.0240,,0.0049,0,0,1192.6,,make signoff on a clean clone of 22ba626 carried on from eco3 at 7841357 (five slow ECO rounds); SIGNOFF PASS at both levels and the lane with --release; flat func SS setup +19.2 ps and FF hold +7.0 ps; every own check passes but the placed top utilization 47.76%
 handoff_4,both,views,,,,,,,,make handoff on rebuild_7 (eco7): every view read back; top views within 0.8 ps of flat timing; lane views fail the comparison (437 arcs at SS and 551 at FF over 3 ps, largest 28.7 ps on prod_data)
+views_2,both,views,,,,,,,,rebuild_7's build: lane outputs read up to 28.7 ps early through a port buffer up to 35 um from its pin; OpenSTA pin slacks under CRPR 13.5 ps off their worst path; with CRPR off 295 arcs over 3 ps at SS and 314 at FF; rebuild_8's lane (port cells at the pins) in rebuild_7's top: 33 and 26; with BUFx6f outputs and input capacitance ranges: 26 and 12 (largest 4.3 ps)
+rebuild_8,both,signoff,,,,,,,,three starts of make signoff with lane port cells at their pins: ODB-0362 and RSZ-3009 at lane-cts on fixed dont_touch port cells; third start: lane SIGNOFF PASS (setup +48.3 ps) but clk_q lag at FF outside the lane window (59.0 ps) after a placement following hold repair; stopped at top-clock-pins
+rebuild_9,brc_lane,signoff,0.0559,,0.0049,0,0,3782.4,,make signoff on a clean clone of bd99beb: lane slew 324.7 ps on six pins of one 70 um net (limit 320 ps); SIGNOFF FAIL brc_lane on electrical; stopped during the top's global route

@@ -67,12 +67,11 @@ slack where its worst path through the lane pin, from ``report_checks``
 and ``find_timing_paths``, has 257.3 ps, as in flat timing (257.3 ps by
 path, 259.3 ps by pin). OpenSTA's pin slacks take the clock reconvergence
 credit only approximately, and a third of handoff_4's misses at SS and two
-fifths at FF were this and no view error. With CRPR off, pin slack and worst path agree in both
-sessions (222.3 ps on both sides there). The credit lies in the top's tree,
+fifths at FF were this and no view error. With CRPR off, pin slack and
+worst path agree in both sessions (222.3 ps on both sides there). The credit lies in the top's tree,
 which both sessions share, so the comparison now runs with CRPR off. On
 rebuild_7 that takes the arcs over 3 ps from 437 to 295 at SS and from 551
-to 314 at FF, every one of them at a cell away from its pin or at
-``rst_h_n``. A path search for each pin instead (``find_timing_paths
+to 314 at FF, nearly all of them at a cell away from its pin. A path search for each pin instead (``find_timing_paths
 -rise_through``) gave the same figures but took 18 minutes a session on
 the flat design.
 
@@ -88,37 +87,67 @@ Fix
   (``flow/scripts/handoff_lane_arcs.tcl``).
 - ``block_views.tcl`` steps its tables over ten data slews and loads in
   place of seven, closer from 60 to 250 ps.
+- After the early looks below: the 39 lane outputs other than
+  ``prod_data`` get a BUFx6f at the pin (928bd77), and the views give
+  every input (928bd77) and clock pin (7342cf6) its capacitance range.
 
-First look
-----------
+Early looks
+-----------
 
-Before the top was routed again, we timed rebuild_8's lane (port cells at
-the pins, ten-step views) inside rebuild_7's routed top, the same pins
-joined to the same top nets, with the comparison's two sessions in func:
+Before the top was routed again, we timed rebuilt lanes inside rebuild_7's
+routed top (the same pins joined to the same top nets) with the
+comparison's two sessions in func. First rebuild_8's lane (port cells at
+the pins, ten-step views):
 
-==========  ====================  ====================
+==========  ====================  ==========================================
 corner      arcs over 3 ps        largest optimism
-==========  ====================  ====================
+==========  ====================  ==========================================
 SS          33 (437 before)       6.5 ps, ``u_lane1/cfg_rdata[2]`` setup
 FF          26 (551 before)       7.9 ps, ``u_lane1/cfg_rdata[2]`` setup
-==========  ====================  ====================
+==========  ====================  ==========================================
 
-No ``prod_data`` arc is left over 3 ps. Two causes remain:
+No ``prod_data`` arc was left over 3 ps. The rest had three causes:
 
-- A view's input pin has one capacitance (1.2499 fF at ``rst_h_n``, the
+- A view's input pin had one capacitance (1.2499 fF at ``rst_h_n``, the
   port buffer's largest pin capacitance and its wire) for both edges and
   for early and late paths. The BUFx6f behind it has 0.865 to 1.159 fF,
   and flat timing loads the top's net with the smallest on hold paths, so
-  the view's early arrival at the pin is later. With
-  ``rise_capacitance_range`` and ``fall_capacitance_range`` written into a
-  copy of the view by hand, ``u_lane0/rst_h_n`` hold went from 5.5 to
-  0.6 ps optimistic and ``u_lane1/rst_h_n`` from 4.1 to 0.5 ps. The view
-  writer does not write these ranges yet.
+  the view's early arrival at the pin was later. With the range written
+  into a copy of the view by hand, ``u_lane0/rst_h_n`` hold went from 5.5
+  to 0.6 ps optimistic and ``u_lane1/rst_h_n`` from 4.1 to 0.5 ps.
+- The clock pins have the same single value (12.72 fF at ``clk_s`` against
+  11.54 to 12.72 fF), which slowed the top's clk_s tree in the views
+  session and put ``ctl_frame``'s setup up to 4.3 ps on the optimistic
+  side.
 - ``cfg_rdata`` and ``scan_out`` drive long top nets (32.4 fF behind
   2 kohm at ``u_lane1/cfg_rdata[2]``) from a BUFx2 at the pin. OpenSTA
   gives the cell 9.47 fF of effective load and the view's table 12.69 fF,
-  and the far end 7.6 ps apart. A stronger buffer at these 36 pins a lane,
-  or a repeater at the top, would shrink the error with the driver's
-  resistance; neither is built yet.
+  and the far end 7.6 ps apart.
 
-The result on the rebuilt design is in rebuild_9 and handoff_5.
+Then a lane of 928bd77 (BUFx6f at the 39 outputs other than
+``prod_data``, input capacitance ranges in the views), routed at 4 threads
+beside rebuild_10, and the same lane's views with the clock pins' ranges
+added by hand, as 7342cf6 writes them:
+
+==========  ========================  ========================
+corner      928bd77                   with clock pin ranges
+==========  ========================  ========================
+SS          26, largest 4.3 ps        20, largest 3.9 ps
+            (``ctl_frame`` setup)     (``scan_out`` setup)
+FF          12, largest 3.8 ps        12, largest 3.8 ps
+            (``scan_out`` setup)      (``scan_out`` setup)
+==========  ========================  ========================
+
+Every ``cfg_rdata`` and input hold arc is then within 3 ps. The
+``scan_out`` arcs that remain (3.0 to 3.9 ps, lanes 1 and 2) end on the
+top's ``scan_out`` ports, whose budget counts from
+``u_reset_gen.release_h``. That register's clock leaves ``clk_s_tap3``,
+which also drives lane 3's clk_s pin, 2.3 ps later in the views session
+(23.4 against 21.4 ps at FF): inside the lane, 12 fF of clk_s wire lies
+between the pin and the tree's first buffer, and a pin capacitance, even as
+a range, cannot carry that wire's resistance. The other 1.4 ps are the
+long top net behind the lane's BUFx6f. A clock buffer at each lane clock
+pin would remove the first part; it moves the lanes' insertion delay and
+is not built yet.
+
+The result on the rebuilt design is in rebuild_10 and handoff_5.
