@@ -33,15 +33,15 @@ top_route_2,metope_brc,signoff,-0.0380,,-0.0010,0,0,1125,,first routed top; buil
 lane_route_5,brc_lane,route,0.0502,0.0,0.0064,0,0,3752.5,27080,variant qskew; far shadow leaves on a buffer of their own; ungated clk_q two buffers deeper; tap gate on a buffer of its own; branch0_d3[9] on a nearer leaf; clk_q skew 82.2 ps SS 67.5 ps FF; sign-off fails only record
 top_grt_3,metope_brc,global route,,,,16,,,,variant r5: four repair rounds after global route; slew misses 202 to 58 before the last round; overflow 16 after it; 79 min; reverted to one round
 top_eco_2,metope_brc,eco,-0.3631,,-0.0013,0,0,,,first trial of three rounds (trial1-3): slew 194 to 41 pins; one open leaf net; band-input hold buffers moved into the column cost setup; not adopted
-top_eco_3,metope_brc,signoff,0.0065,,0.0054,0,0,1150.3,,eco3: three ECO rounds on top_route_2; build signoff/metope_brc: 28 passed; fails electrical (13 slew pins, worst 648 ps); recorded
-checks_4,metope_brc,checks,-0.1154,-1.7087,-0.0080,,,,,whole design on lane_route_3 and eco3 with joined extracted SPEF; fails flat timing (ctl_frame setup; lane scan hold), divider alignment SS 116.2 ps, skew clk_s 103.6 clk_q 123.8 ps, top utilization 56.7%; passes SLVT, four-state, scan, latency 18/20, insertion
+top_eco_3,metope_brc,signoff,0.0065,,0.0054,0,0,1150.3,,"eco3: three ECO rounds on top_route_2; build signoff/metope_brc: 28 passed; fails electrical (13 slew pins, worst 648 ps); recorded"
+checks_4,metope_brc,checks,-0.1154,-1.7087,-0.0080,,,,,"whole design on lane_route_3 and eco3 with joined extracted SPEF; fails flat timing (ctl_frame setup; lane scan hold), divider alignment SS 116.2 ps, skew clk_s 103.6 clk_q 123.8 ps, top utilization 56.7%; passes SLVT, four-state, scan, latency 18/20, insertion"
 top_eco_4,metope_brc,eco,,,,,,,,ecotest9 and ecotest10 on top_route_2: clk_s port registers aimed at the latest stage in the bar (+41.9 ps from the mean) and at the middle of its late half (+19.4 to +27.8 ps); the second adopted
 top_grt_4,metope_brc,global route,,,,0,,,,variant p2: SLVT dividers (divider gap at lane pins 80.8/90.5 ps SS); lane views with a 320 ps input slew limit; column 8.91 um; 47.8% placed and 51.2% after global route; no setup or hold violation
 lane_route_6,brc_lane,signoff,,,-0.0026,0,,,,variant p2 with BUFx12f clock drive: clk_s skew 71.0 clk_q 70.2 ps SS; sign-off fails slack (FF hold ctl_frame) clocks (port skew 47.6 ps) sdc (driver) record
 rebuild_1,brc_lane,signoff,0.0425,,0.0054,0,,3755.3,,make signoff from a clean clone of 48df7c8: every build step passed; lane sign-off fails port skew clk_s SS 53.7 ps (tap registers); later steps lost with the machine
 lane_route_7,brc_lane,signoff,0.0405,,0.0075,0,0,3740.9,,variant relA: clk_q relay for the loads beyond the SRAMs; capture word branch 252.9 to 214.3 ps; clk_q skew 82.9 ps; alignment +79.1/-71.1 ps SS; sign-off 27 passed; fails record only
 rebuild_3,both,signoff,0.0160,,-0.0340,0,0,1165.5,,make signoff on a clean clone of d40d615 in 6842 s; lane SIGNOFF PASS; top fails slack (shift hold FF -34.0 ps) and electrical (24 slew pins; test_mode chain); checks fail flat timing (-19.7 setup; -42.3/-51.9 hold FF) and clk_q skew 129.3 ps; divider alignment passes at SS and FF
-top_eco_5,both,signoff,0.0192,,0.0035,0,0,1269.4,,top of 04f4f78 from its tree stage on rebuild_3's lane; test_mode chain; fourth ECO round (shift hold); top SIGNOFF OPEN (4 slew pins); checks fail flat timing, divider alignment +174.6 ps, clk_q skew 185.8 ps, utilization 56.8% from the clk_q root net routed over 308 um
+top_eco_5,both,signoff,0.0192,,0.0035,0,0,1269.4,,"top of 04f4f78 from its tree stage on rebuild_3's lane; test_mode chain; fourth ECO round (shift hold); top SIGNOFF OPEN (4 slew pins); checks fail flat timing, divider alignment +174.6 ps, clk_q skew 185.8 ps, utilization 56.8% from the clk_q root net routed over 308 um"
 bench_3,both,bench,,,,,,,,lane capture run with divided clocks 100 ps late kills lane mutant 96; lane 92 and 107 and top 10 shown unobservable at their ports; mutants lane 30/30 and 18/20 top 29/30 and 20/20
 handoff_1,metope_brc,views,,,,,,,,make handoff on rebuild_3's lane and top_eco_5's eco4: every view read back; top SS Liberty clock-to-output within 3 ps of the routed top with a 5% derate; setup and hold 8 to 30 ps optimistic
 hold_census_1,both,census,,,,,,,,lane 1875 and top 1807 hold buffers by kind at FF; 2006 buffers (146.2 um2) come from clock skew: top clk_h to clk_q 920; top shift outputs 640; lane capture word 446
@@ -62,7 +62,7 @@ views_1,both,views,,,,,,,,rebuild_6's build: old lane views up to 96.5 ps optimi
 top_eco_7,metope_brc,eco,0.0158,,0.0046,0,,,,top rebuilt on rebuild_6's lane with the measured views and a 10 ps ECO setup margin; sign-off timing fails one pin at 321.2 ps slew; flat func SS setup +11.3 ps and FF hold +7.0 ps
 boundary_1,metope_brc,trial,0.0264,,0.0095,0,,,,trial of 1180 BUFx4f at the lane outputs (not adopted): lane arcs over 3 ps 146 at SS and 158 at FF (largest 11.9 ps); routed utilization 59.39% over the 56.82% limit; slew fails on six pins
 rebuild_7,both,signoff,0.0240,,0.0049,0,0,1192.6,,make signoff on a clean clone of 22ba626 carried on from eco3 at 7841357 (five slow ECO rounds); SIGNOFF PASS at both levels and the lane with --release; flat func SS setup +19.2 ps and FF hold +7.0 ps; every own check passes but the placed top utilization 47.76%
-handoff_4,both,views,,,,,,,,make handoff on rebuild_7 (eco7): every view read back; top views within 0.8 ps of flat timing; lane views fail the comparison (437 arcs at SS and 551 at FF over 3 ps, largest 28.7 ps on prod_data)
+handoff_4,both,views,,,,,,,,"make handoff on rebuild_7 (eco7): every view read back; top views within 0.8 ps of flat timing; lane views fail the comparison (437 arcs at SS and 551 at FF over 3 ps, largest 28.7 ps on prod_data)"
 views_2,both,views,,,,,,,,rebuild_7's build: lane outputs read up to 28.7 ps early through a port buffer up to 35 um from its pin; OpenSTA pin slacks under CRPR 13.5 ps off their worst path; with CRPR off 295 arcs over 3 ps at SS and 314 at FF; rebuild_8's lane (port cells at the pins) in rebuild_7's top: 33 and 26; with BUFx6f outputs and input capacitance ranges: 26 and 12 (largest 4.3 ps)
 rebuild_8,both,signoff,,,,,,,,three starts of make signoff with lane port cells at their pins: ODB-0362 and RSZ-3009 at lane-cts on fixed dont_touch port cells; third start: lane SIGNOFF PASS (setup +48.3 ps) but clk_q lag at FF outside the lane window (59.0 ps) after a placement following hold repair; stopped at top-clock-pins
 rebuild_9,brc_lane,signoff,0.0559,,0.0049,0,0,3782.4,,make signoff on a clean clone of bd99beb: lane slew 324.7 ps on six pins of one 70 um net (limit 320 ps); SIGNOFF FAIL brc_lane on electrical; stopped during the top's global route
