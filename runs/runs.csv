@@ -66,3 +66,5 @@ handoff_4,both,views,,,,,,,,"make handoff on rebuild_7 (eco7): every view read b
 views_2,both,views,,,,,,,,rebuild_7's build: lane outputs read up to 28.7 ps early through a port buffer up to 35 um from its pin; OpenSTA pin slacks under CRPR 13.5 ps off their worst path; with CRPR off 295 arcs over 3 ps at SS and 314 at FF; rebuild_8's lane (port cells at the pins) in rebuild_7's top: 33 and 26; with BUFx6f outputs and input capacitance ranges: 26 and 12 (largest 4.3 ps)
 rebuild_8,both,signoff,,,,,,,,three starts of make signoff with lane port cells at their pins: ODB-0362 and RSZ-3009 at lane-cts on fixed dont_touch port cells; third start: lane SIGNOFF PASS (setup +48.3 ps) but clk_q lag at FF outside the lane window (59.0 ps) after a placement following hold repair; stopped at top-clock-pins
 rebuild_9,brc_lane,signoff,0.0559,,0.0049,0,0,3782.4,,make signoff on a clean clone of bd99beb: lane slew 324.7 ps on six pins of one 70 um net (limit 320 ps); SIGNOFF FAIL brc_lane on electrical; stopped during the top's global route
+rebuild_10,both,signoff,0.0580,,0.0021,0,0,1187,,make signoff on a clean clone of 928bd77 in 6810 s: SIGNOFF PASS at both levels and with --release; flat timing passes both modes at SS and FF (func FF hold +1.6 ps); utilization fails: top placed 47.64% (pending) and lane routed 63.19% over 63.01%
+handoff_5,both,views,,,,,,,,make handoff on rebuild_10 (eco7): top views within 0.9 ps; lane views 46 arcs over 3 ps at SS and 27 at FF (largest 4.6 ps on scan_out and ctl_frame setup); fails

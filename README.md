@@ -19,42 +19,28 @@ rebuild_7, picture written by the flow's final report).
 
 ## Status
 
-Both levels sign off in rebuild_7, `make signoff` from a clean clone of
-22ba626 carried on from its ECO rounds at 7841357 (see below):
+The last full run is rebuild_10, `make signoff SIGNOFF_RECORD=--record` on
+a clean clone of 928bd77 (113 min 30 s):
 
 - `brc_lane`: SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed.
-- `metope_brc`: SIGNOFF PASS, 29 checks passed; with `--release`,
-  30 passed.
-- Our checks on the same build: flat timing in both modes at SS and FF
-  (func SS setup +19.2 ps, func FF hold +7.0 ps), divider alignment, clock
-  skew and insertion at SS and FF, scan through all 20 chains, netlist
-  latency, the four-state run, the SLVT share and the lane's utilization
-  pass.
-- The placed top is at 47.76% utilization against 52% within 3 points
-  (53.16% routed). Three attempts have not cleared it, and it stands
-  in `signoff/pending` with its figure and cause. `make signoff` therefore
-  ends with `checks: FAIL check-utilization` and exits non-zero, as it
-  does for every pending item that fails. By the specification's
-  definition the design is not fully signed off.
-- The timing views of both blocks are now measured on the routed design,
-  and `make handoff` compares every arc with flat timing. The top's views
-  agree within 3 ps. The lane's views do not yet: 437 lane arcs at SS and
-  551 at FF are more than 3 ps optimistic, most of them on the lane
-  outputs into the top's summation (up to 22.2 ps at SS and 28.7 ps at
-  FF), and 31 inputs at SS by 3.3 to 5.6 ps (handoff_4). `make handoff`
-  therefore fails, and release 1.0.1 is not made (see below).
+- `metope_brc`: SIGNOFF PASS, 29 checks passed; with `--release`, 30 passed.
+- Our checks: flat timing in both modes at SS and FF (func SS setup
+  +53.7 ps, func FF hold +1.6 ps), divider alignment and clock tree pass.
+  `check-utilization` fails twice: the placed top at 47.64% against 52%
+  within 3 points (pending, three attempts), and the routed lane at 63.19%
+  against its 63.01% limit, new in this run (pending). `make signoff`
+  therefore exits non-zero. The design is not fully signed off.
+- `make handoff` fails its view comparison on the lane's views: 46 arcs at
+  SS and 27 at FF are more than 3 ps optimistic, the largest 4.6 ps, at
+  `scan_out` and `ctl_frame` setup (handoff_5; 437 and 551 arcs, up to
+  28.7 ps, in handoff_4). The top's views agree within 0.9 ps. Release
+  1.0.1 is not made.
+- 7342cf6 (clock pin capacitance ranges in the views, views_2) and the
+  record commits after it have not been through `make signoff`.
 - The RTL is frozen at de47ca7 (`runs/rtl_freeze.rst`).
 
-rebuild_7 ran `make signoff SIGNOFF_RECORD=--record` on a clean clone of
-22ba626. Sign-off failed the top's slew on seven pins after its three slow
-ECO rounds. We stopped the run, added two slow rounds (7841357), and ran
-those and the two fast rounds on the same build, then the sign-off command
-at both levels and our checks. The lane, the top's flow and its first
-three rounds are those of the clean run. 85004dd, also in that checkout,
-changes only the writer of the hand-off views, and the lane's views it
-writes are byte for byte those of the run. Later commits let the hold
-census trace seven rounds and change documents and records only. A
-single clean `make signoff` of the final commit has not been run.
+Records of this work: views_2, rebuild_8, rebuild_9, rebuild_10, handoff_5.
+The figures in the tables below are still rebuild_7's unless marked.
 
 | item | state |
 |---|---|
@@ -108,9 +94,9 @@ both levels, with and without the release bars. Pending at release:
 | top utilization, placed | 47.78% against 52% within 3 points (52.60% routed) | column sized for 52% after routing; two narrower columns failed slew or global route (top_place_4) |
 
 Release 1.0.1 is to give timing views that agree with the routed design
-and to mend the hand-off read-back. The read-back is mended, both blocks'
-views are measured, and the top's agree with flat timing, but the lane's
-outputs do not yet (above), so 1.0.1 is not made.
+and to mend the hand-off read-back. The read-back is mended and the top's
+views agree with flat timing, but 46 lane arcs are still up to 4.6 ps
+optimistic (handoff_5), so 1.0.1 is not made.
 
 ## Targets and results
 
@@ -185,7 +171,8 @@ checks (`make checks`: flat timing, divider alignment, clock skew and
 insertion, utilization, SLVT share, four-state run, scan shift through all
 20 chains, netlist latency). Each step's log is in `build/signoff_logs/`. It runs outside CI, and it exits non-zero while an item
 in `signoff/pending` fails, today the placed top utilization. It has taken
-1 h 44 min to 3 h 50 min on machines of this kind: 1 h 44 min at 8
+1 h 44 min to 3 h 50 min on machines of this kind: 1 h 54 min for
+rebuild_10 (928bd77), 1 h 44 min at 8
 threads for the lane and 4 for the top on a clean clone of 01f3e4f
 (rebuild_5), 2 h 4 min on 6feb634 with trial runs beside it (rebuild_6),
 and 3 h 50 min for dd2314f on another machine of the same kind.
