@@ -84,8 +84,8 @@ check                                  holds                                    
 ``scripts/check_spef_stitch.py``       one SPEF of the whole design, each lane    a SPEF cut short in mid-net (unparsed
                                        pin joining the two sides of its net       line)
 ``check_divider_alignment.tcl``        clk_s against clk_h or clk_q at every      the limit tightened to 40 ps (-62.8 and
-                                       register pair of a crossing, within        -49.6 ps at FF); -114.0 ps at SS as
-                                       100 ps at SS and FF                        found
+                                       register and clock gate pair of a          -49.6 ps at FF); -114.0 ps at SS as
+                                       crossing, within 100 ps at SS and FF       found
 ``scripts/check_clock_tree.tcl``       skew within 100 ps in each domain,         clk_q skew of 109.3 ps at SS as found;
                                        insertion within 595 ps (clk_s) and        insertion limits of 300 ps (355.3 and
                                        714 ps (clk_h, clk_q), lanes included      378.9 ps at FF)
@@ -380,9 +380,9 @@ Divider alignment
    direction, is taken from the timer, and every register of the launching
    clock in its fan-in makes a pair with it. The capture arrival less the
    launch arrival must lie within 100 ps. An enable into a clock gate is
-   captured at the gate's clock pin, which sits ahead of the registers below
-   it. Those pairs are shown on rows of their own and are not held to the
-   limit, while the flat timing still checks their setup and hold.
+   captured by the gate's latch at the gate's clock pin, which sits ahead of
+   the registers below it. Those pairs are shown on rows of their own and
+   are held to the same limit.
 
 Four-state run
    ``scripts/check_four_state.sh`` simulates the top in Icarus Verilog 13,

@@ -107,7 +107,9 @@ scan_out           out    4       clk_s    four chains
 
 The lane answers every configuration request with exactly one ``cfg_ready``
 pulse and gives none while ``cfg_sel`` is low, and a new request may be raised
-in the cycle after ``cfg_ready``. ``ctl_frame`` and ``ctl_capture`` change at
+in the cycle after ``cfg_ready``. Nothing is written while ``rst_q_n`` is low,
+so a request not yet served when ``rst_q_n`` falls is dropped with no
+``cfg_ready``. ``ctl_frame`` and ``ctl_capture`` change at
 the clk_q edge F_k that captures the first sample of frame k, and
 ``ctl_capture_busy`` falls at F_c + 1028, when the last capture word is
 written.
@@ -153,10 +155,20 @@ Every transfer crosses to clk_q through the bridge and has wait states.
 ends with PSLVERR = 1, writes nothing and reads 0 when:
 
 - the sample side is not ready (``rst_n`` asserted, or within the release
-  sequence), including a transfer that was waiting when ``rst_n`` fell;
+  sequence) when it is set up;
+- it was waiting when ``rst_n`` fell and its access had not been made when
+  the sample side's clk_q registers entered reset;
 - the address is outside the map;
 - it reads capture memory while a capture is busy;
 - it writes capture memory.
+
+The clk_q registers enter reset at the first clk_q edge after R+1, 2 to 5
+clk_s edges after the edge R at which the reset register samples ``rst_n``
+low. An access made at that edge or earlier completes, and its transfer ends
+as it would have without the reset. A register written that way is then
+cleared by the reset, while a coefficient store or staging write stands. So
+a transfer that ends with PSLVERR = 1 has written nothing, and a write that
+was made never ends with PSLVERR = 1.
 
 Where requests meet
 -------------------
@@ -169,7 +181,9 @@ clk_q cycle                                     a later cycle
 fetch and the store of the same set             the fetch returns the set before the store
 APB capture read while a capture is busy        refused with PSLVERR
 APB access while the sample side is in reset    refused with PSLVERR at once
-APB access waiting when ``rst_n`` falls         ended with PSLVERR
+APB access waiting when ``rst_n`` falls         completes if its access was made at or before
+                                                the first clk_q edge after R+1, else ends
+                                                with PSLVERR and makes no access
 ``presetn`` during a transfer                   the transfer is abandoned; the next one after
                                                 ``presetn`` completes normally; an abandoned
                                                 write may or may not take effect

@@ -42,14 +42,17 @@ module brc_apb_slave (
 
   // TRANSFER CONTROL
   // A transfer is refused at once while the sample side is not ready, and a
-  // waiting one is ended with PSLVERR when it stops being ready. A request is
-  // raised only once the acknowledge of the previous one has fallen.
+  // waiting one whose request is not yet raised is ended with PSLVERR when it
+  // stops being ready. Once raised, a request is always answered by the clk_q
+  // half, which says whether the access was made, so the transfer ends on the
+  // acknowledge alone. A request is raised only once the acknowledge of the
+  // previous one has fallen.
   wire setup   = psel & ~penable;
   wire accept  = setup & ready_sync;
   wire refuse  = setup & ~ready_sync;
-  wire abandon = busy & ~ready_sync;
+  wire abandon = busy & ~request & ~ready_sync;
   wire issue   = busy & ready_sync & ~request & ~acknowledge_sync;
-  wire finish  = busy & ready_sync & request & acknowledge_sync;
+  wire finish  = busy & request & acknowledge_sync;
 
   always @(posedge pclk) begin
     if (!presetn) begin

@@ -42,41 +42,46 @@ module brc_bridge_q (
   );
 
   // HANDSHAKE
-  // After rst_q_n the request must be seen low before one is taken, so a
-  // request left over from before the reset is dropped. While presetn holds
-  // this half clear, armed follows the request, so a left-over request still
-  // high at the end of the clear is dropped too. An access already given to
-  // the registers or a lane runs to its end, and its result is discarded.
-  wire clear = ~presetn_sync;
-  wire start = request_sync & armed & ~clear & ~access_valid & ~access_busy;
+  // Every request that the pclk side raises is answered, and the answer says
+  // whether the access was made. An access starts only on a request that has
+  // been seen low since the last one and since rst_q_n, so a request left
+  // over from before or during a reset is answered with an error and never
+  // made. When rst_q_n falls, a waiting access ends in the first clk_q cycle
+  // of the reset: as made if its completion is seen in that cycle, and with
+  // an error otherwise, since no register or memory takes a write in reset.
+  // While presetn holds this half clear, armed follows the request, so a
+  // left-over request still high at the end of the clear is dropped, and an
+  // access already given to the registers or a lane runs to its end with its
+  // result discarded.
+  wire clear  = ~presetn_sync;
+  wire start  = request_sync & armed & rst_q_n & ~clear & ~access_valid & ~access_busy;
+  wire refuse = request_sync & (~armed | ~rst_q_n) & ~waiting & ~acknowledge & ~clear;
+  wire finish = waiting & (access_done | ~rst_q_n);
+  wire made   = waiting & access_done;
 
   always @(posedge clk_q) begin
-    if (!rst_q_n) begin
-      armed        <= 1'b0;
-      waiting      <= 1'b0;
-      acknowledge  <= 1'b0;
+    if (!rst_q_n)
       access_valid <= 1'b0;
-    end else begin
+    else
       access_valid <= start;
-      if (clear)
-        armed <= ~request_sync;
-      else if (start)
-        armed <= 1'b0;
-      else if (!request_sync)
-        armed <= 1'b1;
-      if (clear)
-        waiting <= 1'b0;
-      else if (start)
-        waiting <= 1'b1;
-      else if (access_done)
-        waiting <= 1'b0;
-      if (clear)
-        acknowledge <= 1'b0;
-      else if (waiting & access_done)
-        acknowledge <= 1'b1;
-      else if (!request_sync)
-        acknowledge <= 1'b0;
-    end
+    if (clear)
+      armed <= ~request_sync;
+    else if (start | !rst_q_n)
+      armed <= 1'b0;
+    else if (!request_sync)
+      armed <= 1'b1;
+    if (clear)
+      waiting <= 1'b0;
+    else if (start)
+      waiting <= 1'b1;
+    else if (finish)
+      waiting <= 1'b0;
+    if (clear)
+      acknowledge <= 1'b0;
+    else if (finish | refuse)
+      acknowledge <= 1'b1;
+    else if (!request_sync)
+      acknowledge <= 1'b0;
   end
 
   // ACCESS CAPTURE
@@ -96,14 +101,14 @@ module brc_bridge_q (
   // RESPONSE HOLD
   brc_clock_gate u_gate_response (
     .clk         (clk_q),
-    .enable      (waiting & access_done),
+    .enable      (finish | refuse),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always @(posedge response_clk) begin
-    response_rdata <= access_rdata;
-    response_error <= access_error;
+    response_rdata <= made ? access_rdata : 32'd0;
+    response_error <= ~made | access_error;
   end
 
 endmodule

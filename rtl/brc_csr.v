@@ -81,7 +81,9 @@ module brc_csr (
                          | ({32{lane_ready[3]}} & cfg_rdata[127:96]);
 
   // COMPLETION
-  wire register_done = access_valid & ~forward;
+  // A register access in a cycle with rst_q_n low is not made, since the
+  // registers take their reset, and is not reported done.
+  wire register_done = access_valid & ~forward & rst_q_n;
   wire lane_done     = |lane_ready;
 
   assign access_busy  = |cfg_sel;

@@ -23,6 +23,7 @@ module brc_lane_config #(
     // REQUEST DECODE
     // A fetch takes the coefficient memory in the cycle of ctl_switch and a capture write
     // takes the capture memory, so a request for the same memory waits for a free cycle.
+    // Nothing is written while rst_q_n is low.
     reg read_pending;
 
     wire       waiting = cfg_sel & ~cfg_ready & ~read_pending;
@@ -45,7 +46,7 @@ module brc_lane_config #(
 
             brc_clock_gate u_gate_stage (
                 .clk         (clk_q),
-                .enable      (coef_access & cfg_write & (word == w)),
+                .enable      (rst_q_n & coef_access & cfg_write & (word == w)),
                 .test_enable (scan_en),
                 .gated_clk   (stage_clk)
             );

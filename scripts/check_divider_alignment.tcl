@@ -35,10 +35,9 @@ foreach clock {clk_s clk_h clk_q} {
 # REGISTER PAIRS
 # Every endpoint of a crossing is taken from the timer, and every register of
 # the other clock in its fan-in makes a pair with it, so pairs that no worst
-# path shows are measured too. An enable into a clock gate is captured at the
-# gate's own clock pin, ahead of the registers below it. Those pairs are
-# listed on rows of their own and not held to the limit, which is set for
-# registers. The flat timing still checks the enable's setup and hold.
+# path shows are measured too. An enable into a clock gate is captured by the
+# gate's latch at the gate's own clock pin, ahead of the registers below it.
+# Those pairs are listed on rows of their own and held to the same limit.
 puts $report [format "%-6s %-6s %-9s %9s %7s %12s  %s" launch capture kind endpoints pairs worst_ps pair]
 set total 0
 foreach {launch capture} {clk_s clk_h clk_h clk_s clk_s clk_q clk_q clk_s} {
@@ -92,9 +91,11 @@ foreach {launch capture} {clk_s clk_h clk_h clk_s clk_s clk_q clk_q clk_s} {
                           [dict get $worst_pair $kind]]
     }
     incr total [dict get $pairs register]
-    if {abs([dict get $worst register]) > $limit} {
-        lappend failures [format "%s to %s: capture minus launch arrival %+.1f ps, over %s ps (%s)" \
-                              $launch $capture [dict get $worst register] $limit [dict get $worst_pair register]]
+    foreach kind {register gate} {
+        if {abs([dict get $worst $kind]) > $limit} {
+            lappend failures [format "%s to %s %s: capture minus launch arrival %+.1f ps, over %s ps (%s)" \
+                                  $launch $capture $kind [dict get $worst $kind] $limit [dict get $worst_pair $kind]]
+        }
     }
 }
 if {!$total} {
