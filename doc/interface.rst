@@ -157,15 +157,15 @@ ends with PSLVERR = 1, writes nothing and reads 0 when:
 - the sample side is not ready (``rst_n`` asserted, or within the release
   sequence) when it is set up;
 - it was waiting when ``rst_n`` fell and its access had not been made when
-  the sample side's clk_q registers entered reset;
+  ``rst_q_n`` fell;
 - the address is outside the map;
 - it reads capture memory while a capture is busy;
 - it writes capture memory.
 
-The clk_q registers enter reset at the first clk_q edge after R+1, 2 to 5
-clk_s edges after the edge R at which the reset register samples ``rst_n``
-low. An access made at that edge or earlier completes, and its transfer ends
-as it would have without the reset. A register written that way is then
+``rst_q_n`` falls at a clk_q edge 2 to 5 clk_s edges after the edge at which
+the reset register samples ``rst_n`` low. An access made at that clk_q edge
+or earlier completes, and its transfer ends as it would have without the
+reset. A register written that way is then
 cleared by the reset, while a coefficient store or staging write stands. So
 a transfer that ends with PSLVERR = 1 has written nothing, and a write that
 was made never ends with PSLVERR = 1.
@@ -181,8 +181,8 @@ clk_q cycle                                     a later cycle
 fetch and the store of the same set             the fetch returns the set before the store
 APB capture read while a capture is busy        refused with PSLVERR
 APB access while the sample side is in reset    refused with PSLVERR at once
-APB access waiting when ``rst_n`` falls         completes if its access was made at or before
-                                                the first clk_q edge after R+1, else ends
+APB access waiting when ``rst_n`` falls         completes if its access was made by the clk_q
+                                                edge at which ``rst_q_n`` falls, else ends
                                                 with PSLVERR and makes no access
 ``presetn`` during a transfer                   the transfer is abandoned; the next one after
                                                 ``presetn`` completes normally; an abandoned
