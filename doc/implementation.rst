@@ -774,6 +774,41 @@ to one clk_q period (3555.56 ps) with clock latency left out, and has no
 hold check. ``presetn`` enters a clk_q synchronizer straight from its pin
 and gets one pclk period, because its 4 ns input budget is spent outside.
 
+APB wait states
+~~~~~~~~~~~~~~~
+
+We count the worst transfer at the rated clocks (pclk 10 ns, clk_q
+3.556 ns) with one synchronizer resolving one clock late. A transfer set up
+in the pclk cycle before edge P1 is accepted at P1. Its request rises at
+P2, or at P3 when the previous transfer's acknowledge is still seen high.
+The stages are:
+
+=====================================================  ===========  ============
+stage                                                  clk_q        pclk
+=====================================================  ===========  ============
+request rises, latest                                               P3
+request synchronizer, two stages and one late          3
+``access_valid``, ``cfg_sel``, lane read, read data,   5
+acknowledge
+fetch collision in the lane                            1
+acknowledge rises, latest P3 + 32.0 ns                 9
+acknowledge synchronizer, two stages                                P8
+``pready`` rises                                                    P9
+=====================================================  ===========  ============
+
+``pready`` is low in the cycles that start at P1 to P8, which gives 8 wait
+states. A transfer refused at its setup phase has ``pready`` in the first
+access cycle and none.
+
+The ready level crosses into pclk through two stages, so the APB side sees
+a change after two pclk edges, or three with a late resolution. A transfer
+that is waiting when the level falls and has not raised its request ends at
+the next edge with PSLVERR. One that has raised it, at the second or third
+edge at the latest, is answered by the clk_q half. At worst this is a full
+access whose request came through its synchronizer a cycle late and just
+after ``rst_q_n`` released, and it ends with the master's sampling of
+``pready`` at the ninth pclk edge after the fall.
+
 Top clock tree
 --------------
 

@@ -95,7 +95,9 @@ ctl_switch         in     1       clk_q    one clk_q cycle: fetch set ctl_set
 ctl_set            in     6       clk_q    set index for the fetch
 ctl_capture        in     1       clk_q    high for the 256 clk_q cycles of the captured frame
 ctl_capture_busy   out    1       clk_q    capture writes in progress
-ctl_ovr            out    1       clk_q    an over-range sample in the last clk_q cycle
+ctl_ovr            out    1       clk_q    high in the clk_q cycle that starts at clk_q
+                                           edge Q when a sample captured at one of the
+                                           clk_s edges Q-4 to Q-1 had smp_ovr set
 test_mode          in     1       -        disables the SRAMs
 scan_en            in     1       clk_s    scan shift enable
 scan_in            in     4       clk_s    four chains
@@ -107,9 +109,15 @@ scan_out           out    4       clk_s    four chains
 
 The lane answers every configuration request with exactly one ``cfg_ready``
 pulse and gives none while ``cfg_sel`` is low, and a new request may be raised
-in the cycle after ``cfg_ready``. Nothing is written while ``rst_q_n`` is low,
-so a request not yet served when ``rst_q_n`` falls is dropped with no
-``cfg_ready``. ``ctl_frame`` and ``ctl_capture`` change at
+in the cycle after ``cfg_ready``. A request is served at the end of the first
+clk_q cycle in which ``cfg_sel`` is high and ``ctl_switch`` is low, and
+``cfg_ready`` follows one cycle later for a write and two for a read. A store
+served before the ``ctl_switch`` cycle is seen by the fetch. A capture-memory
+read waits until ``ctl_capture_busy`` is low. Nothing is written while
+``rst_q_n`` is low, so a request not yet served when ``rst_q_n`` falls is
+dropped with no ``cfg_ready``. ``rst_s_n``, ``rst_h_n`` and ``rst_q_n`` are
+asserted together and released as in the top's release sequence. A reset of
+one lane domain alone is not supported. ``ctl_frame`` and ``ctl_capture`` change at
 the clk_q edge F_k that captures the first sample of frame k, and
 ``ctl_capture_busy`` falls at F_c + 1028, when the last capture word is
 written.
@@ -140,7 +148,8 @@ address            name      acc  contents
 0x000C             ACTIVE    RO   sets applied at the last frame start, as SWITCH
 0x0010             CAPTURE   WO   write 1 to bit 0 to arm a capture; reads 0
 0x0014             FRAME     RO   frames started since reset, 32 bits, wrapping
-0x0018             OVR       W1C  [3:0] sticky over-range flag per band
+0x0018             OVR       W1C  [3:0] sticky over-range flag per band, set 5 to 8 clk_s
+                                  edges after the edge that captures the sample
 0x4000 + 0x1000b   LANE b    RW   lane b configuration space, word address
   + 4 cfg_addr                    cfg_addr (see above)
 =================  ========  ===  ===========================================================
@@ -151,7 +160,11 @@ APB transfers
 -------------
 
 Every transfer crosses to clk_q through the bridge and has wait states.
-``pready`` is high for one pclk cycle at the end, with ``pslverr``. A transfer
+``pready`` is high for one pclk cycle at the end, with ``pslverr``. At the
+rated clocks a transfer has at most 8 wait states, and one refused in reset
+has none. The APB side sees a change of the ready level up to 3 pclk cycles
+after it. A transfer set up later is answered by the new level, and one that
+is waiting when the level falls ends within 9 pclk cycles. A transfer
 ends with PSLVERR = 1, writes nothing and reads 0 when:
 
 - the sample side is not ready (``rst_n`` asserted, or within the release
@@ -187,9 +200,12 @@ APB access waiting when ``rst_n`` falls         completes if its access was made
 ``presetn`` during a transfer                   the transfer is abandoned; the next one after
                                                 ``presetn`` completes normally; an abandoned
                                                 write may or may not take effect
-SWITCH write before the fetch window            applies at the next frame start
+SWITCH write before the fetch window            applies at the next frame start, at F_1 for
+                                                a write that takes effect before F_0
 SWITCH write at or after the fetch window       applies one frame later
 two SWITCH writes before one window             the later selection applies
 write to the SRAM word of the active set        no change in use until that set is fetched
 CAPTURE write while a capture is busy           ignored
+OVR clear and a new over-range sample of that   the bit stays set
+band in one clk_q cycle
 ==============================================  ============================================

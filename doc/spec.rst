@@ -198,7 +198,9 @@ enough). The one short divided cycle that the phase load can make falls while
 the domain resets are asserted and no SRAM is enabled.
 
 During reset and until the edges above, ``trig_data`` and ``acq_data`` are
-zero. ``trig_phase`` and ``acq_phase`` are 0 while ``rst_h_n`` and
+zero. ``trig_data`` and ``trig_phase`` are 0 from the fifth clk_s edge after
+the edge at which the reset register samples ``rst_n`` low, and ``acq_data``
+and ``acq_phase`` from the ninth. ``trig_phase`` and ``acq_phase`` are 0 while ``rst_h_n`` and
 ``rst_q_n`` are asserted. From R+32 on they change at every edge of their
 own clock, so ``trig_phase`` is 1 after R+34+4m and ``acq_phase`` after
 R+36+8m, for every m of 0 or more. On the words this means:
@@ -234,7 +236,9 @@ After ``rst_n``, the set selections return to 0, the active coefficient
 registers are cleared, and set 0 is fetched before frame 0. SRAM contents are
 kept. The SRAMs are not initialized, so a set that was never written holds
 unknown coefficients, and the output words computed from it (set 0 after
-power-up, until it is written and fetched again) are unknown as well.
+power-up, until it is written and fetched again) are unknown as well. The
+staging register has no reset, so ``rst_n`` and ``presetn`` leave it as it
+was.
 ``presetn`` alone clears the APB slave and both halves of the bridge.
 It leaves the sample side, the status registers and the SRAMs alone.
 
@@ -305,6 +309,8 @@ frame. Two flags track a request:
 
 A request whose SWITCH write takes effect before the window of frame k applies
 at F_(k+1); one that takes effect at or after the window applies at F_(k+2).
+A SWITCH write that takes effect before F_0 applies at F_1, and the initial
+fetch leaves pending clear.
 A later write before the window replaces the selection of an earlier one. The
 pending bit in STATUS is ``requested`` OR ``fetched``. ACTIVE shows the
 selection applied at the last frame start.
@@ -337,7 +343,7 @@ samples of the next frame that starts after the write takes effect, in all
 four lanes together. Lane SRAM word i/4 holds sample i of the frame in bits
 16(i mod 4) + 15 to 16(i mod 4), as ``{3'b000, ovr, data[11:0]}``. STATUS
 shows the capture busy from the arming write until the last word is written,
-and done once it has completed. Busy clears and done is set at F_c + 1032,
+and done once it has completed. The arming write clears done. Busy clears and done is set at F_c + 1032,
 where F_c is the start of the captured frame, one clk_q cycle after the last
 word is written at F_c + 1028. A write to CAPTURE while busy is ignored. An
 APB read of capture memory while busy is refused with PSLVERR.
