@@ -87,6 +87,29 @@ files = [
 ]
 plusargs = ["+test=config", "+test=products", "+test=capture"]
 
+# A staging write presented only in reset
+[[extra_bench]]
+top = "brc_lane_reset_tb"
+files = [
+  "rtl/brc_lane.v",
+  "rtl/brc_lane_branch.v",
+  "rtl/brc_lane_capture.v",
+  "rtl/brc_lane_coef.v",
+  "rtl/brc_lane_config.v",
+  "rtl/brc_lane_csa_tree.v",
+  "rtl/brc_lane_horner.v",
+  "rtl/brc_lane_input.v",
+  "rtl/brc_lane_pack.v",
+  "rtl/brc_lane_partial.v",
+  "rtl/brc_lane_phase.v",
+  "rtl/brc_lane_weight.v",
+  "rtl/brc_coef_ram.v",
+  "rtl/brc_capture_ram.v",
+  "rtl/brc_clock_gate.v",
+  "tb/brc_lane_reset_tb.sv",
+]
+plusargs = ["+test=staging_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -33,6 +33,41 @@ sdc = ["constraints/metope_brc_func.sdc"]
 name = "shift"
 sdc = ["constraints/metope_brc_shift.sdc"]
 
+# rst_n pulses swept across coefficient writes
+[[extra_bench]]
+top = "brc_reset_tb"
+files = [
+  "rtl/brc_acq_pack.v",
+  "rtl/brc_apb_slave.v",
+  "rtl/brc_bridge_q.v",
+  "rtl/brc_capture_ram.v",
+  "rtl/brc_clock_gate.v",
+  "rtl/brc_clock_gen.v",
+  "rtl/brc_clock_mux.v",
+  "rtl/brc_coef_ram.v",
+  "rtl/brc_csr.v",
+  "rtl/brc_frame_ctrl.v",
+  "rtl/brc_lane.v",
+  "rtl/brc_lane_branch.v",
+  "rtl/brc_lane_capture.v",
+  "rtl/brc_lane_coef.v",
+  "rtl/brc_lane_config.v",
+  "rtl/brc_lane_csa_tree.v",
+  "rtl/brc_lane_horner.v",
+  "rtl/brc_lane_input.v",
+  "rtl/brc_lane_pack.v",
+  "rtl/brc_lane_partial.v",
+  "rtl/brc_lane_phase.v",
+  "rtl/brc_lane_weight.v",
+  "rtl/brc_reset_gen.v",
+  "rtl/brc_sum.v",
+  "rtl/brc_sync.v",
+  "rtl/brc_trig_pack.v",
+  "rtl/metope_brc.v",
+  "tb/brc_reset_tb.sv",
+]
+plusargs = ["+test=store_reset", "+test=staging_reset"]
+
 # Scan ports carry no data in func but stay timed; every port is timed in shift.
 [[timing.port]]
 name = ["scan_*"]
