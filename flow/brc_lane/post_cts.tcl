@@ -14,5 +14,6 @@ set ::clock_tree_built 1
 source $::env(LANE_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/lane_link_delay.tcl
 detailed_placement
 global_connect

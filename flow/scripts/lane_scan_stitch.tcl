@@ -168,29 +168,9 @@ proc port_buffer {block buffer name port_net} {
     return $inst
 }
 
-# LINKS INTO CLK_Q
-# A link from a clk_s flop into a clk_q flop's SI gets two RVT buffers. These
-# links are short, and their hold at FF (32.1 ps in rebuild_11's routed
-# lane, against 56.4 ps for the first D input) set the largest clk_q lag that
-# the top may bring to the lane's pins, 70.2 ps, which the top's routed tree
-# passed by 7.2 ps at lane 0.
-set link_master [$db findMaster BUFx2_ASAP7_75t_R]
-
-proc link_delay {block master name source flop} {
-    lassign [$flop getLocation] x y
-    for {set stage 0} {$stage < 2} {incr stage} {
-        set delay [odb::dbInst_create $block $master $name$stage]
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        [$delay findITerm A] connect $source
-        set source [odb::dbNet_create $block $name${stage}_net]
-        [$delay findITerm Y] connect $source
-    }
-    return $source
-}
-
 set length 0.0
 set links 0
+set ::scan_links_into_clk_q {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set path [lindex $chains $chain]
 
@@ -202,7 +182,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     foreach flop $path {
         if {$previous ne $input_buffer && [clock_port $previous] eq "clk_s" && [clock_port $flop] eq "clk_q"} {
-            set source [link_delay $block $link_master scan_link${chain}_delay $source $flop]
+            lappend ::scan_links_into_clk_q $flop
             incr links
         }
         set shift_in [$flop findITerm SI]
@@ -233,7 +213,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     puts [format "lane_scan_stitch: chain %d, %d flops (%s)" $chain [llength $path] $counts]
 }
-puts [format "lane_scan_stitch: %.0f um of chain links, %d from clk_s into clk_q with delay buffers" $length $links]
+puts [format "lane_scan_stitch: %.0f um of chain links, %d from clk_s into clk_q" $length $links]
 if {$links != $chain_count} {
     error "lane_scan_stitch: $links links from clk_s into clk_q, expected one in each of $chain_count chains"
 }
