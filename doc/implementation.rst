@@ -449,6 +449,14 @@ position alone needed 2,934 hold buffers, and chains that follow the leaves
   clock in this order. Hold from clk_q and clk_h registers is cut in shift
   only into the D inputs of the clk_s flops and the enables of the clk_s
   clock gates, which shift never samples, so every scan input stays timed.
+- The one link of each chain from a clk_s flop into a clk_q flop gets
+  three RVT BUFx2 in front of the clk_q flop's SI, after the tree's hold
+  repair (``flow/scripts/lane_link_delay.tcl``). These links are short, and
+  without the buffers their routed hold at FF was 27 to 49 ps, below the
+  56 ps of the first D input, so they set the upper end of the clk_q window
+  (65.4 to 70.2 ps in rebuild_11 and rebuild_12, 84.3 ps in rebuild_13).
+  Put in before the repair, the buffers only replace hold buffers that the
+  repair would have added.
 - A buffer at each ``scan_in`` pin drives the chain, and one at each
   ``scan_out`` pin takes the place of the tie cell that synthesis left.
 - SDFH has only QN, so each flop inverts. A chain of N flops shows at
