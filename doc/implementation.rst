@@ -386,36 +386,35 @@ the routed lane in one session for each mode at SS and FF:
 - Each bound comes 5 ps inward, because hold inside a block reads 4 to 6 ps
   worse in the flat timing of the whole design than in the block alone.
 
-The window of the lane of rebuild_4, in ps (the relay lane of rebuild_3
-had 22.9 to 59.5 ps for clk_q at FF, run lane_window_1):
+The window of the lane of rebuild_13, in ps:
 
 =====  ======  ===========  =======  ===================  ==========================
 mode   corner  lag          nominal  window               bounds set by
 =====  ======  ===========  =======  ===================  ==========================
-func   SS      clk_h        +81.4    -490.5 to +165.2     setup and hold clk_s->clk_h
-func   SS      clk_q        +81.5    -9.8 to +160.2       hold clk_q->clk_s, clk_s->clk_q
-func   SS      clk_h-clk_q  -0.0     -1439.2 to +130.0    setup and hold clk_q->clk_h
-func   FF      clk_h        +43.2    -645.7 to +84.8      setup and hold clk_s->clk_h
-func   FF      clk_q        +43.2    +11.1 to +70.4       hold clk_q->clk_s, clk_s->clk_q
-func   FF      clk_h-clk_q  -0.0     -1562.9 to +67.9     setup and hold clk_q->clk_h
-shift  SS      clk_h        -8.6     -9355.0 to +165.2    setup and hold clk_s->clk_h
-shift  SS      clk_q        -8.5     -9165.5 to +160.2    setup and hold clk_s->clk_q
-shift  SS      clk_h-clk_q  -0.0     -9414.8 to +130.0    setup and hold clk_q->clk_h
-shift  FF      clk_h        -6.8     -9510.2 to +84.8     setup and hold clk_s->clk_h
-shift  FF      clk_q        -6.8     -9383.1 to +70.4     setup and hold clk_s->clk_q
-shift  FF      clk_h-clk_q  -0.0     -9538.4 to +67.9     setup and hold clk_q->clk_h
+func   SS      clk_h        +81.3    -528.9 to +164.0     setup and hold clk_s->clk_h
+func   SS      clk_q        +81.2    -19.7 to +216.7      hold clk_q->clk_s, clk_s->clk_q
+func   SS      clk_h-clk_q  +0.0     -1429.6 to +127.5    setup and hold clk_q->clk_h
+func   FF      clk_h        +43.0    -662.0 to +84.5      setup and hold clk_s->clk_h
+func   FF      clk_q        +43.0    +8.6 to +84.3        hold clk_q->clk_s, clk_s->clk_q
+func   FF      clk_h-clk_q  -0.0     -1555.1 to +70.1     setup and hold clk_q->clk_h
+shift  SS      clk_h        -8.7     -9393.3 to +164.0    setup and hold clk_s->clk_h
+shift  SS      clk_q        -8.8     -9146.9 to +216.7    setup and hold clk_s->clk_q
+shift  SS      clk_h-clk_q  +0.0     -9405.2 to +127.5    setup and hold clk_q->clk_h
+shift  FF      clk_h        -7.0     -9526.5 to +84.5     setup and hold clk_s->clk_h
+shift  FF      clk_q        -7.0     -9397.2 to +84.3     setup and hold clk_s->clk_q
+shift  FF      clk_h-clk_q  -0.0     -9530.6 to +70.1     setup and hold clk_q->clk_h
 =====  ======  ===========  =======  ===================  ==========================
 
 No register path runs from clk_h into clk_s or clk_q. In shift the hold from
 clk_q into clk_s is cut (see Lane scan chains), so the low bounds there come
 from setup at the 10 ns shift period, and only the high bounds matter. The
-narrowest window is clk_q's in functional mode at FF, 59.3 ps wide, between
-the hold from clk_q into clk_s (+37.1 ps, at ``u_coef.weight[18]``) and the
-hold from clk_s into clk_q (+32.2 ps, at the chain link into
-``u_config.shadow[35]``). The flow repairs both with extra margin for that
-reason (see above). The top's own derates widen every lag into a range,
-and on the routed tops of top_eco_5 and top_route_3 the range of that lag
-at FF is 28 to 36 ps wide once the shared clock path is taken back. The
+narrowest window is clk_q's in functional mode at FF, 75.7 ps wide, between
+the hold from clk_q into clk_s (+39.5 ps, at ``u_coef.mu_second[9]``) and
+the hold from clk_s into clk_q (+46.2 ps, at ``u_capture.capture_word[33]``).
+The flow repairs both with extra margin for that reason (see above), and the
+chain links into clk_q carry their own buffers (see Lane scan chains). The
+top's own derates widen every lag into a range, which at FF is 28 ps wide on
+the routed top of rebuild_13 once the shared clock path is taken back. The
 window moves every register of a clock by the same amount, and the slew
 that the top brings to a pin is not in it. Paths through the SRAMs rest on
 their typical-only views, so the bounds that they set are estimates.
