@@ -85,7 +85,8 @@ check                                  holds                                    
                                        pin joining the two sides of its net       line)
 ``check_divider_alignment.tcl``        clk_s against clk_h or clk_q at every      the limit tightened to 40 ps (-62.8 and
                                        register and clock gate pair of a          -49.6 ps at FF); -114.0 ps at SS as
-                                       crossing, within 100 ps at SS and FF       found
+                                       crossing, within 100 ps at SS and FF       found; a clock gate at -145.6 ps at SS
+                                                                                  (rebuild_13)
 ``scripts/check_clock_tree.tcl``       skew within 100 ps in each domain,         clk_q skew of 109.3 ps at SS as found;
                                        insertion within 595 ps (clk_s) and        insertion limits of 300 ps (355.3 and
                                        714 ps (clk_h, clk_q), lanes included      378.9 ps at FF)

@@ -17,43 +17,49 @@ estimate.
 Status
 ------
 
-Both levels sign off in rebuild_7 (SIGNOFF PASS, 28 checks on the lane and
-29 on the top). The top handed over is variant ``eco7`` of that run, and
-the views are those of handoff_4. The whole-design checks on rebuild_7's
-build give:
+Both levels sign off in rebuild_13 (SIGNOFF PASS, 28 checks on the lane and
+29 on the top, and 29 and 30 with the release bars). The top handed over is
+variant ``eco7`` of that run. The whole-design checks on rebuild_13's build
+give:
 
 =====================  ==============================================  =======
 check                  result                                          verdict
 =====================  ==============================================  =======
-flat timing, func SS   setup +19.2 ps, hold +26.3 ps                   pass
-flat timing, func FF   setup +249.6 ps, hold +7.0 ps                   pass
-flat timing, shift SS  hold +12.0 ps                                   pass
-flat timing, shift FF  hold +5.9 ps                                    pass
-divider alignment      within 100 ps at SS and FF                      pass
+flat timing, func SS   setup +11.9 ps, hold +28.7 ps                   pass
+flat timing, func FF   setup +260.8 ps, hold +1.4 ps                   pass
+flat timing, shift SS  hold +26.5 ps                                   pass
+flat timing, shift FF  hold +7.8 ps                                    pass
+divider alignment, SS  registers -85.9 to +100.8 ps, clock gates       fail
+                       -145.6 ps, against 100 ps
+divider alignment, FF  registers -59.3 to +61.1 ps, clock gates        pass
+                       -65.8 ps
 clock skew, insertion  within the limits at SS and FF (see "Clock      pass
                        pins")
-utilization, lane      routed 63.01% (limit 63.01%)                    pass
-utilization, top       placed 47.76% (52% within 3 points)             fail
+utilization, lane      placed 57.86%, routed 62.98% (limit 63.01%)     pass
+utilization, top       placed 49.52% (52% within 3 points)             pass
 =====================  ==============================================  =======
 
-The top's placed utilization is the one rule left open, so the design does
-not yet pass as a whole. Flat timing counts the port budgets from the
-reference registers that sign-off picks. Every figure is from rebuild_7's
-own run of the checks, in which the SLVT share, four-state, scan shift and
-netlist latency checks pass as well.
+The divider alignment at SS is the one rule left open, so the design does
+not yet pass as a whole. The tap clock gate of each lane samples the top's
+``ctl_frame`` at its clock pin, which is 145.6 ps earlier than the clk_q
+register that launches it, and one clk_s to clk_q register pair in lane 1
+lies 0.8 ps over. Flat timing counts the port budgets from the reference
+registers that sign-off picks. Every figure is from rebuild_13's own run of
+the checks, in which the SLVT share, four-state, scan shift and netlist
+latency checks pass as well.
 
 The top's Liberty views agree with flat timing of the routed design within
-3 ps on every functional arc at SS and FF (largest 0.8 ps). The lane's do
-not yet: 437 lane arcs at SS and 551 at FF are more than 3 ps optimistic,
-most on ``prod_data`` into the top (up to 28.7 ps), so ``make handoff``
-fails and these views are not a release (handoff_4). They serve the top's
-sign-off, not the chip.
+3 ps on every functional arc at SS and FF (largest 1.1 ps). The lane's do
+not yet: 25 lane arcs at SS and 20 at FF are 3 to 4.3 ps optimistic, the
+largest at ``scan_out[3]`` setup, so ``make handoff`` fails and these views
+are not a release (rebuild_13). They serve the top's sign-off, not the
+chip.
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views from the final databases of both levels
-(the lane's ``base`` and the top's last ECO round, ``eco5``) into
+(the lane's ``base`` and the top's last ECO round, ``eco7``) into
 ``build/handoff/``, reads each one back in the tool that will
 use it, and fails on a missing input, an error or an unexpected warning.
 Nothing replaces the last hand-off until every file has been read back.
@@ -157,19 +163,19 @@ dividers:
 =======  ===========  ===========  ===========  ======
 clock    period       SS (ps)      FF (ps)      limit
 =======  ===========  ===========  ===========  ======
-clk_s    888.89 ps    533.4        363.8        595
-clk_h    1777.78 ps   514.7        314.9        714
-clk_q    3555.56 ps   579.7        383.8        714
+clk_s    888.89 ps    521.2        348.0        595
+clk_h    1777.78 ps   513.9        314.3        714
+clk_q    3555.56 ps   584.2        388.8        714
 =======  ===========  ===========  ===========  ======
 
-These are from rebuild_7's clock tree check. pclk's insertion is not
+These are from rebuild_13's clock tree check. pclk's insertion is not
 measured by our checks. The Liberty views give both clock pins the
 minimum and maximum clock tree path that write_timing_model finds in flat
 timing. clk_s's minimum is the divider flops, which take clk_s ahead of
 the tree.
 
-Every clock's skew is within its 100 ps limit in rebuild_7: clk_s 65.3,
-clk_h 74.9 and clk_q 89.2 ps at SS, and 72.6, 44.1 and 85.0 ps at FF. The
+Every clock's skew is within its 100 ps limit in rebuild_13: clk_s 56.3,
+clk_h 72.6 and clk_q 87.9 ps at SS, and 63.7, 42.2 and 92.1 ps at FF. The
 SRAM clock pins are counted among the clk_q sinks.
 
 Lane clock-pin window
@@ -227,7 +233,7 @@ chains     block                    flops         functional clock            in
 Every scan flop has only an inverting output, so a chain of N flops shows
 at ``scan_out`` the bit shifted in N cycles earlier, inverted when N is
 odd. The lengths were found by shifting all 20 chains of the routed
-netlists of rebuild_7 (4 x 2,810 lane flops and 708 top flops). Each lane
+netlists of rebuild_13 (4 x 2,810 lane flops and 708 top flops). Each lane
 chain covers one band of its lane and ends near the lane's east edge. Each
 top chain climbs the west half of the column and returns down the east
 half to the south pins. No top chain
@@ -304,10 +310,10 @@ estimates, because the SRAMs have typical-only views.
 ============================  ========  ==============  =======================
 figure                        limit     measured        run
 ============================  ========  ==============  =======================
-static IR drop, lane          1%        0.44%           rebuild_7
-static IR drop, top           2%        1.98%           rebuild_7
-power, one lane               none      15.6 mW         rebuild_7
-power, block                  none      64.5 mW         rebuild_7
+static IR drop, lane          1%        0.46%           rebuild_13
+static IR drop, top           2%        1.98%           rebuild_13
+power, one lane               none      15.6 mW         rebuild_13
+power, block                  none      64.5 mW         rebuild_13
 ============================  ========  ==============  =======================
 
 Four copies therefore take about 258 mW.
@@ -328,7 +334,7 @@ port           sample         RTL    netlist   bound
 =============  =============  =====  ========  =====================================
 
 The RTL figures are from the bench run ``latency`` (bench_2) and the
-netlist figures from the routed netlists of rebuild_7, each after three
+netlist figures from the routed netlists of rebuild_13, each after three
 resets and a coefficient switch. The later samples of a word come one to
 three cycles sooner, as the specification gives in section "Pipeline and
 latency".

@@ -68,3 +68,7 @@ rebuild_8,both,signoff,,,,,,,,three starts of make signoff with lane port cells 
 rebuild_9,brc_lane,signoff,0.0559,,0.0049,0,0,3782.4,,make signoff on a clean clone of bd99beb: lane slew 324.7 ps on six pins of one 70 um net (limit 320 ps); SIGNOFF FAIL brc_lane on electrical; stopped during the top's global route
 rebuild_10,both,signoff,0.0580,,0.0021,0,0,1187,,make signoff on a clean clone of 928bd77 in 6810 s: SIGNOFF PASS at both levels and with --release; flat timing passes both modes at SS and FF (func FF hold +1.6 ps); utilization fails: top placed 47.64% (pending) and lane routed 63.19% over 63.01%
 handoff_5,both,views,,,,,,,,make handoff on rebuild_10 (eco7): top views within 0.9 ps; lane views 46 arcs over 3 ps at SS and 27 at FF (largest 4.6 ps on scan_out and ctl_frame setup); fails
+reset_writes_1,both,rtl,,,,,,,,"RTL change at 045912a: a transfer waiting across rst_n ends with PSLVERR only when nothing was written; reset benches fail on the old RTL at 23, 31 and 21 points and pass on the new; divider alignment check holds clock-gate rows to the limit"
+rebuild_11,both,signoff,0.0157,,0.0031,,0,3790.9,,"make signoff on a clean clone of 045912a: lane SIGNOFF PASS; stopped at top-clock-pins, lane 0 clk_q lag 77.4 ps at FF against a 70.2 ps window (detoured top clock net, chain links into clk_q with 32.1 ps hold)"
+rebuild_12,brc_lane,signoff,,,,,,,,"make signoff on a clean clone of ba19e09: link buffers before the hold repair were absorbed, lane clk_q window 65.4 ps at FF; stopped by hand"
+rebuild_13,both,signoff,0.0124,,0.0015,0,0,1232.8,,"make signoff on a clean clone of 6840b88 in 9143 s: SIGNOFF PASS at both levels and with --release; flat timing passes both modes; utilization passes at both levels; divider alignment fails at SS (gate -145.6 ps, register +100.8 ps, pending); handoff lane views 25/20 arcs over 3 ps (largest 4.3 ps)"

@@ -11,69 +11,72 @@ acquisition port (clk_q, sixteen samples a word). Each lane holds a 64 x 256
 coefficient SRAM (64 sets, switched at frame boundaries over APB) and a
 256 x 64 capture SRAM.
 
-![routed top](runs/rebuild_7_routing.png)
+![routed top](runs/rebuild_13_routing.png)
 
 The routed top: four lanes on the west, the top's logic column on the east,
 and the column's vertical nets on M7 over the lanes' east third (run
-rebuild_7, picture written by the flow's final report).
+rebuild_13, last ECO round, picture written by the flow's final report).
 
 ## Status
 
-The last full run is rebuild_10, `make signoff SIGNOFF_RECORD=--record` on
-a clean clone of 928bd77 (113 min 30 s):
+The last full run is rebuild_13, `make signoff SIGNOFF_RECORD=--record` on
+a clean clone of 6840b88 (152 min 23 s):
 
 - `brc_lane`: SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed.
 - `metope_brc`: SIGNOFF PASS, 29 checks passed; with `--release`, 30 passed.
-- Our checks: flat timing in both modes at SS and FF (func SS setup
-  +53.7 ps, func FF hold +1.6 ps), divider alignment and clock tree pass.
-  `check-utilization` fails twice: the placed top at 47.64% against 52%
-  within 3 points (pending, three attempts), and the routed lane at 63.19%
-  against its 63.01% limit, new in this run (pending). `make signoff`
-  therefore exits non-zero. The design is not fully signed off.
-- `make handoff` fails its view comparison on the lane's views: 46 arcs at
-  SS and 27 at FF are more than 3 ps optimistic, the largest 4.6 ps, at
-  `scan_out` and `ctl_frame` setup (handoff_5; 437 and 551 arcs, up to
-  28.7 ps, in handoff_4). The top's views agree within 0.9 ps. Release
-  1.0.1 is not made.
-- 7342cf6 (clock pin capacitance ranges in the views, views_2) and the
-  record commits after it have not been through `make signoff`.
-- The RTL is frozen at de47ca7 (`runs/rtl_freeze.rst`).
+- Our checks: flat timing passes in both modes at SS and FF (func SS setup
+  +11.9 ps, func FF hold +1.4 ps), and so do clock skew and insertion,
+  utilization at both levels, SLVT share, four-state, scan and netlist
+  latency. The divider alignment fails at SS: the tap clock gate of each
+  lane is clocked 145.6 ps before the top's `ctl_frame` register that
+  drives its enable, and one register pair in lane 1 lies at +100.8 ps,
+  against 100 ps. FF passes. The item is pending, so `make signoff` exits
+  non-zero and the design is not fully signed off.
+- `make handoff` fails its view comparison on the lane's views: 25 arcs at
+  SS and 20 at FF are more than 3 ps optimistic, the largest 4.3 ps at
+  `scan_out[3]` setup. The top's views agree within 1.1 ps.
+- The RTL was frozen at de47ca7 (`runs/rtl_freeze.rst`) and changed once
+  since, at 045912a, so that a transfer waiting across `rst_n` ends with
+  PSLVERR only when nothing was written (`runs/reset_writes_1.rst`).
+- Every ECO of this layout is one of the scripted rounds of
+  `make top-eco-rounds`, which ran again on it. No hand patch or metal
+  change of an earlier layout is kept.
 
-Records of this work: views_2, rebuild_8, rebuild_9, rebuild_10, handoff_5.
-The figures in the tables below are still rebuild_7's unless marked.
+Records of this work: reset_writes_1, rebuild_11, rebuild_13.
 
 | item | state |
 |---|---|
 | specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
-| RTL, both levels, TAPS 5 | frozen at de47ca7 |
-| bench, coverage and mutants, both levels | pass (bench_3, rebuild_7, and in CI) |
-| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_7) |
-| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF PASS (rebuild_7) |
-| whole-design checks on the routed design | pass, but the placed top utilization (rebuild_7) |
-| hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (handoff_4) |
+| RTL, both levels, TAPS 5 | frozen at de47ca7, one change at 045912a |
+| bench, coverage and mutants, both levels | pass (rebuild_13, and in CI) |
+| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_13) |
+| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF PASS (rebuild_13) |
+| whole-design checks on the routed design | pass, but the divider alignment at SS (rebuild_13) |
+| hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (rebuild_13) |
 | phase markers (design review R12) | settled, see `doc/design_review.rst` and `doc/integration.rst` |
 
 Known weaknesses:
 
-- The lane's Liberty views read some lane outputs up to 28.7 ps better
-  than flat timing, where a lane's BUFx2 output buffer drives a long top
-  net, and a few inputs up to 5.6 ps (views_1, handoff_4). A trial with
-  a top buffer at every lane output halved the output error but broke the
-  top's routed utilization and slew (boundary_1).
-- Read back in sta, the top's shift hold is +6.2 ps where sign-off gives
-  +9.6 ps, because sta counts the lanes' clock pins among the registers
-  whose mean arrival the port budgets count from (handoff_4).
-- Mutants that survive without a test: top 10, lane 92 and 107, shown
+- The divider alignment at SS, above. The tap gate's clock pin sits above
+  the leaf stage of its 90 registers, and meeting the limit needs the gate
+  cloned down to the leaves or the crossing moved to a clk_s register.
+- The lane's Liberty views read 25 arcs at SS and 20 at FF between 3 and
+  4.3 ps better than flat timing, at `scan_out` and a few inputs
+  (rebuild_13).
+- Read back in sta, the top's shift hold differs from sign-off, because sta
+  counts the lanes' clock pins among the registers whose mean arrival the
+  port budgets count from (handoff_4).
+- Mutants that survive without a test: top 11, lane 93 and 108, shown
   unobservable at the ports in `tb/README.rst`. At a `--release` run the
-  lane's mutants 91 and 96 survive as well, because only the lane-port
-  bench catches them and a release does not count it: 16 of the 20 control
+  lane's mutants 92 and 97 survive as well, because only the extra benches
+  catch them and a release does not count them: 16 of the 20 control
   mutants are caught (80%), where 14 (70%) are needed.
+- The wait-state and ready-level bounds of the interface are derived with
+  one late synchronizer resolution, which no simulation makes.
 - The SRAMs have typical-only views, so their timing, power and IR drop are
   estimates.
-- The lane holds 2,395 hold buffers (174.6 um2), 1,519 of them at SRAM
-  inputs for the SRAM model's 50 ps hold time and 601 on crossings from
-  clk_s, where the divided clocks reach the lane about 38 ps after clk_s at
-  FF by design (hold_census_2).
+- The lane holds over 2,000 hold buffers, most at SRAM inputs for the SRAM
+  model's 50 ps hold time and on crossings from clk_s (hold_census_2).
 
 ## Releases
 
@@ -95,13 +98,12 @@ both levels, with and without the release bars. Pending at release:
 
 Release 1.0.1 is to give timing views that agree with the routed design
 and to mend the hand-off read-back. The read-back is mended and the top's
-views agree with flat timing, but 46 lane arcs are still up to 4.6 ps
-optimistic (handoff_5), so 1.0.1 is not made.
+views agree with flat timing, but 25 lane arcs are still up to 4.3 ps
+optimistic (rebuild_13), so 1.0.1 is not made.
 
 ## Targets and results
 
-Figures are from rebuild_7 (`make signoff` on a clean clone of 22ba626,
-carried on from its ECO rounds at 7841357)
+Figures are from rebuild_13 (`make signoff` on a clean clone of 6840b88)
 unless another run is named. The SRAMs have typical-only views, so every
 path through them, and power and IR drop, are estimates with a 10% derate
 on their timing. Flat figures combine the top's and four lanes' netlists
@@ -109,28 +111,29 @@ with their extracted SPEFs, joined at the lane pins.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_7 (bench `workload`) |
-| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_7 |
-| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_7 |
-| lane setup at SS / hold at FF, both modes | not negative | +23.8 / +4.9 ps | rebuild_7 |
-| top setup at SS / hold at FF, both modes (lane views) | not negative | +24.0 / +4.9 ps | rebuild_7 |
-| flat timing, func SS setup / hold | not negative | +19.2 / +26.3 ps | rebuild_7 |
-| flat timing, func FF setup / hold | not negative | +249.6 / +7.0 ps | rebuild_7 |
-| flat timing, shift SS / FF hold | not negative | +12.0 / +5.9 ps | rebuild_7 |
-| slew, worst pin at SS (lane / top) | at most 320 ps | 283 / 296 ps | rebuild_7 |
-| clock skew per domain (flat, SS) | at most 100 ps | clk_s 65.3, clk_h 74.9, clk_q 89.2 ps | rebuild_7 |
-| clock skew per domain (flat, FF) | at most 100 ps | clk_s 72.6, clk_h 44.1, clk_q 85.0 ps | rebuild_7 |
-| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 533.4, clk_h 514.7, clk_q 579.7 ps | rebuild_7 |
-| divider alignment at crossing registers, SS / FF | at most 100 ps | -79.1 to +88.2 ps / -53.7 to +48.4 ps | rebuild_7 |
-| lane utilization, placed / routed | 58% | 57.82% / 63.01% | rebuild_7 |
-| top utilization, placed / routed | 52% | 47.76% / 53.16% | rebuild_7 |
+| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_13 (bench `workload`) |
+| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_13 |
+| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_13 |
+| lane setup at SS / hold at FF, both modes | not negative | +5.0 / +4.1 ps | rebuild_13 |
+| top setup at SS / hold at FF, both modes (lane views) | not negative | +12.4 / +1.5 ps | rebuild_13 |
+| flat timing, func SS setup / hold | not negative | +11.9 / +28.7 ps | rebuild_13 |
+| flat timing, func FF setup / hold | not negative | +260.8 / +1.4 ps | rebuild_13 |
+| flat timing, shift SS / FF hold | not negative | +26.5 / +7.8 ps | rebuild_13 |
+| slew, worst pin at SS (lane / top) | at most 320 ps | 308 / 301 ps | rebuild_13 |
+| clock skew per domain (flat, SS) | at most 100 ps | clk_s 56.3, clk_h 72.6, clk_q 87.9 ps | rebuild_13 |
+| clock skew per domain (flat, FF) | at most 100 ps | clk_s 63.7, clk_h 42.2, clk_q 92.1 ps | rebuild_13 |
+| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 521.2, clk_h 513.9, clk_q 584.2 ps | rebuild_13 |
+| divider alignment at crossing registers and clock gates, SS | at most 100 ps | registers -85.9 to +100.8 ps, gates -145.6 ps (fail, pending) | rebuild_13 |
+| divider alignment at crossing registers and clock gates, FF | at most 100 ps | registers -59.3 to +61.1 ps, gates -65.8 ps | rebuild_13 |
+| lane utilization, placed / routed | 58% | 57.86% / 62.98% | rebuild_13 |
+| top utilization, placed / routed | 52% | 49.52% / 55.17% | rebuild_13 |
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
-| SLVT share | at most 32% of cells | 8.9% lane, 15.0% top, 9.4% whole design | rebuild_7 |
-| static IR drop, lane / top | 1% / 2% (3% shared) | 0.44% / 1.98% | rebuild_7 |
-| DRC, LVS, both levels | clean | pass | rebuild_7 |
-| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | rebuild_7 |
-| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,919 cells at TAPS 5 | rebuild_7 |
-| top size | planned 11,000 cells | 7,277 cells synthesized | rebuild_7 |
+| SLVT share | at most 32% of cells | 5.9% lane, 14.1% top, 6.6% whole design | rebuild_13 |
+| static IR drop, lane / top | 1% / 2% (3% shared) | 0.46% / 1.98% | rebuild_13 |
+| DRC, LVS, both levels | clean | pass | rebuild_13 |
+| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | rebuild_13 |
+| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,808 cells at TAPS 5 | rebuild_13 |
+| top size | planned 11,000 cells | 7,670 cells synthesized | rebuild_13 |
 
 ## Tools
 
@@ -145,7 +148,7 @@ only). None of them is copied into the repository.
     bash .ci/run
 
 `.ci/run` checks that the tools are present, installs missing Debian basics
-and runs `make ci`, which takes about 11 minutes on a clean clone on this
+and runs `make ci`, which takes about 13 minutes on a clean clone on this
 machine:
 
 - `make model-check`: the model's own cases and the Farrow symmetry check
@@ -170,9 +173,9 @@ shift run beside the top's build, and the top's sign-off beside our own
 checks (`make checks`: flat timing, divider alignment, clock skew and
 insertion, utilization, SLVT share, four-state run, scan shift through all
 20 chains, netlist latency). Each step's log is in `build/signoff_logs/`. It runs outside CI, and it exits non-zero while an item
-in `signoff/pending` fails, today the placed top utilization. It has taken
-1 h 44 min to 3 h 50 min on machines of this kind: 1 h 54 min for
-rebuild_10 (928bd77), 1 h 44 min at 8
+in `signoff/pending` fails, today the divider alignment at SS. It has taken
+1 h 44 min to 3 h 50 min on machines of this kind: 2 h 32 min for
+rebuild_13 (6840b88), 1 h 54 min for rebuild_10 (928bd77), 1 h 44 min at 8
 threads for the lane and 4 for the top on a clean clone of 01f3e4f
 (rebuild_5), 2 h 4 min on 6feb634 with trial runs beside it (rebuild_6),
 and 3 h 50 min for dd2314f on another machine of the same kind.
@@ -192,7 +195,7 @@ sorts every hold buffer of both levels by cause (hold_census_2, handoff_4).
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | bit-exact reference model and its checks |
 | `tests/cases/` | generated test inputs and expected outputs, with their generator |
-| `tb/` | self-checking top-level testbench and the lane-port bench |
+| `tb/` | self-checking testbenches of the top and the lane ports, and the reset benches of both |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, hook scripts and the top's ECO stage |
 | `scripts/` | the project's own checks |
