@@ -41,8 +41,8 @@ utilization, top       placed 49.52% (52% within 3 points)             pass
 
 The divider alignment at SS is the one rule left open, so the design does
 not yet pass as a whole. The tap clock gate of each lane samples the top's
-``ctl_frame`` at its clock pin, which is 145.6 ps earlier than the clk_q
-register that launches it, and one clk_s to clk_q register pair in lane 1
+``ctl_frame`` at its clock pin, which is up to 145.6 ps earlier than the
+clk_q register that launches it, and one clk_s to clk_q register pair in lane 1
 lies 0.8 ps over. Flat timing counts the port budgets from the reference
 registers that sign-off picks. Every figure is from rebuild_13's own run of
 the checks, in which the SLVT share, four-state, scan shift and netlist

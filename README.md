@@ -27,9 +27,9 @@ a clean clone of 6840b88 (152 min 23 s):
 - Our checks: flat timing passes in both modes at SS and FF (func SS setup
   +11.9 ps, func FF hold +1.4 ps), and so do clock skew and insertion,
   utilization at both levels, SLVT share, four-state, scan and netlist
-  latency. The divider alignment fails at SS: the tap clock gate of each
-  lane is clocked 145.6 ps before the top's `ctl_frame` register that
-  drives its enable, and one register pair in lane 1 lies at +100.8 ps,
+  latency. The divider alignment fails at SS: the lanes' tap clock gates
+  are clocked up to 145.6 ps before the top's `ctl_frame` register that
+  drives their enable, and one register pair in lane 1 lies at +100.8 ps,
   against 100 ps. FF passes. The item is pending, so `make signoff` exits
   non-zero and the design is not fully signed off.
 - `make handoff` fails its view comparison on the lane's views: 25 arcs at
