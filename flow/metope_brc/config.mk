@@ -92,11 +92,18 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The lanes' constraints take clk_h and clk_q at their pins 90 ps after
-# clk_s at the slow corner, so the top's divided clocks are held to that.
-# The figure is the divider's own lag with its SLVT cells (see
-# top_clock_gen.tcl) and a few ps to spare, so that the root chains can
-# meet it.
-export TOP_DIVIDER_DELAY = 90
+# clk_s at the slow corner. clk_h is held to that. The figure is the
+# divider's own lag with its SLVT cells (see top_clock_gen.tcl) and a few ps
+# to spare, so that its root chain can meet it.
+export TOP_DIVIDER_DELAY_H = 90
+
+# clk_q reaches the lane pins as early as its SLVT mux and distribution
+# allow, because its lag adds to the divider alignment at the lanes'
+# capture crossing. The chain pads it only up to a floor of 60 ps at SS.
+# The lag at FF is about 0.56 of that at SS (48.2 and 85.5 ps in
+# rebuild_13), so the floor keeps some 25 ps above the lower end of the
+# lanes' clk_q window at FF (8.6 ps there), which hold inside the lanes sets.
+export TOP_DIVIDER_DELAY_Q = 60
 
 # Timing repair after a tree with a non-default rule can stop with ODB-0445.
 # Left to itself the tree builder made pclk's 87 registers a tree of 23

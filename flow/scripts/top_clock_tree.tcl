@@ -12,6 +12,10 @@ foreach clock {h q} {
     }
   }
 }
+set mux_master [[[$block findInst u_clock_gen.u_mux_q.u_mux] getMaster] getName]
+if { ![string match *_ASAP7_75t_SL $mux_master] } {
+  utl::error FLW 967 "clk_q's mux is $mux_master, not SLVT, before the tree."
+}
 
 # BUFFERS
 proc tree_master {name} {
@@ -27,6 +31,13 @@ set ::tree_cell(root) [tree_master BUFx16f_ASAP7_75t_L]
 set ::tree_cell(tap) [tree_master BUFx12f_ASAP7_75t_L]
 set ::tree_cell(leaf) [tree_master BUFx8_ASAP7_75t_L]
 set ::tree_cell(delay) [tree_master BUFx4f_ASAP7_75t_L]
+
+# clk_q's root, relays, halves and taps are SLVT, like its mux, so that its
+# lag behind clk_s at the lane pins is as short as the divider allows (see
+# top_clock_gen.tcl). The top's own registers hang below them on regular
+# cells and are balanced to their target as before.
+set ::tree_cell(root_clk_q) [tree_master BUFx16f_ASAP7_75t_SL]
+set ::tree_cell(tap_clk_q) [tree_master BUFx12f_ASAP7_75t_SL]
 
 proc tree_buffer {kind name x y} {
   set master $::tree_cell($kind)
@@ -196,15 +207,21 @@ foreach clock {clk_s clk_h clk_q} {
   set root_loads [lmap iterm [$root_input getITerms] {
     expr { [$iterm isInputSignal] && [lsearch -exact $generator_loads $iterm] < 0 ? $iterm : [continue] } }]
   set root_y [expr { round(($::tap_y($clock,0) + $::tap_y($clock,1) + $::tap_y($clock,2) + $::tap_y($clock,3)) / 4.0) }]
-  set root [tree_drive root ${clock}_root $tap_x $root_y $root_input $root_loads]
+  set root_kind root
+  set tap_kind tap
+  if { $clock == "clk_q" } {
+    set root_kind root_clk_q
+    set tap_kind tap_clk_q
+  }
+  set root [tree_drive $root_kind ${clock}_root $tap_x $root_y $root_input $root_loads]
   set root_net($clock) [[$root findITerm Y] getNet]
 
   foreach {half first second} {0 0 1 1 2 3} {
     set middle_y [expr { ($::tap_y($clock,$first) + $::tap_y($clock,$second)) / 2 }]
-    set relay [tree_drive tap ${clock}_relay$half $tap_x [expr { ($root_y + $middle_y) / 2 }] $root_net($clock) {}]
-    set middle [tree_drive tap ${clock}_half$half $tap_x $middle_y [[$relay findITerm Y] getNet] {}]
+    set relay [tree_drive $tap_kind ${clock}_relay$half $tap_x [expr { ($root_y + $middle_y) / 2 }] $root_net($clock) {}]
+    set middle [tree_drive $tap_kind ${clock}_half$half $tap_x $middle_y [[$relay findITerm Y] getNet] {}]
     foreach lane [list $first $second] {
-      set tap [tree_drive tap ${clock}_tap$lane $tap_x $::tap_y($clock,$lane) \
+      set tap [tree_drive $tap_kind ${clock}_tap$lane $tap_x $::tap_y($clock,$lane) \
         [[$middle findITerm Y] getNet] [list $lane_pin($clock,$lane)]]
       set tap_net($clock,$lane) [[$tap findITerm Y] getNet]
     }
@@ -424,14 +441,14 @@ proc balance {indices missing_delay} {
 }
 
 # BALANCE
-# clk_h and clk_q first trail clk_s at every lane pin by the divider delay
-# of the lanes' constraints. Then each segment is delayed until the
+# clk_h first trails clk_s at every lane pin by the divider delay of the
+# lanes' constraints, and clk_q by at least its floor. Then each segment is delayed until the
 # earliest of its branches meets the target below, and each branch on its
 # own after that.
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-set ::divider_delay $::env(TOP_DIVIDER_DELAY)
+set ::divider_delay [dict create clk_h $::env(TOP_DIVIDER_DELAY_H) clk_q $::env(TOP_DIVIDER_DELAY_Q)]
 set ::lane_pin_of [array get lane_pin]
 proc divider_missing {index} {
   array set pins $::lane_pin_of
@@ -440,7 +457,7 @@ proc divider_missing {index} {
   foreach lane {0 1 2 3} {
     lappend gaps [expr { [slow_arrival $pins($clock,$lane) $clock] - [slow_arrival $pins(clk_s,$lane) clk_s] }]
   }
-  return [expr { $::divider_delay - [mean $gaps] }]
+  return [expr { [dict get $::divider_delay $clock] - [mean $gaps] }]
 }
 set ::chain_clock [dict create $root_chain(clk_h) clk_h $root_chain(clk_q) clk_q]
 balance [list $root_chain(clk_h) $root_chain(clk_q)] divider_missing
