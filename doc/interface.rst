@@ -109,11 +109,12 @@ scan_out           out    4       clk_s    four chains
 
 The lane answers every configuration request with exactly one ``cfg_ready``
 pulse and gives none while ``cfg_sel`` is low, and a new request may be raised
-in the cycle after ``cfg_ready``. A request is served at the end of the first
-clk_q cycle in which ``cfg_sel`` is high and ``ctl_switch`` is low, and
+in the cycle after ``cfg_ready``. A coefficient-memory request is served at the end
+of the first clk_q cycle in which ``cfg_sel`` is high and ``ctl_switch`` is
+low, and a capture-memory request at the end of the first in which
+``cfg_sel`` is high and, for a read, ``ctl_capture_busy`` is low.
 ``cfg_ready`` follows one cycle later for a write and two for a read. A store
-served before the ``ctl_switch`` cycle is seen by the fetch. A capture-memory
-read waits until ``ctl_capture_busy`` is low. Nothing is written while
+served before the ``ctl_switch`` cycle is seen by the fetch. Nothing is written while
 ``rst_q_n`` is low, so a request not yet served when ``rst_q_n`` falls is
 dropped with no ``cfg_ready``. ``rst_s_n``, ``rst_h_n`` and ``rst_q_n`` are
 asserted together and released as in the top's release sequence. A reset of
@@ -161,9 +162,9 @@ APB transfers
 
 Every transfer crosses to clk_q through the bridge and has wait states.
 ``pready`` is high for one pclk cycle at the end, with ``pslverr``. At the
-rated clocks a transfer has at most 8 wait states, and one refused in reset
-has none. The APB side sees a change of the ready level up to 3 pclk cycles
-after it. A transfer set up later is answered by the new level, and one that
+rated clocks (clk_s at 1.125 GHz, pclk from 95 to 100 MHz) a transfer has at
+most 8 wait states, and one refused in reset has none. The APB side sees a
+change of the ready level up to 3 pclk cycles after it. A transfer set up later is answered by the new level, and one that
 is waiting when the level falls ends within 9 pclk cycles. A transfer
 ends with PSLVERR = 1, writes nothing and reads 0 when:
 

@@ -18,14 +18,14 @@ document.
 Clocks
 ------
 
-========  ===========  ===============================================
-clock     frequency    source
-========  ===========  ===============================================
-clk_s     1.125 GHz    west pin, the band converters' sample clock
-clk_h     562.5 MHz    clk_s divided by 2 in the top's clock generator
-clk_q     281.25 MHz   clk_s divided by 4 in the top's clock generator
-pclk      100 MHz      APB, asynchronous to the other three
-========  ===========  ===============================================
+========  ============================  ===============================================
+clock     frequency                     source
+========  ============================  ===============================================
+clk_s     1.125 GHz                     west pin, the band converters' sample clock
+clk_h     562.5 MHz                     clk_s divided by 2 in the top's clock generator
+clk_q     281.25 MHz                    clk_s divided by 4 in the top's clock generator
+pclk      100 MHz, from 95 to 100 MHz   APB, asynchronous to the other three
+========  ============================  ===============================================
 
 Every clk_q rising edge coincides with a clk_h rising edge, and both with a
 clk_s rising edge. Paths among clk_s, clk_h and clk_q are ordinary timed
