@@ -407,7 +407,44 @@ utl::info FLW 993 "[llength $touched_nets] nets are routed again."
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+# The route can stop with DRT-1231, a pin without an access point, on an
+# instance that the round did not touch (the scan enable of u_bridge_q's
+# response_rdata[24] in the first hold round of rebuild_14). Every net of
+# such an instance then loses its wires as well, and the route runs again,
+# three times at most.
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if { $attempt == 3 || [llength $pins] == 0 } {
+    error $message
+  }
+  global_route -start_incremental
+  set cleared {}
+  foreach {match pin} $pins {
+    set inst_name [regsub {/[^/]+$} $pin {}]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      utl::error FLW 999 "No instance $inst_name for the pin without access point."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+  }
+  utl::info FLW 998 "Detailed route attempt $attempt stopped on [expr { [llength $pins] / 2 }] pins without access point; [llength $cleared] nets are routed again: [join $cleared {, }]."
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
