@@ -41,9 +41,9 @@ foreach clock {h q} {
 # The lanes' clk_q registers come some 15 ps after their clk_s registers at
 # the capture crossing before any lag at the pins, so every ps of clk_q's
 # lag adds to the divider alignment there (rebuild_13: +100.8 ps at SS with
-# 85.5 ps of lag). clk_q's mux is therefore SLVT as well, like the clk_q
-# distribution in the tree script. clk_h stays on the regular cells, since
-# the lanes' clk_h registers come before their clk_s registers and a
+# 85.5 ps of lag). clk_q's mux is therefore SLVT as well, like the tree of
+# clk_q's lane pins in the tree script. clk_h stays on regular cells,
+# since the lanes' clk_h registers come before their clk_s registers and a
 # shorter lag would move them further apart.
 set mux_q [$block findInst u_clock_gen.u_mux_q.u_mux]
 set mux_master [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$mux_q getMaster] getName] {_ASAP7_75t_SL}]]

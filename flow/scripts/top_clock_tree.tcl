@@ -32,10 +32,7 @@ set ::tree_cell(tap) [tree_master BUFx12f_ASAP7_75t_L]
 set ::tree_cell(leaf) [tree_master BUFx8_ASAP7_75t_L]
 set ::tree_cell(delay) [tree_master BUFx4f_ASAP7_75t_L]
 
-# clk_q's root, relays, halves and taps are SLVT, like its mux, so that its
-# lag behind clk_s at the lane pins is as short as the divider allows (see
-# top_clock_gen.tcl). The top's own registers hang below them on regular
-# cells and are balanced to their target as before.
+# The tree of clk_q's lane pins is SLVT, like its mux (see below).
 set ::tree_cell(root_clk_q) [tree_master BUFx16f_ASAP7_75t_SL]
 set ::tree_cell(tap_clk_q) [tree_master BUFx12f_ASAP7_75t_SL]
 
@@ -187,7 +184,8 @@ set trunk_net [[$trunk_end findITerm Y] getNet]
 # pairs, and a tap level with each lane pin. The root of clk_s is driven by
 # the trunk's end, which also clocks the dividers, and those of clk_h and
 # clk_q by the muxes. Each tap drives its lane pin and the branch buffer
-# of the top's registers beside it.
+# of the top's registers beside it, except on clk_q, whose lane pins have a
+# tree of their own (below).
 # A relay halfway between the root and each half buffer keeps every net of
 # the column within about 33 um of its driver. With the root driving the
 # half buffers 65 um away, the router took one root net in each run over
@@ -195,6 +193,34 @@ set trunk_net [[$trunk_end findITerm Y] getNet]
 # moved its clock by about 80 ps at the lane pins (rebuild_3, top_eco_5).
 # Wire delay grows with the square of a net's length, so a detour on a
 # relayed net costs a few ps.
+
+# Four levels from a root to its taps
+proc tree_distribution {name root_kind tap_kind x input_net root_loads clock lane_loads} {
+  set root_y [expr { round(($::tap_y($clock,0) + $::tap_y($clock,1) + $::tap_y($clock,2) + $::tap_y($clock,3)) / 4.0) }]
+  set root [tree_drive $root_kind ${name}_root $x $root_y $input_net $root_loads]
+  set root_net [[$root findITerm Y] getNet]
+  set taps [dict create]
+  foreach {half first second} {0 0 1 1 2 3} {
+    set middle_y [expr { ($::tap_y($clock,$first) + $::tap_y($clock,$second)) / 2 }]
+    set relay [tree_drive $tap_kind ${name}_relay$half $x [expr { ($root_y + $middle_y) / 2 }] $root_net {}]
+    set middle [tree_drive $tap_kind ${name}_half$half $x $middle_y [[$relay findITerm Y] getNet] {}]
+    foreach lane [list $first $second] {
+      set loads [expr { [dict exists $lane_loads $lane] ? [list [dict get $lane_loads $lane]] : {} }]
+      set tap [tree_drive $tap_kind ${name}_tap$lane $x $::tap_y($clock,$lane) [[$middle findITerm Y] getNet] $loads]
+      dict set taps $lane [[$tap findITerm Y] getNet]
+    }
+  }
+  return [list $root_net $taps]
+}
+
+# clk_q's lane pins have a tree of their own in SLVT, so that clk_q's lag
+# behind clk_s at the pins is as short as the divider allows (see
+# top_clock_gen.tcl). The top's own clk_q registers stay on a tree of
+# regular cells like those of clk_s and clk_h. On one tree for both,
+# rebuild_14's top clk_q registers, balanced at SS, came 15 ps later at FF
+# than with regular cells, since SLVT cells slow down less from FF to SS,
+# and the clk_h to clk_q hold of the acquisition packer took 335 hold
+# buffers in the fast round, which then did not route.
 foreach clock {clk_s clk_h clk_q} {
   foreach lane {0 1 2 3} {
     set ::tap_y($clock,$lane) [lindex [pin_centre $lane_pin($clock,$lane)] 1]
@@ -206,25 +232,24 @@ foreach clock {clk_s clk_h clk_q} {
   }
   set root_loads [lmap iterm [$root_input getITerms] {
     expr { [$iterm isInputSignal] && [lsearch -exact $generator_loads $iterm] < 0 ? $iterm : [continue] } }]
-  set root_y [expr { round(($::tap_y($clock,0) + $::tap_y($clock,1) + $::tap_y($clock,2) + $::tap_y($clock,3)) / 4.0) }]
-  set root_kind root
-  set tap_kind tap
-  if { $clock == "clk_q" } {
-    set root_kind root_clk_q
-    set tap_kind tap_clk_q
+  set lane_loads [dict create]
+  foreach lane {0 1 2 3} {
+    dict set lane_loads $lane $lane_pin($clock,$lane)
   }
-  set root [tree_drive $root_kind ${clock}_root $tap_x $root_y $root_input $root_loads]
-  set root_net($clock) [[$root findITerm Y] getNet]
-
-  foreach {half first second} {0 0 1 1 2 3} {
-    set middle_y [expr { ($::tap_y($clock,$first) + $::tap_y($clock,$second)) / 2 }]
-    set relay [tree_drive $tap_kind ${clock}_relay$half $tap_x [expr { ($root_y + $middle_y) / 2 }] $root_net($clock) {}]
-    set middle [tree_drive $tap_kind ${clock}_half$half $tap_x $middle_y [[$relay findITerm Y] getNet] {}]
-    foreach lane [list $first $second] {
-      set tap [tree_drive $tap_kind ${clock}_tap$lane $tap_x $::tap_y($clock,$lane) \
-        [[$middle findITerm Y] getNet] [list $lane_pin($clock,$lane)]]
-      set tap_net($clock,$lane) [[$tap findITerm Y] getNet]
-    }
+  if { $clock == "clk_q" } {
+    set pin_loads $lane_loads
+    set lane_loads [dict create]
+    set root_loads [lmap iterm $root_loads { expr { [lsearch -exact [dict values $pin_loads] $iterm] < 0 ? $iterm : [continue] } }]
+  }
+  set x [expr { $clock == "clk_q" ? $tap_x + [um 1.0] : $tap_x }]
+  lassign [tree_distribution $clock root tap $x $root_input $root_loads $clock $lane_loads] net taps
+  set root_nets($clock) [list $net]
+  foreach lane {0 1 2 3} {
+    set tap_net($clock,$lane) [dict get $taps $lane]
+  }
+  if { $clock == "clk_q" } {
+    lassign [tree_distribution ${clock}_pin root_clk_q tap_clk_q $tap_x $root_input {} $clock $pin_loads] net taps
+    lappend root_nets($clock) $net
   }
 }
 foreach iterm $generator_loads {
@@ -301,17 +326,19 @@ foreach clock {clk_s clk_h clk_q} {
 
 # Every root net now drives its two relays only.
 foreach clock {clk_s clk_h clk_q} {
-  set loads [input_pins $root_net($clock)]
-  if { [llength $loads] != 2 } {
-    utl::error FLW 961 "The root of $clock drives [llength $loads] pins, not two."
+  foreach net $root_nets($clock) {
+    set loads [input_pins $net]
+    if { [llength $loads] != 2 } {
+      utl::error FLW 961 "A root of $clock drives [llength $loads] pins, not two."
+    }
   }
 }
 
-# The divided clocks' roots get a chain too, which brings their lane pins
-# to the divider delay that the lanes' constraints assume.
-foreach clock {clk_h clk_q} {
+# The divided clocks' lane pin roots get a chain too, which brings their
+# lane pins to their targets below.
+foreach {clock root} {clk_h clk_h_root clk_q clk_q_pin_root} {
   set root_chain($clock) [new_chain ${clock}_root $source_net($clock) \
-    [list [[$block findInst ${clock}_root] findITerm A]]]
+    [list [[$block findInst $root] findITerm A]]]
 }
 
 # In shift mode the muxes pass clk_s from their test inputs, ahead of the
