@@ -243,16 +243,17 @@ Lane clock trees
 
 clk_s, clk_h and clk_q enter on the lane's east edge. clk_h and clk_q leave
 the top's divider flip-flops and clock muxes, so they reach the lane pins
-later than clk_s by the divider delay, 90 ps at SS and 50 ps at FF with the
-top's SLVT divider cells (see the top's clock tree below).
+later than clk_s by the divider delay. The lane's constraints take 90 ps at
+SS and 50 ps at FF, the delay of the top's SLVT divider cells. The top
+brings clk_q with less, 60 to 70 ps at SS, inside the lane's clock-pin
+window below (see the top's clock tree).
 At every register of a path between clk_s and a divided clock, the two
 arrivals, counted from the top's clk_s pin, may differ by 100 ps at most.
-The top delivers the three clocks to the lane pins with equal delays from
-its clock generator, so the lane builds its clk_h and clk_q trees shorter
-than its clk_s tree by the divider delay. clk_s is never delayed to match
-them. The constraints give clk_h and clk_q the divider delay as source
-latency, at the corner being timed, so the lane's own timing sees the
-crossings as the chip will.
+The lane builds its clk_h and clk_q trees shorter than its clk_s tree, to
+take up the divider delay, and clk_s is never delayed to match them. The
+constraints give clk_h and clk_q the divider delay as source latency, at the
+corner being timed. How far the top's lags may differ from those figures is
+the lane's clock-pin window below.
 
 The tree builder pads ungated registers to the depth of the clock gates'
 own trees. On clk_q, where nine gates drive 494 of 539 registers, that made
@@ -837,22 +838,46 @@ BUFx8.
   each pair of lane pins, and a tap level with each lane pin. Each tap drives its lane pin and a segment buffer for the
   top's registers beside it. The generator-to-pin delay is therefore the same
   for all lanes and clocks, and clk_h and clk_q trail clk_s at the lane pins
-  by the divider's own delay.
+  by the divider's own delay. clk_q's lane pins have a second tree of the
+  same four levels in SLVT (see below), and clk_q's regular taps drive only
+  the top's segment buffers.
 - The divider flops and their inverters are SDFHx4 and INVx4 in SLVT
-  (``flow/scripts/top_clock_gen.tcl``). The lanes' clk_q trees are only
-  about 60 ps shorter than their clk_s trees, not the full divider delay, so
-  every ps that the divider takes puts the lanes' clk_q registers later
-  behind their clk_s registers at the crossings. With the SDFHx1 and INVx1
-  that synthesis chose, the divider flop, its inverter and the mux took
-  127 ps at SS and 66 ps at FF, and flat timing put the lanes' clk_q
-  registers 62 ps after their clk_s registers on average, with the worst
-  crossing 116 ps apart (checks_4). The SLVT cells take 37 ps off at SS and
-  14 ps at FF, so the lanes' constraints take 90 ps (50 ps at FF) of
-  divider delay. Each divided clock has room for a delay chain in front of
-  its root, which the script lengthens until the gap at SS is within half a
-  stage of 90 ps. At the tree of the first top on these cells (variant
-  ``p2``) clk_h got one stage, to 91 ps, and clk_q's chain stayed empty at
-  81 ps (45 and 52 ps at FF).
+  (``flow/scripts/top_clock_gen.tcl``). With the SDFHx1 and INVx1 that
+  synthesis chose, the divider flop, its inverter and the mux took 127 ps
+  at SS and 66 ps at FF, and flat timing put the lanes' clk_q registers
+  62 ps after their clk_s registers on average, with the worst crossing
+  116 ps apart (checks_4). The SLVT cells take 37 ps off at SS and 14 ps at
+  FF, so the lanes' constraints take 90 ps (50 ps at FF) of divider delay.
+- The lanes' clk_q trees are only about 27 ps shorter than their clk_s trees
+  at SS (205 and 232 ps from the pin on average in rebuild_13's lane),
+  because the lane's branch balance holds every clk_q branch within 45 ps
+  of the latest one, beyond the SRAMs. At the capture crossing the lane's
+  clk_q register already comes about 15 ps after its clk_s register, so
+  every ps of clk_q's lag at the pins adds to the divider alignment there.
+  With 85.5 ps of lag at lane 1 that pair stood at +100.8 ps at SS
+  (rebuild_13). clk_q's mux is therefore SLVT, and its lane pins have a
+  tree of their own in SLVT. Swapped alone on rebuild_13's routed top, the
+  mux and the ten buffers of clk_q's tree took its lag at SS from 80 to
+  86 ps down to 54 to 59 ps and the pair to +74.5 ps. With that one tree
+  for the pins and the top's registers (rebuild_14), the top's clk_q
+  registers, balanced at SS, came about 15 ps later at FF than their clk_h
+  neighbours, because SLVT cells slow down less than regular ones from FF
+  to SS. The acquisition packer's clk_h to clk_q hold then took 335 buffers
+  in the fast ECO round, whose route kept 46 violations. The top's clk_q
+  registers stay on regular cells for that reason. clk_h keeps regular
+  cells throughout, because the lanes' clk_h registers come before their
+  clk_s registers (the clk_s to clk_h rows are near -34 ps at SS) and a
+  shorter lag would move them further apart.
+- Each divided clock has room for a delay chain in front of its root, which
+  the script lengthens until the gap at SS is within half a stage of its
+  target. clk_h is held to the lanes' 90 ps (``TOP_DIVIDER_DELAY_H``).
+  clk_q has a floor of 60 ps (``TOP_DIVIDER_DELAY_Q``). Its lag at FF is
+  about 0.56 of that at SS, so the floor keeps it some 25 ps above the
+  lower end of the lanes' clk_q window at FF. In rebuild_15 clk_h got one
+  stage, to 93 ps at the tree's placement estimate, and clk_q's chain
+  stayed empty at 74 ps. Routed, clk_q's mean lag at the lane pins is 60.5
+  to 69.5 ps at SS and 40.2 to 46.5 ps at FF (``top-clock-pins``), the
+  larger figures at lanes 0 and 1.
 - In shift mode the muxes pass clk_s from their test inputs, which skips
   the divider's clock-to-output and inverter (94 ps at SS, 48 ps at FF). A
   chain of four BUFx4f in front of the test inputs makes up that delay less

@@ -17,42 +17,50 @@ estimate.
 Status
 ------
 
-Both levels sign off in rebuild_13 (SIGNOFF PASS, 28 checks on the lane and
-29 on the top, and 29 and 30 with the release bars). The top handed over is
-variant ``eco7`` of that run. The whole-design checks on rebuild_13's build
-give:
+The lane signs off in rebuild_15 (SIGNOFF PASS, 28 checks, and 29 with the
+release bars). The top passes 28 checks and misses setup at SS by 7.9 ps
+on one path, from the reset generator to lane 1's ``rst_s_n``, which is
+pending. The top handed over is variant ``eco7`` of that run. The
+whole-design checks on rebuild_15's build give:
 
 =====================  ==============================================  =======
 check                  result                                          verdict
 =====================  ==============================================  =======
-flat timing, func SS   setup +11.9 ps, hold +28.7 ps                   pass
-flat timing, func FF   setup +260.8 ps, hold +1.4 ps                   pass
-flat timing, shift SS  hold +26.5 ps                                   pass
+flat timing, func SS   setup -8.4 ps (four endpoints), hold +27.7 ps   fail
+flat timing, func FF   setup +236.9 ps, hold +7.8 ps                   pass
+flat timing, shift SS  hold +28.2 ps                                   pass
 flat timing, shift FF  hold +7.8 ps                                    pass
-divider alignment, SS  registers -85.9 to +100.8 ps, clock gates       fail
-                       -145.6 ps, against 100 ps
-divider alignment, FF  registers -59.3 to +61.1 ps, clock gates        pass
-                       -65.8 ps
+divider alignment, SS  registers -70.9 to +85.9 ps, clock gates        fail
+                       -147.6 ps, against 100 ps
+divider alignment, FF  registers -58.7 to +60.4 ps, clock gates        pass
+                       -67.6 ps
 clock skew, insertion  within the limits at SS and FF (see "Clock      pass
                        pins")
 utilization, lane      placed 57.86%, routed 62.98% (limit 63.01%)     pass
 utilization, top       placed 49.52% (52% within 3 points)             pass
 =====================  ==============================================  =======
 
-The divider alignment at SS is the one rule left open, so the design does
-not yet pass as a whole. The tap clock gate of each lane samples the top's
-``ctl_frame`` at its clock pin, which is up to 145.6 ps earlier than the
-clk_q register that launches it, and one clk_s to clk_q register pair in lane 1
-lies 0.8 ps over. Flat timing counts the port budgets from the reference
-registers that sign-off picks. Every figure is from rebuild_13's own run of
-the checks, in which the SLVT share, four-state, scan shift and netlist
-latency checks pass as well.
+Two items are open, so the design does not yet pass as a whole:
+
+- The reset path to lane 1. ``place1423`` drives the ``rst_s_n`` pins of
+  lanes 0 and 1 over 126 um of wire along the column, which reaches lane 1
+  with 284 ps of slew. Sign-off reads -7.9 ps at the lane pin and flat
+  timing -8.4 ps at four tap registers behind it.
+- The tap clock gate of each lane samples the top's ``ctl_frame`` at its
+  clock pin, which is up to 147.6 ps earlier than the clk_q register that
+  launches it.
+
+Flat timing counts the port budgets from the reference registers that
+sign-off picks. The SLVT share, four-state, scan shift and netlist latency
+checks pass as well (rebuild_15, the last three checks run by hand on its
+databases, see its run record).
 
 The top's Liberty views agree with flat timing of the routed design within
 3 ps on every functional arc at SS and FF (largest 1.1 ps). The lane's do
 not yet: 25 lane arcs at SS and 20 at FF are 3 to 4.3 ps optimistic, the
 largest at ``scan_out[3]`` setup, so ``make handoff`` fails and these views
-are not a release (rebuild_13). They serve the top's sign-off, not the
+are not a release (rebuild_13; the lane of rebuild_15 is the same, and
+``make handoff`` was not run on it). They serve the top's sign-off, not the
 chip.
 
 Hand-off views
@@ -163,19 +171,19 @@ dividers:
 =======  ===========  ===========  ===========  ======
 clock    period       SS (ps)      FF (ps)      limit
 =======  ===========  ===========  ===========  ======
-clk_s    888.89 ps    521.2        348.0        595
-clk_h    1777.78 ps   513.9        314.3        714
-clk_q    3555.56 ps   584.2        388.8        714
+clk_s    888.89 ps    519.5        347.3        595
+clk_h    1777.78 ps   509.2        308.0        714
+clk_q    3555.56 ps   567.9        387.7        714
 =======  ===========  ===========  ===========  ======
 
-These are from rebuild_13's clock tree check. pclk's insertion is not
+These are from rebuild_15's clock tree check. pclk's insertion is not
 measured by our checks. The Liberty views give both clock pins the
 minimum and maximum clock tree path that write_timing_model finds in flat
 timing. clk_s's minimum is the divider flops, which take clk_s ahead of
 the tree.
 
-Every clock's skew is within its 100 ps limit in rebuild_13: clk_s 56.3,
-clk_h 72.6 and clk_q 87.9 ps at SS, and 63.7, 42.2 and 92.1 ps at FF. The
+Every clock's skew is within its 100 ps limit in rebuild_15: clk_s 83.6,
+clk_h 62.8 and clk_q 85.3 ps at SS, and 80.5, 32.0 and 92.4 ps at FF. The
 SRAM clock pins are counted among the clk_q sinks.
 
 Lane clock-pin window
