@@ -35,16 +35,16 @@ crossing row of every lane.
 On rebuild_13's routed top, swapping the ten clk_q cells to their SLVT twins
 by odb and writing the netlist (no new route) gave with the same flat SPEF:
 
-=======================================  ==================  ==================
-``check-divider`` row                    rebuild_13          SLVT swap
-=======================================  ==================  ==================
-SS, clk_s to clk_q registers             +100.8              +74.5
-SS, clk_q to clk_s registers             -85.9               -59.5
-SS, clk_q to clk_s gates                 -145.6              -119.8
-FF, clk_s to clk_q registers             +61.1               +52.5
-FF, clk_q to clk_s registers             -59.3               -50.8
+=======================================  ======================  ======================
+``check-divider`` row                    rebuild_13              SLVT swap
+=======================================  ======================  ======================
+SS, clk_s to clk_q registers             +100.8                  +74.5
+SS, clk_q to clk_s registers             -85.9                   -59.5
+SS, clk_q to clk_s gates                 -145.6                  -119.8
+FF, clk_s to clk_q registers             +61.1                   +52.5
+FF, clk_q to clk_s registers             -59.3                   -50.8
 clk_q lag at the lane pins, SS / FF      80.4-85.5 / 44.8-48.2   54.2-59.0 / 35.9-39.3
-=======================================  ==================  ==================
+=======================================  ======================  ======================
 
 What the run gave
 -----------------
