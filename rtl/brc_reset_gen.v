@@ -5,7 +5,7 @@ module brc_reset_gen (
   input  wire clk_q,
   input  wire rst_n,
   output reg  phase_load,
-  output reg  rst_s_n,
+  output reg  [3:0] rst_s_n,   // one per lane
   output reg  rst_h_n,
   output reg  rst_q_n,
   output reg  sample_ready
@@ -33,8 +33,20 @@ module brc_reset_gen (
     phase_load   <= rst_capture & (count == 5'd13);
     release_q    <= rst_capture & (count >= 5'd26);
     release_h    <= rst_capture & (count >= 5'd28);
-    rst_s_n      <= rst_capture & (count >= 5'd30);
     sample_ready <= rst_capture & (count == 5'd31);
+  end
+
+  // LANE RESETS
+  // A register of its own for each lane, placed at the lane's pin, with keep
+  // so that synthesis does not merge the four. From one register at the
+  // column's north end the net to lanes 0 and 1 ran 126 um past lane 1's pin
+  // and missed setup at SS.
+  genvar lane;
+  for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+    (* keep *)
+    always @(posedge clk_s) begin
+      rst_s_n[lane] <= rst_capture & (count >= 5'd30);
+    end
   end
 
   // DOMAIN RESETS

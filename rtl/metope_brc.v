@@ -33,7 +33,7 @@ module metope_brc (
   wire         clk_h;
   wire         clk_q;
   wire         phase_load;
-  wire         rst_s_n;
+  wire [3:0]   rst_s_n;
   wire         rst_h_n;
   wire         rst_q_n;
   wire         sample_ready;
@@ -204,7 +204,7 @@ module metope_brc (
     .clk_s            (clk_s),
     .clk_h            (clk_h),
     .clk_q            (clk_q),
-    .rst_s_n          (rst_s_n),
+    .rst_s_n          (rst_s_n[0]),
     .rst_h_n          (rst_h_n),
     .rst_q_n          (rst_q_n),
     .smp_data         (band0_data),
@@ -232,7 +232,7 @@ module metope_brc (
     .clk_s            (clk_s),
     .clk_h            (clk_h),
     .clk_q            (clk_q),
-    .rst_s_n          (rst_s_n),
+    .rst_s_n          (rst_s_n[1]),
     .rst_h_n          (rst_h_n),
     .rst_q_n          (rst_q_n),
     .smp_data         (band1_data),
@@ -260,7 +260,7 @@ module metope_brc (
     .clk_s            (clk_s),
     .clk_h            (clk_h),
     .clk_q            (clk_q),
-    .rst_s_n          (rst_s_n),
+    .rst_s_n          (rst_s_n[2]),
     .rst_h_n          (rst_h_n),
     .rst_q_n          (rst_q_n),
     .smp_data         (band2_data),
@@ -288,7 +288,7 @@ module metope_brc (
     .clk_s            (clk_s),
     .clk_h            (clk_h),
     .clk_q            (clk_q),
-    .rst_s_n          (rst_s_n),
+    .rst_s_n          (rst_s_n[3]),
     .rst_h_n          (rst_h_n),
     .rst_q_n          (rst_q_n),
     .smp_data         (band3_data),
