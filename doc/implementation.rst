@@ -74,11 +74,14 @@ Configuration and frame control
    take the configuration budget.
 
 Domain resets
-   The resets leave the top's reset generator at the middle of the column,
-   which is up to about 130 um from a lane's east edge. Clock-to-output and
-   the wire take about 150 ps, so each reset gets 300 ps on its own clock.
-   The lane spends the rest on its reset buffer tree and the synchronous reset
-   gates, most tightly on clk_s.
+   ``rst_h_n`` and ``rst_q_n`` leave the top's reset generator in the
+   column, which is up to about 130 um from a lane's east edge.
+   Clock-to-output and the wire take about 150 ps, so each reset gets 300 ps
+   on its own clock. ``rst_s_n`` has a register for each lane, which the
+   top places beside the lane's pin, so it arrives well inside its 300 ps.
+   A single register drove 126 um of wire to lanes 0 and 1 and missed setup
+   at SS (rebuild_15). The lane spends the rest on its reset buffer tree and
+   the synchronous reset gates, most tightly on clk_s.
 
 Scan ports
    In functional mode ``scan_in`` and ``scan_out`` carry no data, and 440 ps
@@ -873,10 +876,10 @@ BUFx8.
   target. clk_h is held to the lanes' 90 ps (``TOP_DIVIDER_DELAY_H``).
   clk_q has a floor of 60 ps (``TOP_DIVIDER_DELAY_Q``). Its lag at FF is
   about 0.56 of that at SS, so the floor keeps it some 25 ps above the
-  lower end of the lanes' clk_q window at FF. In rebuild_15 clk_h got one
-  stage, to 93 ps at the tree's placement estimate, and clk_q's chain
-  stayed empty at 74 ps. Routed, clk_q's mean lag at the lane pins is 60.5
-  to 69.5 ps at SS and 40.2 to 46.5 ps at FF (``top-clock-pins``), the
+  lower end of the lanes' clk_q window at FF. In rebuild_16 clk_h got one
+  stage, to 92.5 ps at the tree's placement estimate, and clk_q's chain
+  stayed empty at 66.7 ps. Routed, clk_q's mean lag at the lane pins is
+  58.8 to 66.6 ps at SS and 37.9 to 44.4 ps at FF (``top-clock-pins``), the
   larger figures at lanes 0 and 1.
 - In shift mode the muxes pass clk_s from their test inputs, which skips
   the divider's clock-to-output and inverter (94 ps at SS, 48 ps at FF). A
@@ -1044,10 +1047,9 @@ clocks' latencies. ``make top-eco-rounds`` runs seven on the flow's result:
   top that is signed off.
 
 The port budgets count from the mean clock arrival of the top's clk_s
-registers. The top has only 13 of them, and two are the divider flops,
-which take clk_s ahead of the tree, so that mean lies about 60 ps before
-the reset generator's leaf, which holds the port registers of ``rst_n``
-and of scan chain 16. The slow round finds every clk_s register that
+registers. The top has only 16 of them, and two are the divider flops,
+which take clk_s ahead of the tree, so that mean lies some 45 to 60 ps
+before the leaves of the registers at ``rst_n`` and at the scan ports. The slow round finds every clk_s register that
 captures from an input or launches to an output, and gives each one
 outside the port skew bar (5% of the period, less 5 ps) a leaf buffer of
 its own. It is driven from the stage of its segment's delay chain that

@@ -17,51 +17,42 @@ estimate.
 Status
 ------
 
-The lane signs off in rebuild_15 (SIGNOFF PASS, 28 checks, and 29 with the
-release bars). The top passes 28 checks and misses setup at SS by 7.9 ps
-on one path, from the reset generator to lane 1's ``rst_s_n``, which is
-pending. The top handed over is variant ``eco7`` of that run. The
-whole-design checks on rebuild_15's build give:
+Both levels sign off in rebuild_16: the lane with SIGNOFF PASS on 28
+checks (29 with the release bars), the top on 29 (30 with the release
+bars). The top handed over is variant ``eco7`` of that run. The
+whole-design checks on rebuild_16's build give:
 
 =====================  ==============================================  =======
 check                  result                                          verdict
 =====================  ==============================================  =======
-flat timing, func SS   setup -8.4 ps (four endpoints), hold +27.7 ps   fail
-flat timing, func FF   setup +236.9 ps, hold +7.8 ps                   pass
-flat timing, shift SS  hold +28.2 ps                                   pass
+flat timing, func SS   setup +36.1 ps, hold +24.5 ps                   pass
+flat timing, func FF   setup +251.6 ps, hold +6.3 ps                   pass
+flat timing, shift SS  hold +26.3 ps                                   pass
 flat timing, shift FF  hold +7.8 ps                                    pass
-divider alignment, SS  registers -70.9 to +85.9 ps, clock gates        fail
-                       -147.6 ps, against 100 ps
-divider alignment, FF  registers -58.7 to +60.4 ps, clock gates        pass
-                       -67.6 ps
+divider alignment, SS  registers -66.6 to +81.6 ps, clock gates        fail
+                       -147.8 ps, against 100 ps
+divider alignment, FF  registers -55.8 to +57.6 ps, clock gates        pass
+                       -68.7 ps
 clock skew, insertion  within the limits at SS and FF (see "Clock      pass
                        pins")
 utilization, lane      placed 57.86%, routed 62.98% (limit 63.01%)     pass
-utilization, top       placed 49.52% (52% within 3 points)             pass
+utilization, top       placed 49.88% (52% within 3 points)             pass
 =====================  ==============================================  =======
 
-Two items are open, so the design does not yet pass as a whole:
-
-- The reset path to lane 1. ``place1423`` drives the ``rst_s_n`` pins of
-  lanes 0 and 1 over 126 um of wire along the column, which reaches lane 1
-  with 284 ps of slew. Sign-off reads -7.9 ps at the lane pin and flat
-  timing -8.4 ps at four tap registers behind it.
-- The tap clock gate of each lane samples the top's ``ctl_frame`` at its
-  clock pin, which is up to 147.6 ps earlier than the clk_q register that
-  launches it.
+One item is open, so the design does not yet pass as a whole. The tap
+clock gate of each lane samples the top's ``ctl_frame`` at its clock pin,
+which is up to 147.8 ps earlier than the clk_q register that launches it.
 
 Flat timing counts the port budgets from the reference registers that
 sign-off picks. The SLVT share, four-state, scan shift and netlist latency
-checks pass as well (rebuild_15, the last three checks run by hand on its
-databases, see its run record).
+checks pass as well (rebuild_16).
 
 The top's Liberty views agree with flat timing of the routed design within
-3 ps on every functional arc at SS and FF (largest 1.1 ps). The lane's do
-not yet: 25 lane arcs at SS and 20 at FF are 3 to 4.3 ps optimistic, the
-largest at ``scan_out[3]`` setup, so ``make handoff`` fails and these views
-are not a release (rebuild_13; the lane of rebuild_15 is the same, and
-``make handoff`` was not run on it). They serve the top's sign-off, not the
-chip.
+3 ps on every functional arc at SS and FF (largest 1.2 ps). The lane's do
+not yet: 24 lane arcs at SS and 22 at FF are more than 3 ps optimistic, the
+largest 4.1 ps at ``scan_out[2]`` setup, so ``make handoff``
+fails and these views are not a release (rebuild_16). They serve the top's
+sign-off, not the chip.
 
 Hand-off views
 --------------
@@ -171,19 +162,19 @@ dividers:
 =======  ===========  ===========  ===========  ======
 clock    period       SS (ps)      FF (ps)      limit
 =======  ===========  ===========  ===========  ======
-clk_s    888.89 ps    519.5        347.3        595
-clk_h    1777.78 ps   509.2        308.0        714
-clk_q    3555.56 ps   567.9        387.7        714
+clk_s    888.89 ps    515.3        346.8        595
+clk_h    1777.78 ps   509.2        308.6        714
+clk_q    3555.56 ps   560.2        381.4        714
 =======  ===========  ===========  ===========  ======
 
-These are from rebuild_15's clock tree check. pclk's insertion is not
+These are from rebuild_16's clock tree check. pclk's insertion is not
 measured by our checks. The Liberty views give both clock pins the
 minimum and maximum clock tree path that write_timing_model finds in flat
 timing. clk_s's minimum is the divider flops, which take clk_s ahead of
 the tree.
 
-Every clock's skew is within its 100 ps limit in rebuild_15: clk_s 83.6,
-clk_h 62.8 and clk_q 85.3 ps at SS, and 80.5, 32.0 and 92.4 ps at FF. The
+Every clock's skew is within its 100 ps limit in rebuild_16: clk_s 58.0,
+clk_h 66.8 and clk_q 78.7 ps at SS, and 67.6, 36.1 and 86.5 ps at FF. The
 SRAM clock pins are counted among the clk_q sinks.
 
 Lane clock-pin window

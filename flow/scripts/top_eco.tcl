@@ -69,15 +69,15 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
   # The port budgets count from the mean arrival of the top's clk_s
   # registers, the two divider flops among them, and every register that
   # captures from or launches to a port must lie within 5% of the period of
-  # it. The top has only 13 clk_s registers, so the dividers, which take
-  # clk_s ahead of the tree, pull that mean some 60 ps below the reset
-  # generator's leaf, where the port registers of rst_n and of scan chain 16
-  # are. Each port register outside the bar gets a leaf buffer of its own,
-  # driven from the stage of its segment's delay chain that brings it
-  # nearest the middle of the late half of the bar, once the mean has moved
-  # with it. Aimed at the mean of the other registers, the first ECO rounds
-  # put them 15 ps before the lanes' earliest clk_s registers, which made the
-  # whole design's clk_s skew 103.6 ps.
+  # it. The top has only 16 clk_s registers, so the dividers, which take
+  # clk_s ahead of the tree, pull that mean some 45 to 60 ps below the
+  # leaves of the registers at rst_n and at the scan ports. Each port
+  # register outside the bar gets a leaf buffer of its own, driven from the
+  # stage of its segment's delay chain that brings it nearest the middle of
+  # the late half of the bar, once the mean has moved with it. Aimed at the
+  # mean of the other registers, the first ECO rounds put them 15 ps before
+  # the lanes' earliest clk_s registers, which made the whole design's clk_s
+  # skew 103.6 ps.
   set clk_s_sinks {}
   foreach pin [all_registers -clock [get_clocks clk_s] -clock_pins -edge_triggered] {
     set iterm [sta::sta_to_db_pin $pin]

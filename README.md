@@ -11,64 +11,63 @@ acquisition port (clk_q, sixteen samples a word). Each lane holds a 64 x 256
 coefficient SRAM (64 sets, switched at frame boundaries over APB) and a
 256 x 64 capture SRAM.
 
-![routed top](runs/rebuild_15_routing.png)
+![routed top](runs/rebuild_16_routing.png)
 
 The routed top: four lanes on the west, the top's logic column on the east,
 and the column's vertical nets on M7 over the lanes' east third (run
-rebuild_15, last ECO round, picture written by the flow's final report).
+rebuild_16, last ECO round, picture written by the flow's final report).
 
 ## Status
 
-The last full run is rebuild_15, `make signoff SIGNOFF_RECORD=--record` on
-a clean clone of f0fb303. Its build steps and both sign-off runs finished;
-its own checks were stopped by mistake and the rest of them were run by hand
-on the same databases (`runs/rebuild_15.rst`). The design is not signed
-off:
+The last full run is rebuild_16, `make signoff SIGNOFF_RECORD=--record` on
+a clean clone of e27a2fe (`runs/rebuild_16.rst`). The design is not
+signed off as a whole, because one row of our divider alignment check
+fails:
 
 - `brc_lane`: SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed.
-- `metope_brc`: 28 checks pass and `slack` fails. One path misses setup at
-  SS by 7.9 ps, from the reset generator to lane 1's `rst_s_n` over a
-  126 um wire along the column that routed longer once clk_q's lane pins
-  took a tree of their own there. It is listed in `signoff/pending`.
-- Our checks: flat timing fails at SS in functional mode by 8.4 ps, on
-  four tap registers of lane 1 behind the same `rst_s_n` net, and passes
-  at FF and in shift mode. Clock skew and insertion, utilization at both
-  levels, SLVT share, four-state and scan pass; netlist latency
-  passes (18 and 20 clk_s cycles).
-- clk_q's lane pins have an SLVT tree of their own, so that clk_q's lag at
-  the pins is as short as its divider allows. With it every register row
-  of the divider alignment is within 100 ps at SS and FF (-70.9 to
-  +85.9 ps at SS, -58.7 to +60.4 ps at FF). The tap clock gates' row at
-  SS, -147.6 ps, is still pending.
-- `make handoff` was not run on rebuild_15. On rebuild_13 it failed its view
-  comparison on the lane's views (25 arcs at SS and 20 at FF more than
-  3 ps optimistic, the largest 4.3 ps at `scan_out[3]` setup); the lane of
-  rebuild_15 is the same.
-- The RTL was frozen at de47ca7 (`runs/rtl_freeze.rst`) and changed once
-  since, at 045912a, so that a transfer waiting across `rst_n` ends with
-  PSLVERR only when nothing was written (`runs/reset_writes_1.rst`).
+- `metope_brc`: SIGNOFF PASS, 29 checks passed; with `--release`, 30
+  passed. In the run itself the top read FAIL on one item only, the
+  pending row of the setup miss that rebuild_15 had and rebuild_16 no
+  longer has ("remove the row"). With the row removed (a3e9aae),
+  `make signoff-top SIGNOFF_RECORD=--record` on the same databases gave
+  the PASS, and the `--release` run too.
+- Our checks: flat timing passes in both modes at SS and FF (func SS setup
+  +36.1 ps). Clock skew and insertion, utilization at both levels, SLVT
+  share, four-state and scan pass; netlist latency passes (18 and 20 clk_s
+  cycles).
+- Each lane takes `rst_s_n` from a register of its own beside its pin.
+  From one register the net to lanes 0 and 1 missed setup by 7.9 ps in
+  rebuild_15.
+- Every register row of the divider alignment is within 100 ps at SS and
+  FF (-66.6 to +81.6 ps at SS, -55.8 to +57.6 ps at FF). The tap clock
+  gates' row at SS, -147.8 ps, is still pending.
+- `make handoff` builds and reads back every view, and then fails its view
+  comparison on the lane's views (24 arcs at SS and 22 at FF more than
+  3 ps optimistic, the largest 4.1 ps at `scan_out[2]` setup).
+- The RTL was frozen at de47ca7 (`runs/rtl_freeze.rst`) and changed twice
+  since: at 045912a, so that a transfer waiting across `rst_n` ends with
+  PSLVERR only when nothing was written (`runs/reset_writes_1.rst`), and at
+  e27a2fe, which gives each lane its own `rst_s_n` register
+  (`runs/rebuild_16.rst`).
 - Every ECO of this layout is one of the scripted rounds of
   `make top-eco-rounds`, which ran again on it. No hand patch or metal
   change of an earlier layout is kept.
 
-Records of this work: rebuild_13, rebuild_14, rebuild_15.
+Records of this work: rebuild_13 to rebuild_16.
 
 | item | state |
 |---|---|
 | specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
-| RTL, both levels, TAPS 5 | frozen at de47ca7, one change at 045912a |
-| bench, coverage and mutants, both levels | pass (rebuild_15, and in CI) |
-| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_15) |
-| top: route, GDS with the lanes, seven ECO rounds | one setup miss of 7.9 ps, pending (rebuild_15) |
-| whole-design checks on the routed design | flat setup at SS and the divider alignment's gate row fail (rebuild_15) |
-| hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (rebuild_13, not run on rebuild_15) |
+| RTL, both levels, TAPS 5 | frozen at de47ca7, changed at 045912a and e27a2fe |
+| bench, coverage and mutants, both levels | pass (rebuild_16, and in CI) |
+| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_16) |
+| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF PASS (rebuild_16, sign-off run again without the stale pending row) |
+| whole-design checks on the routed design | the divider alignment's gate row at SS fails, every other check passes (rebuild_16) |
+| hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (rebuild_16) |
 | phase markers (design review R12) | settled, see `doc/design_review.rst` and `doc/integration.rst` |
 
 Known weaknesses:
 
-- The top's setup miss on lane 1's `rst_s_n`, above. The slow ECO round
-  finds no buffering for it, so it needs a repeater between the two lane
-  pins or a driver for each lane in a new run.
 - The divider alignment at SS on the tap clock gates, above. The gate's
   clock pin sits above the leaf stage of its 90 registers, and meeting the
   limit needs the gate cloned down to the leaves or the crossing moved to a
@@ -76,12 +75,17 @@ Known weaknesses:
 - The lanes' clk_q trees are only about 27 ps shorter than their clk_s
   trees at SS, not the 90 ps of divider delay that the lanes' constraints
   take, so the crossing rows rest on the top keeping clk_q's lag short.
-- The lane's Liberty views read 25 arcs at SS and 20 at FF between 3 and
-  4.3 ps better than flat timing, at `scan_out` and a few inputs
-  (rebuild_13).
+- The lane's Liberty views read 24 arcs at SS and 22 at FF between 3 and
+  4.1 ps better than flat timing, at `scan_out` and a few inputs
+  (rebuild_16).
 - Read back in sta, the top's shift hold differs from sign-off, because sta
   counts the lanes' clock pins among the registers whose mean arrival the
   port budgets count from (handoff_4).
+- The ECO rounds' slew repeaters split a net along the line from its
+  driver to its loads' centre. On a net whose loads spread along the
+  column, such as the D input of the four `rst_s_n` registers, the last
+  repeater drives every load: after the first round of rebuild_16 that
+  path stood at -208.7 ps at SS, and the next round's sizing mended it.
 - Mutants that survive without a test: top 11, lane 93 and 108, shown
   unobservable at the ports in `tb/README.rst`. At a `--release` run the
   lane's mutants 92 and 97 survive as well, because only the extra benches
@@ -91,8 +95,9 @@ Known weaknesses:
   one late synchronizer resolution, which no simulation makes.
 - The SRAMs have typical-only views, so their timing, power and IR drop are
   estimates.
-- The lane holds over 2,000 hold buffers, most at SRAM inputs for the SRAM
-  model's 50 ps hold time and on crossings from clk_s (hold_census_2).
+- The lane holds 2,326 hold buffers, most at SRAM inputs for the SRAM
+  model's 50 ps hold time and on crossings from clk_s, and the top 503
+  (hold census of rebuild_16).
 
 ## Releases
 
@@ -119,37 +124,37 @@ optimistic (rebuild_13), so 1.0.1 is not made.
 
 ## Targets and results
 
-Figures are from rebuild_15 (`make signoff` on a clean clone of f0fb303,
-its last checks run by hand) unless another run is named. The SRAMs have
+Figures are from rebuild_16 (`make signoff` on a clean clone of e27a2fe)
+unless another run is named. The SRAMs have
 typical-only views, so every path through them, and power and IR drop, are estimates with a 10% derate
 on their timing. Flat figures combine the top's and four lanes' netlists
 with their extracted SPEFs, joined at the lane pins.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_15 (bench `workload`) |
-| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_15 |
-| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_15 |
-| lane setup at SS / hold at FF, both modes | not negative | +5.0 / +4.1 ps | rebuild_15 |
-| top setup at SS / hold at FF, both modes (lane views) | not negative | -7.9 (pending) / +10.1 ps | rebuild_15 |
-| flat timing, func SS setup / hold | not negative | -8.4 (pending) / +27.7 ps | rebuild_15 |
-| flat timing, func FF setup / hold | not negative | +236.9 / +7.8 ps | rebuild_15 |
-| flat timing, shift SS / FF hold | not negative | +28.2 / +7.8 ps | rebuild_15 |
-| slew, worst pin at SS (lane / top) | at most 320 ps | 308 / 301 ps | rebuild_13 |
-| clock skew per domain (flat, SS) | at most 100 ps | clk_s 83.6, clk_h 62.8, clk_q 85.3 ps | rebuild_15 |
-| clock skew per domain (flat, FF) | at most 100 ps | clk_s 80.5, clk_h 32.0, clk_q 92.4 ps | rebuild_15 |
-| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 519.5, clk_h 509.2, clk_q 567.9 ps | rebuild_15 |
-| divider alignment at crossing registers and clock gates, SS | at most 100 ps | registers -70.9 to +85.9 ps, gates -147.6 ps (fail, pending) | rebuild_15 |
-| divider alignment at crossing registers and clock gates, FF | at most 100 ps | registers -58.7 to +60.4 ps, gates -67.6 ps | rebuild_15 |
-| lane utilization, placed / routed | 58% | 57.86% / 62.98% | rebuild_15 |
-| top utilization, placed / routed | 52% | 49.52% / 54.72% | rebuild_15 |
+| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_16 (bench `workload`) |
+| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_16 |
+| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_16 |
+| lane setup at SS / hold at FF, both modes | not negative | +5.0 / +4.1 ps | rebuild_16 |
+| top setup at SS / hold at FF, both modes (lane views) | not negative | +48.6 / +6.3 ps | rebuild_16 |
+| flat timing, func SS setup / hold | not negative | +36.1 / +24.5 ps | rebuild_16 |
+| flat timing, func FF setup / hold | not negative | +251.6 / +6.3 ps | rebuild_16 |
+| flat timing, shift SS / FF hold | not negative | +26.3 / +7.8 ps | rebuild_16 |
+| slew, worst pin at SS (lane / top) | at most 320 ps | 308 / 294 ps | rebuild_16 |
+| clock skew per domain (flat, SS) | at most 100 ps | clk_s 58.0, clk_h 66.8, clk_q 78.7 ps | rebuild_16 |
+| clock skew per domain (flat, FF) | at most 100 ps | clk_s 67.6, clk_h 36.1, clk_q 86.5 ps | rebuild_16 |
+| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 515.3, clk_h 509.2, clk_q 560.2 ps | rebuild_16 |
+| divider alignment at crossing registers and clock gates, SS | at most 100 ps | registers -66.6 to +81.6 ps, gates -147.8 ps (fail, pending) | rebuild_16 |
+| divider alignment at crossing registers and clock gates, FF | at most 100 ps | registers -55.8 to +57.6 ps, gates -68.7 ps | rebuild_16 |
+| lane utilization, placed / routed | 58% | 57.86% / 62.98% | rebuild_16 |
+| top utilization, placed / routed | 52% | 49.88% / 55.64% | rebuild_16 |
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
-| SLVT share | at most 32% of cells | 5.9% lane, 14.1% top, 6.6% whole design | rebuild_15 |
-| static IR drop, lane / top | 1% / 2% (3% shared) | 0.46% / 1.98% | rebuild_15 |
-| DRC, LVS, both levels | clean | pass | rebuild_15 |
-| power, lane / whole design (estimate) | none | 15.6 / 64.5 mW | rebuild_15 |
-| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,808 cells at TAPS 5 | rebuild_13 |
-| top size | planned 11,000 cells | 7,670 cells synthesized | rebuild_13 |
+| SLVT share | at most 32% of cells | 5.9% lane, 14.2% top, 6.6% whole design | rebuild_16 |
+| static IR drop, lane / top | 1% / 2% (3% shared) | 0.46% / 1.98% | rebuild_16 |
+| DRC, LVS, both levels | clean | pass | rebuild_16 |
+| power, lane / whole design (estimate) | none | 15.6 / 64.6 mW | rebuild_16 |
+| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,808 cells at TAPS 5 | rebuild_16 |
+| top size | planned 11,000 cells | 7,752 cells synthesized | rebuild_16 |
 
 ## Tools
 
