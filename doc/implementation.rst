@@ -771,7 +771,7 @@ The tree step must read the constraints again after the tree is built (set
 arrival as their reference pin.
 
 Scan chains 16 to 19 are the top's own, one for each functional clock: 16 on
-clk_s (13 flops), 17 on clk_h (195), 18 on clk_q (413) and 19 on pclk (87).
+clk_s (16 flops), 17 on clk_h (195), 18 on clk_q (413) and 19 on pclk (87).
 In shift mode the first three all shift on clk_s through the bypass muxes,
 but each chain stays within one clock tree. Chains are stitched by
 placement after global placement and never end on a synchronizer's first

@@ -223,7 +223,7 @@ chains     block                    flops         functional clock            in
 =========  =======================  ============  ==========================  ==========
 0 to 15    lane b, chain c at 4b+c  703, 703,     clk_s, then clk_q, then     chains of
                                     702, 702      clk_h, in that order        703 only
-16         top                      13            clk_s                       yes
+16         top                      16            clk_s                       no
 17         top                      195           clk_h                       yes
 18         top                      413           clk_q                       yes
 19         top                      87            pclk                        yes
@@ -231,12 +231,12 @@ chains     block                    flops         functional clock            in
 
 Every scan flop has only an inverting output, so a chain of N flops shows
 at ``scan_out`` the bit shifted in N cycles earlier, inverted when N is
-odd. The lengths were found by shifting all 20 chains of the routed
-netlists of rebuild_13 (4 x 2,810 lane flops and 708 top flops). Each lane
-chain covers one band of its lane and ends near the lane's east edge. Each
-top chain climbs the west half of the column and returns down the east
-half to the south pins. No top chain
-starts or ends on a divider flop, nor ends on a synchronizer's first stage.
+odd. The lengths and the inversions were found by shifting all 20 chains
+of the routed netlists of rebuild_16 (4 x 2,810 lane flops and 711 top
+flops). Each lane chain covers one band of its lane and ends near the
+lane's east edge. Each top chain climbs the west half of the column and
+returns down the east half to the south pins. No top chain starts or ends
+on a divider flop, nor ends on a synchronizer's first stage.
 
 Chip constraints
 ----------------
@@ -309,10 +309,10 @@ estimates, because the SRAMs have typical-only views.
 ============================  ========  ==============  =======================
 figure                        limit     measured        run
 ============================  ========  ==============  =======================
-static IR drop, lane          1%        0.46%           rebuild_13
-static IR drop, top           2%        1.98%           rebuild_13
-power, one lane               none      15.6 mW         rebuild_13
-power, block                  none      64.5 mW         rebuild_13
+static IR drop, lane          1%        0.46%           rebuild_16
+static IR drop, top           2%        1.98%           rebuild_16
+power, one lane               none      15.6 mW         rebuild_16
+power, block                  none      64.6 mW         rebuild_16
 ============================  ========  ==============  =======================
 
 Four copies therefore take about 258 mW.
@@ -333,7 +333,7 @@ port           sample         RTL    netlist   bound
 =============  =============  =====  ========  =====================================
 
 The RTL figures are from the bench run ``latency`` (bench_2) and the
-netlist figures from the routed netlists of rebuild_13, each after three
+netlist figures from the routed netlists of rebuild_16, each after three
 resets and a coefficient switch. The later samples of a word come one to
 three cycles sooner, as the specification gives in section "Pipeline and
 latency".
