@@ -75,3 +75,4 @@ rebuild_13,both,signoff,0.0124,,0.0015,0,0,1232.8,,"make signoff on a clean clon
 rebuild_14,both,eco,,,,,46,,,"make signoff on a clean clone of 3ac588c (clk_q's mux and one tree in SLVT): lane SIGNOFF PASS; clk_q lag at the lane pins 59.5 to 61.3 ps at SS; divider register rows -61.3 to +76.3 ps at SS before the ECO rounds; stopped in the first hold round (DRT-1231, then 46 violations after a retry and after a full route by hand; 335 hold buffers)"
 rebuild_15,both,signoff,-0.0079,,0.0101,0,0,1230.3,,"make signoff on a clean clone of f0fb303 (clk_q's lane pins on an SLVT tree of their own): lane SIGNOFF PASS; top fails slack only, setup -7.9 ps on u_lane1/rst_s_n, pending; run stopped by mistake in our checks, the rest run by hand: divider registers -70.9 to +85.9 ps at SS and -58.7 to +60.4 ps at FF, gates -147.6 ps at SS (pending); flat func SS setup -8.4 ps (pending)"
 rebuild_16,both,signoff,0.0486,,0.0063,0,0,1246.5,,"make signoff on a clean clone of e27a2fe (a rst_s_n register for each lane): lane SIGNOFF PASS; top failed only on the stale pending row of rebuild_15's setup miss, and sign-off run again without it (a3e9aae) gave SIGNOFF PASS, and with --release; flat timing passes (func SS setup +36.1 ps); divider registers -66.6 to +81.6 ps at SS and -55.8 to +57.6 ps at FF, gates -147.8 ps at SS (pending)"
+rebuild_17,both,signoff,0.0130,,0.0094,0,0,1260.5,,"make signoff on a clean clone of e7e0784 (the tap clock gate moved to the 16 leaves of its branch): lane and top SIGNOFF PASS; divider gate row -60.2 ps at SS and -9.9 ps at FF, registers -89.3 to +96.5 ps at SS; fails clk_q skew 103.7 ps at SS and 111.8 ps at FF (lane 2 clk_q late on a routed top wire) and lane routed utilization 63.04% against 63.01%; reverted at 2bd11e6"

@@ -53,7 +53,8 @@ fails:
   `make top-eco-rounds`, which ran again on it. No hand patch or metal
   change of an earlier layout is kept.
 
-Records of this work: rebuild_13 to rebuild_16.
+Records of this work: rebuild_13 to rebuild_17. rebuild_17 tried the tap
+gate at the leaves and is not handed over (below).
 
 | item | state |
 |---|---|
@@ -69,9 +70,12 @@ Records of this work: rebuild_13 to rebuild_16.
 Known weaknesses:
 
 - The divider alignment at SS on the tap clock gates, above. The gate's
-  clock pin sits above the leaf stage of its 90 registers, and meeting the
-  limit needs the gate cloned down to the leaves or the crossing moved to a
-  clk_s register.
+  clock pin sits three buffer levels above its 144 registers. With the
+  gate moved to the 16 leaves of its branch (e7e0784, reverted), rebuild_17
+  met the row at -60.2 ps, but its top's clk_q reached lane 2 some 18 ps
+  late on one routed wire, so clk_q skew read 103.7 ps at SS and 111.8 ps
+  at FF, and the lane's routed utilization 63.04% against 63.01%
+  (`runs/rebuild_17.rst`).
 - The lanes' clk_q trees are only about 27 ps shorter than their clk_s
   trees at SS, not the 90 ps of divider delay that the lanes' constraints
   take, so the crossing rows rest on the top keeping clk_q's lag short.
