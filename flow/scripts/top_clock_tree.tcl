@@ -193,6 +193,12 @@ set trunk_net [[$trunk_end findITerm Y] getNet]
 # moved its clock by about 80 ps at the lane pins (rebuild_3, top_eco_5).
 # Wire delay grows with the square of a net's length, so a detour on a
 # relayed net costs a few ps.
+# Each tap has a half buffer of its own, so that every net from the half
+# level down is a two-pin net. With one half buffer driving both taps of a
+# pair, global route joined lane 2's tap to lane 3's over lane 3 on M7 in
+# rebuild_17 (about 125 um where the pair's trunk is 65 um), and clk_q
+# reached lane 2's pin 18 ps after the other lanes, which took clk_q's skew
+# to 103.7 ps at SS.
 
 # Four levels from a root to its taps
 proc tree_distribution {name root_kind tap_kind x input_net root_loads clock lane_loads} {
@@ -203,8 +209,9 @@ proc tree_distribution {name root_kind tap_kind x input_net root_loads clock lan
   foreach {half first second} {0 0 1 1 2 3} {
     set middle_y [expr { ($::tap_y($clock,$first) + $::tap_y($clock,$second)) / 2 }]
     set relay [tree_drive $tap_kind ${name}_relay$half $x [expr { ($root_y + $middle_y) / 2 }] $root_net {}]
-    set middle [tree_drive $tap_kind ${name}_half$half $x $middle_y [[$relay findITerm Y] getNet] {}]
-    foreach lane [list $first $second] {
+    set relay_net [[$relay findITerm Y] getNet]
+    foreach lane [list $first $second] side {-1 1} {
+      set middle [tree_drive $tap_kind ${name}_half$lane $x [expr { $middle_y + $side * [um 0.54] }] $relay_net {}]
       set loads [expr { [dict exists $lane_loads $lane] ? [list [dict get $lane_loads $lane]] : {} }]
       set tap [tree_drive $tap_kind ${name}_tap$lane $x $::tap_y($clock,$lane) [[$middle findITerm Y] getNet] $loads]
       dict set taps $lane [[$tap findITerm Y] getNet]
