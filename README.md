@@ -53,8 +53,9 @@ fails:
   `make top-eco-rounds`, which ran again on it. No hand patch or metal
   change of an earlier layout is kept.
 
-Records of this work: rebuild_13 to rebuild_17. rebuild_17 tried the tap
-gate at the leaves and is not handed over (below).
+Records of this work: rebuild_13 to rebuild_17 and top_aim_1. rebuild_17
+and top_aim_1 tried the tap gate at the leaves, and none of those layouts
+is handed over (below).
 
 | item | state |
 |---|---|
@@ -70,12 +71,24 @@ gate at the leaves and is not handed over (below).
 Known weaknesses:
 
 - The divider alignment at SS on the tap clock gates, above. The gate's
-  clock pin sits three buffer levels above its 144 registers. With the
-  gate moved to the 16 leaves of its branch (e7e0784, reverted), rebuild_17
-  met the row at -60.2 ps, but its top's clk_q reached lane 2 some 18 ps
-  late on one routed wire, so clk_q skew read 103.7 ps at SS and 111.8 ps
-  at FF, and the lane's routed utilization 63.04% against 63.01%
-  (`runs/rebuild_17.rst`).
+  clock pin sits three buffer levels above its 144 registers. Three
+  layouts with the gate moved to the 16 leaves of its branch were built,
+  and none is handed over (`runs/rebuild_17.rst`, `runs/top_aim_1.rst`):
+  - rebuild_17 (e7e0784) met the row at -60.2 ps, but its top's clk_q
+    reached lane 2 some 18 ps late on one routed wire, so clk_q skew read
+    103.7 ps at SS and 111.8 ps at FF, and the lane's routed utilization
+    63.04% against 63.01%.
+  - With a half buffer of its own for each lane pin tap (7f072d7), lane 0's
+    clk_q pin net zigzagged over the column instead, and clk_q skew read
+    102.3 ps at FF on the routed top (rebuild_18, stopped).
+  - With the top's clk_h and clk_q registers also aimed midway between the
+    lanes' earliest clk_h and latest clk_q registers (408f835), every skew
+    and divider row passed on the routed top before the ECO rounds (clk_q
+    skew 79.4 ps at FF, gate row -73.6 ps at SS and -16.6 ps at FF). Its
+    first ECO round placed 67 slew repeaters, and the incremental detailed
+    route still had 782 violations after 12 iterations and about 70
+    minutes, so rebuild_19 was stopped.
+  The three steps are taken back at 716d5f8. They run at 408f835.
 - The lanes' clk_q trees are only about 27 ps shorter than their clk_s
   trees at SS, not the 90 ps of divider delay that the lanes' constraints
   take, so the crossing rows rest on the top keeping clk_q's lag short.
