@@ -77,5 +77,5 @@ rebuild_15,both,signoff,-0.0079,,0.0101,0,0,1230.3,,"make signoff on a clean clo
 rebuild_16,both,signoff,0.0486,,0.0063,0,0,1246.5,,"make signoff on a clean clone of e27a2fe (a rst_s_n register for each lane): lane SIGNOFF PASS; top failed only on the stale pending row of rebuild_15's setup miss, and sign-off run again without it (a3e9aae) gave SIGNOFF PASS, and with --release; flat timing passes (func SS setup +36.1 ps); divider registers -66.6 to +81.6 ps at SS and -55.8 to +57.6 ps at FF, gates -147.8 ps at SS (pending)"
 rebuild_17,both,signoff,0.0130,,0.0094,0,0,1260.5,,"make signoff on a clean clone of e7e0784 (the tap clock gate moved to the 16 leaves of its branch): lane and top SIGNOFF PASS; divider gate row -60.2 ps at SS and -9.9 ps at FF, registers -89.3 to +96.5 ps at SS; fails clk_q skew 103.7 ps at SS and 111.8 ps at FF (lane 2 clk_q late on a routed top wire) and lane routed utilization 63.04% against 63.01%; reverted at 2bd11e6"
 rebuild_18,both,eco (stopped),,,,,,,,"make signoff on a clean clone of 7f072d7 (leaf clock gates, a half buffer for each lane pin tap): lane as rebuild_17's; routed top as top_aim_1 A, clk_q skew 90.1 ps at SS and 102.3 ps at FF before the ECO rounds, which do not touch the trees; flat func SS setup -30.0 ps at base (scan_in[9] into lane 2); stopped in the second ECO round"
-top_aim_1,metope_brc,route,,,,,0,,,"A (7f072d7) and B (408f835, the top's clk_h and clk_q registers aimed midway between the lanes' earliest clk_h and latest clk_q registers) routed on rebuild_17's lane, base variant: clk_q skew at FF 102.3 / 79.4 ps; B: every divider row within 100 ps (gates -73.6 ps at SS), flat func SS setup -55.1 ps on ctl_frame into lanes 0 and 1 before the ECO rounds; B's first ECO round: 67 repeaters, detailed route at 782 violations after 12 iterations"
+top_aim_1,metope_brc,route,,,,,0,,,"A (7f072d7) and B (408f835, the top's clk_h and clk_q registers aimed midway between the lanes' earliest clk_h and latest clk_q registers) routed on rebuild_17's lane, base variant: clk_q skew at FF 102.3 / 79.4 ps; B: every divider row within 100 ps (gates -73.6 ps at SS), flat func SS setup -55.1 ps on ctl_frame into lanes 0 and 1 before the ECO rounds; B's first ECO round: 67 repeaters, detailed route at 293 violations after 20 iterations and about 2 h 15 min"
 rebuild_19,both,eco (stopped),,,,,,,,"make signoff on a clean clone of 408f835: lane and routed top as top_aim_1 B; first ECO round's detailed route at 1249 violations after 8 iterations, stopped so that the session could land; steps taken back at 716d5f8"

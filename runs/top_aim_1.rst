@@ -94,10 +94,16 @@ iteration   violations
 8           1,324
 10          969
 11          782
+14          389
+16          352
+17          1,709
+18          531
+19          293
 ==========  ==========
 
-Each iteration took longer than the one before, and at 23:16 the route
-had run about 70 minutes. The picture is B's routed top before the ECO
+The iterations grew longer as the route went on, and at 00:21 it had run
+about 2 h 15 min and stood at 293 violations after 20 iterations. The
+round was left unfinished at the end of the session. The picture is B's routed top before the ECO
 rounds (``top_aim_1_routing.png``, the flow's final report on rebuild_19's
 base variant, the same layout).
 

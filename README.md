@@ -86,8 +86,8 @@ Known weaknesses:
     and divider row passed on the routed top before the ECO rounds (clk_q
     skew 79.4 ps at FF, gate row -73.6 ps at SS and -16.6 ps at FF). Its
     first ECO round placed 67 slew repeaters, and the incremental detailed
-    route still had 782 violations after 12 iterations and about 70
-    minutes, so rebuild_19 was stopped.
+    route still had 293 violations after 20 iterations and about 2 h 15 min,
+    so rebuild_19 was stopped.
   The three steps are taken back at 716d5f8. They run at 408f835.
 - The lanes' clk_q trees are only about 27 ps shorter than their clk_s
   trees at SS, not the 90 ps of divider delay that the lanes' constraints
