@@ -182,10 +182,32 @@ check-utilization:
 	if [ -n "$$failed" ]; then echo "check-utilization: FAIL$$failed"; exit 1; fi; \
 	echo "check-utilization: PASS"
 
+# LAYOUT RULES
+# The manual's via enclosure and short-edge spacing rules over the whole
+# GDS of the lane and of the top (its four lanes included), which the flow's
+# deck measures in part and sign-off reads in windows only
+# (scripts/check_layout_rules.py). It needs a Python with KLayout's module.
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+LAYOUT_LANE_GDS ?= $(CHECK_LANE_RESULTS)/6_final.gds
+LAYOUT_TOP_GDS  ?= $(CHECK_TOP_RESULTS)/6_final.gds
+
+.PHONY: check-layout-rules check-layout-rules-test
+
+check-layout-rules:
+	@mkdir -p $(CHECK_DIR)/layout_rules; failed=""; \
+	for run in brc_lane:$(LAYOUT_LANE_GDS) metope_brc:$(LAYOUT_TOP_GDS); do \
+	  cell=$${run%%:*}; gds=$${run#*:}; \
+	  timeout 1800 $(LAYOUT_PYTHON) $(ROOT)/scripts/check_layout_rules.py --gds $$gds --top $$cell \
+	      --report $(CHECK_DIR)/layout_rules/$$cell.json || failed="$$failed $$cell"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-layout-rules: FAIL$$failed"; exit 1; fi; \
+	echo "check-layout-rules: PASS"
+
 # ALL
 # Every check runs, failing or not, and the summary names the ones that
 # failed.
-CHECK_ALL = check-vt check-utilization check-four-state check-scan check-latency check-flat-timing check-divider check-clock-tree
+CHECK_ALL = check-vt check-utilization check-four-state check-scan check-latency check-flat-timing check-divider \
+            check-clock-tree check-layout-rules
 
 checks:
 	@failed=""; \

@@ -67,7 +67,7 @@ export CORE_AREA = 0 0.27 $(word 1,$(TOP_GEOMETRY)) \
                    $(shell echo "$(word 2,$(TOP_GEOMETRY)) - 0.27" | bc)
 
 export POST_FLOORPLAN_TCL  = $(TOP_ROOT)/flow/metope_brc/post_floorplan.tcl
-export POST_PDN_TCL        = $(TOP_SCRIPTS)/top_clock_gen.tcl
+export POST_PDN_TCL        = $(TOP_ROOT)/flow/metope_brc/post_pdn.tcl
 export MACRO_PLACE_HALO    = 0 0
 export MACRO_ROWS_HALO_X   = 0
 export MACRO_ROWS_HALO_Y   = 0

@@ -9,10 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7, M8 and M9 straps cover the whole die, and M9 carries the supply pins.
 # The rails of the column, the strip and the channels reach M7 directly,
 # because the lanes block M5 and would cut straps there into pieces too
-# short to connect the channels. One M7 pair falls inside the 1.08 um strip,
-# as far west as it goes. With the pair at 0.15 um the rails' via pads
-# under it ended 0.15 um short of the lanes' west pins, and detailed routing
-# left 52 spacing markers on the band inputs' last M4 and V3 shapes there.
+# short to connect the channels. The M7 pairs start at 0.394 um, so the
+# 1.08 um strip holds the VDD strap of the first pair (0.394 to 0.682 um);
+# its VSS strap would overlap the lanes, and pdngen's channel repair gives
+# the strip's VSS rails a 32 nm strap at 0.794 um beside each lane instead.
+# With the pair 0.1 um further east the rails' via pads ended 0.15 um short
+# of the lanes' west pins, and detailed routing left 52 spacing markers on
+# the band inputs' last M4 and V3 shapes there. pdngen trims every M7 strap
+# flush with its last cut; top_pdn_ends.tcl, run after it, gives those end
+# cuts their enclosure.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

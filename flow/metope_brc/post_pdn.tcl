@@ -1,0 +1,2 @@
+source $::env(TOP_SCRIPTS)/top_pdn_ends.tcl
+source $::env(TOP_SCRIPTS)/top_clock_gen.tcl
