@@ -45,5 +45,5 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/handoff.mk
 
-ci: model-check cases-check bench-top bench-lane lane-ci top-early
+ci: model-check cases-check check-layout-rules-test bench-top bench-lane lane-ci top-early
 	@echo "ci: $(words $^) passed, 0 failed"

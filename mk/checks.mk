@@ -203,6 +203,31 @@ check-layout-rules:
 	if [ -n "$$failed" ]; then echo "check-layout-rules: FAIL$$failed"; exit 1; fi; \
 	echo "check-layout-rules: PASS"
 
+# The check seen to fail: a small layout with one fault for each measured
+# kind, copied from the routed design, fails on those rules and no other;
+# its mended twin passes (tests/layout_rules/gen_layouts.py).
+LAYOUT_TEST_DIR   = $(BUILD)/layout_rules_test
+LAYOUT_TEST_RULES = V6.M7.EN.2 V7.M7.EN.1 M3.S.1-6 M8.S.1-3 M4.S.3
+
+check-layout-rules-test:
+	rm -rf $(LAYOUT_TEST_DIR)
+	$(LAYOUT_PYTHON) $(ROOT)/tests/layout_rules/gen_layouts.py --out $(LAYOUT_TEST_DIR)
+	status=0; $(LAYOUT_PYTHON) $(ROOT)/scripts/check_layout_rules.py --gds $(LAYOUT_TEST_DIR)/faults.gds \
+	    --top rules_case --report $(LAYOUT_TEST_DIR)/faults.json > $(LAYOUT_TEST_DIR)/faults.log || status=$$?; \
+	cat $(LAYOUT_TEST_DIR)/faults.log; \
+	test $$status -eq 1 || { echo "check-layout-rules-test: faults gave exit $$status, not 1"; exit 1; }; \
+	test "$$(grep -c '^layout_rules: FAIL [^ ]* (.*): [0-9]* markers' $(LAYOUT_TEST_DIR)/faults.log)" -eq $(words $(LAYOUT_TEST_RULES)) \
+	    || { echo "check-layout-rules-test: faults fail other rules than $(LAYOUT_TEST_RULES)"; exit 1; }; \
+	for rule in $(LAYOUT_TEST_RULES); do \
+	  grep -q "^layout_rules: FAIL $$rule (.*): 1 markers" $(LAYOUT_TEST_DIR)/faults.log \
+	      || { echo "check-layout-rules-test: $$rule not found once in the faults"; exit 1; }; \
+	done
+	$(LAYOUT_PYTHON) $(ROOT)/scripts/check_layout_rules.py --gds $(LAYOUT_TEST_DIR)/mended.gds \
+	    --top rules_case --report $(LAYOUT_TEST_DIR)/mended.json > $(LAYOUT_TEST_DIR)/mended.log \
+	    || { cat $(LAYOUT_TEST_DIR)/mended.log; echo "check-layout-rules-test: the mended layout fails"; exit 1; }
+	tail -1 $(LAYOUT_TEST_DIR)/mended.log
+	@echo "check-layout-rules-test: PASS"
+
 # ALL
 # Every check runs, failing or not, and the summary names the ones that
 # failed.

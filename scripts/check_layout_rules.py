@@ -26,7 +26,11 @@ import argparse
 import json
 import sys
 
-import klayout.db as db
+try:
+    import klayout.db as db
+except ImportError as err:
+    print(f"layout_rules: ERROR no KLayout module in {sys.executable}: {err}")
+    sys.exit(2)
 
 # GDS layer numbers of the platform's layer map
 LAYERS = {
