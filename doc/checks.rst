@@ -90,6 +90,14 @@ check                                  holds                                    
 ``scripts/check_clock_tree.tcl``       skew within 100 ps in each domain,         clk_q skew of 109.3 ps at SS as found;
                                        insertion within 595 ps (clk_s) and        insertion limits of 300 ps (355.3 and
                                        714 ps (clk_h, clk_q), lanes included      378.9 ps at FF)
+``scripts/check_layout_rules.py``      the design rule manual's via enclosure     ``make check-layout-rules-test``: a
+                                       on two opposite sides (V4 to V8, by both   layout with five faults copied from
+                                       metals) and spacing by edge length (M2,    the routed design fails on those five
+                                       M3, M8, M9) and tip to tip on adjacent     rules and no other, its mended twin
+                                       tracks (M4 to M7), over the whole lane     passes (in CI); the top of 0735374:
+                                       and top GDS, every cell flattened          V7.M7.EN.1 at x = 0.810 um beside each
+                                                                                  lane, V6.M7.EN.2 at 210 strap ends; a GDS
+                                                                                  or top cell that does not exist
 ``scripts/check_vt_share.py``          SLVT at most 32% of the logic cells of     a limit of 15% (top 15.6%); a netlist
                                        the lane, the top and the whole design     that does not exist
 ``scripts/check_four_state.sh``        no unknown control output after reset,     ``+plant_unknown`` (band0_ovr unknown
@@ -304,7 +312,42 @@ target                   runs                                            report
 ``check-scan``           ``top_scan_sim.sh``, shift through 20 chains    ``build/checks/scan``
 ``check-latency``        ``check_latency_netlist.sh``, RTL, then         ``build/checks/latency``
                          netlists
+``check-layout-rules``   ``check_layout_rules.py`` on the lane's GDS      ``build/checks/layout_rules``
+                         and the top's (its lanes included)
 =======================  ==============================================  ==================================
+
+Layout rules
+------------
+
+sign-off runs the flow's KLayout deck on some windows of each GDS. The
+deck measures a few of the design rule manual's rules in part, and the
+windows leave most of a large die unread, so ``check_layout_rules.py``
+measures these rules as the manual states them over the whole GDS, every
+cell flattened:
+
+=========================  ============================================  =========================================
+rules                      as measured                                   where the deck falls short
+=========================  ============================================  =========================================
+V4.M4.EN.1 to V8.M9.EN.2   a cut passes when its metal covers it grown   V6 by M7 is not coded; with the
+                           by the value left and right, or above and     projection metric and its edge filters
+                           below (11 nm, V8 20 nm)                       a cut short on three sides can pass
+M2.S.1-6, M3.S.1-6         facing edges with a common projection: 18     each rule's error is dropped when it
+                           nm when both are over 36 nm long, 25 nm tip   touches an edge of the other length
+                           to side, 27 nm both 24 to 36 nm, 31 nm        class, so a short edge beside a long
+                           either under 24 nm; corners 20 nm             one (tip to side) is never reported
+M8.S.1-3, M9.S.1-3         40 nm both edges 80 nm or longer, 43 nm       as for M2 and M3
+                           one shorter, 46 nm both shorter
+M4.S.3 to M7.S.3           a tip (an edge across the routing direction,  shapes grown by 48 nm along their
+                           at most two widths) that ends a shape keeps   length, which misses tips closer than
+                           40 nm along the direction from a tip that     the growth
+                           starts one on the adjacent track, when the
+                           two share no run
+=========================  ============================================  =========================================
+
+The wide-metal rules of M8 and M9 (S.4 to S.8), the parallel run length of
+M4 to M7 (S.5) and the rules of M1 and the cells are not measured. The
+check prints each rule with its count of markers and its first place, and
+writes up to 20 places of each to ``build/checks/layout_rules``.
 
 On a routed top with one open clock net (run record top_eco_2), the flat
 timing stopped at once with ``1 drivers on a net are not fully annotated``,

@@ -1154,11 +1154,23 @@ M9     1.6         1.6          21.6       vertical straps, the supply pins
 The rails of the column, the strip and the channels rise straight to M7,
 one cut on each layer, so their landing pads leave the column's M3 to M6
 tracks free. The lanes block M5, and straps there would break into pieces
-too short to connect the channels' rails. One M7 pair lies inside the 1.08
-um strip (x = 0.05 to 0.83 um), as far west as it goes, so that the via pads of
-the strip's rails leave 0.25 um of M3 and M4 tracks free before the lanes'
-west pins, and one in the column. M7 meets M8, and M8
-meets M9 with a 0.114 um cut pitch.
+too short to connect the channels' rails. The M7 pairs start at x = 0.394
+um, so the 1.08 um strip holds the first pair's VDD strap (0.394 to 0.682
+um); its VSS strap would overlap the lanes, and pdngen's channel repair
+gives the strip's VSS rails a strap of the minimum width, 32 nm, at x =
+0.794 um beside each lane. The via pads of the strip's rails leave 0.24 um
+of M3 and M4 tracks free before the lanes' west pins. One pair lies in the
+column. M7 meets M8, and M8 meets M9 with a 0.114 um cut pitch.
+
+pdngen trims every M7 strap flush with its last cut. Its vias give a cut no
+M7 enclosure across the strap: the V7 arrays fill the strap's width, and
+the V6 cut from a rail to a 0.288 um strap is one bar as wide as the strap.
+At the end of a strap such a cut then has neither pair of opposite sides
+enclosed by 11 nm, as the design rule manual asks (V6.M7.EN.2,
+V7.M7.EN.1). ``flow/scripts/top_pdn_ends.tcl`` runs after pdngen and
+extends each strap 11 nm past every such cut: 212 strap ends, those of the
+strap pieces in the channels, of the strip's 32 nm straps and of the long
+straps at the die's north and south rows.
 
 The lanes' supply pins are their M5 straps. The top joins them to each M8
 strap that crosses them with two rows of cuts through M6 and M7, at a cut

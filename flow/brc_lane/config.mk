@@ -61,6 +61,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/lane_scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_HOOKS)/macros.tcl
 export TAPCELL_TCL         = $(LANE_HOOKS)/taps.tcl
 export PDN_TCL             = $(LANE_HOOKS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_m3_pads.tcl
 
 # The capture SRAM's west edge. About a quarter of the width lies west of the
 # SRAMs, where the input register and the branches go.
