@@ -319,35 +319,43 @@ target                   runs                                            report
 Layout rules
 ------------
 
-sign-off runs the flow's KLayout deck on some windows of each GDS. The
-deck measures a few of the design rule manual's rules in part, and the
-windows leave most of a large die unread, so ``check_layout_rules.py``
-measures these rules as the manual states them over the whole GDS, every
-cell flattened:
+sign-off runs the flow's KLayout deck on some windows of each GDS, and the
+deck measures a few of the design rule manual's rules in part, so
+``check_layout_rules.py`` measures these rules as the manual states them
+over the whole GDS, every cell flattened:
 
 =========================  ============================================  =========================================
-rules                      as measured                                   where the deck falls short
+rules                      as measured                                   the deck, and sign-off
 =========================  ============================================  =========================================
-V4.M4.EN.1 to V8.M9.EN.2   a cut passes when its metal covers it grown   V6 by M7 is not coded; with the
-                           by the value left and right, or above and     projection metric and its edge filters
-                           below (11 nm, V8 20 nm)                       a cut short on three sides can pass
+V4.M4.EN.1 to V8.M9.EN.2   a cut passes when its metal covers it grown   the upper metal's rules of V4 to V7
+                           by the value left and right, or above and     (V4.M5.EN.2 to V7.M8.EN.2) are not
+                           below (11 nm, V8 20 nm)                       coded; V8's are stock in sign-off
 M2.S.1-6, M3.S.1-6         facing edges with a common projection: 18     each rule's error is dropped when it
                            nm when both are over 36 nm long, 25 nm tip   touches an edge of the other length
                            to side, 27 nm both 24 to 36 nm, 31 nm        class, so a short edge beside a long
                            either under 24 nm; corners 20 nm             one (tip to side) is never reported
-M8.S.1-3, M9.S.1-3         40 nm both edges 80 nm or longer, 43 nm       as for M2 and M3
-                           one shorter, 46 nm both shorter
-M4.S.3 to M7.S.3           a tip (an edge across the routing direction,  shapes grown by 48 nm along their
-                           at most two widths) that ends a shape keeps   length, which misses tips closer than
-                           40 nm along the direction from a tip that     the growth
+M8.S.1-3, M9.S.1-3         40 nm both edges 80 nm or longer, 43 nm       as for M2 and M3; S.3 is stock in
+                           one shorter, 46 nm both shorter               sign-off
+M4.S.3 to M7.S.3           a tip (an edge across the routing direction,  coded, and stock in sign-off: the
+                           at most two widths) that ends a shape keeps   technology LEF does not give the
+                           40 nm along the direction from a tip that     router this rule
                            starts one on the adjacent track, when the
                            two share no run
 =========================  ============================================  =========================================
 
-The wide-metal rules of M8 and M9 (S.4 to S.8), the parallel run length of
-M4 to M7 (S.5) and the rules of M1 and the cells are not measured. The
-check prints each rule with its count of markers and its first place, and
-writes up to 20 places of each to ``build/checks/layout_rules``.
+"Stock" rules are those that sign-off counts and does not judge, because
+blocks of the stock flow break them too. We measure them and fail on them
+like the others. The wide-metal rules of M8 and M9 (S.4 to S.8), the
+other tip rules of M4 to M7 (S.4, S.5) and the rules of M1 and the cells
+are not measured. The check prints each rule with its count of markers and
+its first place, and writes up to 20 places of each to
+``build/checks/layout_rules``.
+
+We read the deck's behaviour on clips of the top of 0735374 cut around
+four of the check's places (2 by 2.5 um and 3 by 3.5 um, every cell
+flattened): it reported the V7.M7.EN.1 cut at x = 0.810 um and the M4.S.3
+tips at x = 0.248 um and in lane 0, and nothing at the M3 pad beside a
+long wire at x = 145.8 um (23 nm) or at the V6 bars of the channel straps.
 
 On a routed top with one open clock net (run record top_eco_2), the flat
 timing stopped at once with ``1 drivers on a net are not fully annotated``,

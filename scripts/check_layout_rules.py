@@ -255,6 +255,9 @@ def main():
                         "checked": cuts.count(), "markers": len(places),
                         "places": places[:PLACES]})
 
+    def closest(places):
+        return min((p[1] for p in places), default=None)
+
     def pair_places(found):
         # one marker for each place: a long edge split by its neighbours
         # gives the same pair more than once
@@ -271,7 +274,8 @@ def main():
         places = pair_places(found)
         results.append({"rule": f"{metal}.S.1-6", "kind": "spacing by edge length",
                         "value_nm": [18, 25, 27, 31, 20], "checked": regions[metal].count(),
-                        "markers": len(places), "places": places[:PLACES]})
+                        "markers": len(places), "closest_nm": closest(places),
+                        "places": places[:PLACES]})
 
     for metal, (short, ll, ls, ss) in LENGTH_SPACING.items():
         reg = regions[metal]
@@ -279,7 +283,8 @@ def main():
         places = pair_places(found)
         results.append({"rule": f"{metal}.S.1-3", "kind": "spacing by edge length",
                         "value_nm": [ll, ls, ss], "checked": reg.count(),
-                        "markers": len(places), "places": places[:PLACES]})
+                        "markers": len(places), "closest_nm": closest(places),
+                        "places": places[:PLACES]})
 
     for metal, direction, width, pitch, tip in TIP_SPACING:
         reg = regions[metal]
@@ -287,7 +292,8 @@ def main():
         places = [[place(box, dbu), round(gap * dbu * 1000, 1), tip] for box, gap in found]
         results.append({"rule": f"{metal}.S.3", "kind": "tip to tip on adjacent tracks",
                         "value_nm": tip, "checked": reg.count(),
-                        "markers": len(places), "places": places[:PLACES]})
+                        "markers": len(places), "closest_nm": closest(places),
+                        "places": places[:PLACES]})
 
     with open(args.report, "w") as out:
         json.dump({"gds": args.gds, "top": args.top, "rules": results}, out, indent=1)
@@ -297,6 +303,8 @@ def main():
         state = "FAIL" if r["markers"] else "pass"
         failed += bool(r["markers"])
         first = f" first at {r['places'][0]}" if r["places"] else ""
+        if r.get("closest_nm") is not None:
+            first += f", closest {r['closest_nm']} nm"
         print(f"layout_rules: {state} {r['rule']} ({r['kind']}): {r['markers']} markers "
               f"in {r['checked']} shapes{first}")
     print(f"layout_rules: {'FAIL' if failed else 'PASS'} {args.top}: {failed} of {len(results)} rules with markers")
