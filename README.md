@@ -178,8 +178,9 @@ with their extracted SPEFs, joined at the lane pins.
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it counts as signed off. It also needs
 OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD,
-Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3 (standard library
-only). None of them is copied into the repository.
+Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3, the standard
+library and, for the layout check, KLayout's Python module (`klayout`, as
+in `$PYTHON_EXE`). None of them is copied into the repository.
 
 ## Test command
 
@@ -193,6 +194,9 @@ machine:
   against direct convolution at TAPS 3, 4, 5 and 6;
 - `make cases-check`: the committed test cases equal a fresh run of their
   generator;
+- `make check-layout-rules-test`: the layout check fails on a small layout
+  with five faults copied from the routed design, on those five rules only,
+  and passes its mended twin;
 - `make bench`: `signoff run --only lock,design,bench,coverage,mutants` at both
   levels (the lane is tested where it stands, as `dut.u_lane0`);
 - `make lane-ci`: the lane flow through global placement, its constraint,
@@ -210,7 +214,8 @@ port registers, then hold at FF in each mode). The lane's sign-off and scan
 shift run beside the top's build, and the top's sign-off beside our own
 checks (`make checks`: flat timing, divider alignment, clock skew and
 insertion, utilization, SLVT share, four-state run, scan shift through all
-20 chains, netlist latency). Each step's log is in `build/signoff_logs/`. It runs outside CI, and it exits non-zero while an item
+20 chains, netlist latency, and the design rule manual's via enclosure and
+short-edge spacing over the whole lane and top GDS). Each step's log is in `build/signoff_logs/`. It runs outside CI, and it exits non-zero while an item
 in `signoff/pending` fails, today the divider alignment at SS. It has taken
 1 h 44 min to 3 h 50 min on machines of this kind: 2 h 32 min for
 rebuild_13 (6840b88), 1 h 54 min for rebuild_10 (928bd77), 1 h 44 min at 8
