@@ -224,6 +224,15 @@ The power grid has M1 and M2 rails on every row and M5 straps (0.12 um wide,
 the SRAMs' M4 supply pins, and they are the lane's supply pins, which the top
 reaches from above. Signals route on M2 to M5.
 
+The via stacks from the rails to the straps leave 90 by 34 nm pads on M3.
+The design rule manual keeps an M3 edge of 36 nm or less 25 nm from a longer
+one (M1-M3 section, S.2), but the technology LEF gives the router that
+spacing only at line ends under 25 nm, and the routed lane of 0735374 had
+M3 wires 21 nm beside 515 of these pads (run record layout_rules_1).
+``flow/scripts/pdn_m3_pads.tcl`` runs after pdngen at both levels and lays
+an M3 rectangle of the supply net 38 nm long over each such pad, so that
+its sides count as long edges (S.1, 18 nm).
+
 Well taps stand 25 um apart in a checkerboard, so a row has one every 50 um
 and no cell is more than 25 um from a tap in its own row, inside the kit's
 30 um. Endcaps close every row segment, including the short rows beside the
