@@ -1179,7 +1179,9 @@ enclosed by 11 nm, as the design rule manual asks (V6.M7.EN.2,
 V7.M7.EN.1). ``flow/scripts/top_pdn_ends.tcl`` runs after pdngen and
 extends each strap 11 nm past every such cut: 212 strap ends, those of the
 strap pieces in the channels, of the strip's 32 nm straps and of the long
-straps at the die's north and south rows.
+straps at the die's north and south rows. The rails' stacks leave 18 by 34
+nm pads on M3, which ``pdn_m3_pads.tcl`` lays 38 nm long as in the lane
+(the top of 0735374 had M3 wires 23 nm beside about 105 of them).
 
 The lanes' supply pins are their M5 straps. The top joins them to each M8
 strap that crosses them with two rows of cuts through M6 and M7, at a cut
