@@ -79,3 +79,4 @@ rebuild_17,both,signoff,0.0130,,0.0094,0,0,1260.5,,"make signoff on a clean clon
 rebuild_18,both,eco (stopped),,,,,,,,"make signoff on a clean clone of 7f072d7 (leaf clock gates, a half buffer for each lane pin tap): lane as rebuild_17's; routed top as top_aim_1 A, clk_q skew 90.1 ps at SS and 102.3 ps at FF before the ECO rounds, which do not touch the trees; flat func SS setup -30.0 ps at base (scan_in[9] into lane 2); stopped in the second ECO round"
 top_aim_1,metope_brc,route,,,,,0,,,"A (7f072d7) and B (408f835, the top's clk_h and clk_q registers aimed midway between the lanes' earliest clk_h and latest clk_q registers) routed on rebuild_17's lane, base variant: clk_q skew at FF 102.3 / 79.4 ps; B: every divider row within 100 ps (gates -73.6 ps at SS), flat func SS setup -55.1 ps on ctl_frame into lanes 0 and 1 before the ECO rounds; B's first ECO round: 67 repeaters, detailed route at 293 violations after 20 iterations and about 2 h 15 min"
 rebuild_19,both,eco (stopped),,,,,,,,"make signoff on a clean clone of 408f835: lane and routed top as top_aim_1 B; first ECO round's detailed route at 1249 violations after 8 iterations, stopped so that the session could land; steps taken back at 716d5f8"
+layout_rules_1,both,final,,,,,,,,"layout of 0735374 rebuilt to GDS (top base variant), scripts/check_layout_rules.py over the whole GDS: lane M3.S 515 and M4.S.3 16 markers; top GDS with its lanes V7.M7.EN.1 4 (x 0.810 um, strip VSS strap ends), V6.M7.EN.2 210 (channel strap ends), M3.S 2165, M4.S.3 75, M6.S.3 5; the flow's deck on clips flagged V7.M7.EN.1 and M4.S.3 but not the V6 or M3 places"
