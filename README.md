@@ -19,10 +19,13 @@ rebuild_16, last ECO round, picture written by the flow's final report).
 
 ## Status
 
-The last full run is rebuild_16, `make signoff SIGNOFF_RECORD=--record` on
-a clean clone of e27a2fe (`runs/rebuild_16.rst`). The design is not
-signed off as a whole, because one row of our divider alignment check
-fails:
+The last complete full run is rebuild_16, `make signoff
+SIGNOFF_RECORD=--record` on a clean clone of e27a2fe (`runs/rebuild_16.rst`).
+Its layout breaks the design rule manual where sign-off does not look, so
+it is no longer handed over (below, "Layout rules"). The flow now builds a
+layout with those faults mended, but its full run, rebuild_21, stopped in
+the first ECO round, so no complete layout of the current flow is signed
+off. rebuild_16's figures:
 
 - `brc_lane`: SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed.
 - `metope_brc`: SIGNOFF PASS, 29 checks passed; with `--release`, 30
@@ -53,7 +56,28 @@ fails:
   `make top-eco-rounds`, which ran again on it. No hand patch or metal
   change of an earlier layout is kept.
 
-Records of this work: rebuild_13 to rebuild_17 and top_aim_1. rebuild_17
+Layout rules. Sign-off's DRC runs the flow's deck on a fifth of the top's
+10 um windows, and the deck measures some of the manual's rules in part.
+Our check `make check-layout-rules` measures via enclosure and short-edge
+spacing over the whole GDS (`doc/checks.rst`, "Layout rules"). On the
+layout of 0735374, rebuilt before its ECO rounds (`runs/layout_rules_1.rst`):
+
+| rule | lane | top GDS, lanes included | cause | now |
+|---|---|---|---|---|
+| V7.M7.EN.1 | 0 | 4 (x 0.810 um, once a lane) | pdngen trims the strip's 32 nm VSS straps 3 nm past their last V7 cut | mended: `flow/scripts/top_pdn_ends.tcl` |
+| V6.M7.EN.2 | 0 | 210 | V6 bars flush with M7 strap ends; the deck has no such rule | mended, as above |
+| M3.S.1-6 (tip to side) | 515 | 2,165 | supply stack pads 34 nm long, M3 wires 21 and 23 nm beside them; the deck never reports tip to side | mended: `flow/scripts/pdn_m3_pads.tcl` |
+| M4.S.3, M5.S.3, M6.S.3 (tip to tip, adjacent tracks) | 16 | 80 | not given to the router; stock in sign-off | open: rebuild_21 lane 5, top base 34 (lanes included), closest 5 nm against 40 |
+
+rebuild_21 built the mended flow (f7c9594): the lane passed sign-off (28
+checks, setup +21.8 ps at SS, hold +3.0 ps) and the check, tip to tip
+aside; the top's base variant passed the check, tip to tip aside, and
+sign-off's drc, lvs, routing and grid on it (`runs/rebuild_21.rst`). Its
+first ECO round's detailed route stood at 805 violations after 11
+iterations when the session had to land, as in rebuild_19.
+
+Records of this work: rebuild_13 to rebuild_17, top_aim_1, layout_rules_1
+and rebuild_21. rebuild_17
 and top_aim_1 tried the tap gate at the leaves, and none of those layouts
 is handed over (below).
 
@@ -62,13 +86,22 @@ is handed over (below).
 | specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
 | RTL, both levels, TAPS 5 | frozen at de47ca7, changed at 045912a and e27a2fe |
 | bench, coverage and mutants, both levels | pass (rebuild_16, and in CI) |
-| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_16) |
-| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF PASS (rebuild_16, sign-off run again without the stale pending row) |
+| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_16; rebuild_21 with the mended supply pads) |
+| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF PASS (rebuild_16, sign-off run again without the stale pending row); rebuild_21 stopped in the first ECO round |
+| layout rules over the whole GDS (`make check-layout-rules`) | rebuild_16's layout fails; rebuild_21's fails tip to tip only (lane, base top) |
 | whole-design checks on the routed design | the divider alignment's gate row at SS fails, every other check passes (rebuild_16) |
 | hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (rebuild_16) |
 | phase markers (design review R12) | settled, see `doc/design_review.rst` and `doc/integration.rst` |
 
 Known weaknesses:
+
+- Tip to tip on adjacent tracks (M4.S.3 to M6.S.3, 40 nm): the routed
+  lane of rebuild_21 has 5 such places and its base top 34 with the lanes,
+  down to 5 nm. The technology LEF does not give the router this rule and
+  sign-off does not judge it; our layout check fails on it. No fix is
+  tried.
+- No complete run of the current flow: rebuild_21's first ECO round did
+  not finish its detailed route in the session (above).
 
 - The divider alignment at SS on the tap clock gates, above. The gate's
   clock pin sits three buffer levels above its 144 registers. Three
@@ -168,7 +201,7 @@ with their extracted SPEFs, joined at the lane pins.
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
 | SLVT share | at most 32% of cells | 5.9% lane, 14.2% top, 6.6% whole design | rebuild_16 |
 | static IR drop, lane / top | 1% / 2% (3% shared) | 0.46% / 1.98% | rebuild_16 |
-| DRC, LVS, both levels | clean | pass | rebuild_16 |
+| DRC, LVS, both levels | clean | sign-off: pass on the windows it reads (rebuild_16); whole GDS, our check: rebuild_16's layout fails (above), rebuild_21's lane and base top fail only tip to tip on adjacent tracks (5 and 34 places) | rebuild_16, layout_rules_1, rebuild_21 |
 | power, lane / whole design (estimate) | none | 15.6 / 64.6 mW | rebuild_16 |
 | lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,808 cells at TAPS 5 | rebuild_16 |
 | top size | planned 11,000 cells | 7,752 cells synthesized | rebuild_16 |
