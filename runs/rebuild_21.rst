@@ -87,6 +87,16 @@ the enclosure and pad fixes carry to ``eco7``; the tip-to-tip count of
 Beside the run
 --------------
 
+- ``signoff run signoff/metope_brc.toml -D variant=base --only
+  drc,lvs,routing,grid --seed 28`` on this run's base top: all four pass
+  (SIGNOFF PARTIAL, as ``--only`` gives); the deck ran on 78 of 390
+  windows, 30,910 markers in 17 stock rules.
+- The first ECO round again on a copy of this run's lane and base top, with
+  the top's 3,031 M3 pad rectangles taken out of the routed database: the
+  same 45 repeaters and 204 nets, and its detailed route started at 12,731
+  violations (13,185 with them) and stood at 3,060 after the next iteration
+  (3,264). The pads do not cause the slow route.
+
 - The top of 5ad2faf (strap ends only, no pad fix) on the lane of 0735374,
   base variant, routed in a work tree: V7.M7.EN.1 and V6.M7.EN.2 0 markers,
   M3.S.1-6 2,162 (the lanes' pads). ``signoff run signoff/metope_brc.toml
