@@ -227,8 +227,8 @@ reaches from above. Signals route on M2 to M5.
 The via stacks from the rails to the straps leave 90 by 34 nm pads on M3.
 The design rule manual keeps an M3 edge of 36 nm or less 25 nm from a longer
 one (M1-M3 section, S.2), but the technology LEF gives the router that
-spacing only at line ends under 25 nm, and the routed lane of 0735374 had
-M3 wires 21 nm beside 515 of these pads (run record layout_rules_1).
+spacing only at line ends under 25 nm, and detailed routing runs M3 wires
+21 nm beside these pads (515 places in a lane, run record layout_rules_1).
 ``flow/scripts/pdn_m3_pads.tcl`` runs after pdngen at both levels and lays
 an M3 rectangle of the supply net 38 nm long over each such pad, so that
 its sides count as long edges (S.1, 18 nm).
@@ -1181,7 +1181,8 @@ extends each strap 11 nm past every such cut: 212 strap ends, those of the
 strap pieces in the channels, of the strip's 32 nm straps and of the long
 straps at the die's north and south rows. The rails' stacks leave 18 by 34
 nm pads on M3, which ``pdn_m3_pads.tcl`` lays 38 nm long as in the lane
-(the top of 0735374 had M3 wires 23 nm beside about 105 of them).
+(left as they are, about 105 of them get M3 wires 23 nm beside them, run
+record layout_rules_1).
 
 The lanes' supply pins are their M5 straps. The top joins them to each M8
 strap that crosses them with two rows of cuts through M6 and M7, at a cut

@@ -3,8 +3,8 @@
 # in y: 90 by 34 nm under the lane's M5 straps, 18 by 34 nm in the top's
 # stacks to M7. The design rule manual (M1-M3 section, S.2) keeps a shape's
 # edge of 36 nm or less 25 nm from a longer edge, but the technology LEF
-# gives the router that spacing only at line ends under 25 nm, so detailed
-# routing ran M3 wires 21 nm beside the lane's pads and 23 nm beside the
+# gives the router that spacing only at line ends under 25 nm, and detailed
+# routing runs M3 wires 21 nm beside the lane's pads and 23 nm beside the
 # top's. We lay an M3 rectangle of the supply net over each such pad, 38 nm
 # long in y, so that its sides count as long edges and the router's 18 nm
 # meets the manual (S.1).
