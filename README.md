@@ -249,7 +249,8 @@ checks (`make checks`: flat timing, divider alignment, clock skew and
 insertion, utilization, SLVT share, four-state run, scan shift through all
 20 chains, netlist latency, and the design rule manual's via enclosure and
 short-edge spacing over the whole lane and top GDS). Each step's log is in `build/signoff_logs/`. It runs outside CI, and it exits non-zero while an item
-in `signoff/pending` fails, today the divider alignment at SS. It has taken
+in `signoff/pending` fails, today the divider alignment at SS, or one of
+our checks does, today also the layout check on tip to tip. It has taken
 1 h 44 min to 3 h 50 min on machines of this kind: 2 h 32 min for
 rebuild_13 (6840b88), 1 h 54 min for rebuild_10 (928bd77), 1 h 44 min at 8
 threads for the lane and 4 for the top on a clean clone of 01f3e4f
