@@ -41,6 +41,9 @@ route started at 13,185 violations and stood at 805 after 11 iterations
 run did not reach the other six rounds, the top's sign-off or our checks.
 rebuild_19 stopped in the same place with 12,814 violations at the start.
 
+``rebuild_21_base_routing.png`` is the routed base top, the picture that
+the flow's final report writes.
+
 Lane figures (sign-off)
 -----------------------
 
