@@ -36,8 +36,9 @@ top-eco-rounds      stopped   first slow round's detailed route unfinished
 
 The first slow ECO round sized drivers in eleven rounds, left 45 nets over
 their slew limit for 45 repeaters and routed 204 nets again. Its detailed
-route started at 13,185 violations and stood at 805 after 11 iterations
-(about 5 minutes each at 4 threads), when the session had to land. The
+route started at 13,185 violations, fell to 417 in 17 iterations (about 7
+minutes each at 4 threads) and rose to 2,350 in the 18th, about 2 h 5 min
+into the round, when the session had to land. The
 run did not reach the other six rounds, the top's sign-off or our checks.
 rebuild_19 stopped in the same place with 12,814 violations at the start.
 

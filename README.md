@@ -73,8 +73,9 @@ rebuild_21 built the mended flow (f7c9594): the lane passed sign-off (28
 checks, setup +21.8 ps at SS, hold +3.0 ps) and the check, tip to tip
 aside; the top's base variant passed the check, tip to tip aside, and
 sign-off's drc, lvs, routing and grid on it (`runs/rebuild_21.rst`). Its
-first ECO round's detailed route stood at 805 violations after 11
-iterations when the session had to land, as in rebuild_19.
+first ECO round's detailed route fell from 13,185 violations to 417 in 17
+iterations and rose to 2,350 in the 18th, about 2 h into the round, when
+the session had to land, as in rebuild_19.
 
 Records of this work: rebuild_13 to rebuild_17, top_aim_1, layout_rules_1
 and rebuild_21. rebuild_17
