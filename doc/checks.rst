@@ -36,7 +36,7 @@ check                                  holds                                    
                                        unconstrained endpoint, legal fixed        ``prod_data`` delays; an SRAM turned and
                                        SRAMs, supplies connected                  moved; one cell without VSS
 ``scripts/lane_floorplan_rules.tcl``   utilization within 3 points of 58%         a pin on the north edge; a flow routed
-                                       placed and at most 63.01% from the tree    to M7; a database without rows; two
+                                       placed and at most 63.04% from the tree    to M7; a database without rows; two
                                        on, SRAMs flush north facing their logic,  flops' SI nets swapped across chains
                                        halos, pin sides and layers, top routing   (chain 0 back from clk_q to clk_s); a
                                        layer, scan flops, chain order clk_s,      limit of 60% on the routed lane
@@ -54,7 +54,7 @@ check                                  holds                                    
                                        func and shift at SS and FF                SS line of clk_q
 ``scripts/check_utilization.tcl``      utilization at either level: placed        ``UTIL_LANE_LIMIT=60`` (routed lane
                                        within 3 points of 58% or 52%, every       62.29%); the placed top at 47.78% as
-                                       later stage at most 63.01% or 56.82%;      found; a missing database; a floorplan
+                                       later stage at most 63.04% or 56.82%;      found; a missing database; a floorplan
                                        ``top_utilization.tcl`` runs it for the    database
                                        top
 ``flow/scripts/top_timing.tcl``        every clock timed, worst setup within      clk_s set to 500 ps: ``TIMING FAIL:

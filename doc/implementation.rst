@@ -163,12 +163,15 @@ other cells after global route              +0.9          62.29%
 routed                                      3,776.9       62.29%
 ==========================================  ============  ==========
 
-The routed lane must stay at or below 63.01%, the densest clean route of
+The routed lane must stay at or below 63.04%, the densest clean route of
 the lane on record. The limit was 62.6% from lane_route_3 (2,105 hold
-buffers, no overflow and no violations) until the lanes of rebuild_4 and
-rebuild_5 routed at 63.01% with no violations and passed sign-off, which is
-the routing trial that a figure above the limit asks for. With rebuild_5's
-5.19 points of growth from placement, a lane placed above 57.82% would pass
+buffers, no overflow and no violations), then 63.01% once the lanes of
+rebuild_4 and rebuild_5 routed there with no violations and passed
+sign-off. rebuild_17's lane, with the tap clock gate at the leaves
+(16 ICGx4 in place of one ICGx2 and 16 BUFx24, and 2,377 hold buffers),
+routed at 63.04% with no violations and passed sign-off, which is the
+routing trial that a figure above the limit asks for. With rebuild_5's
+5.19 points of growth from placement, a lane placed above 57.85% would pass
 that limit and needs a routing trial first. Of the
 126.8 um2 of hold buffers, 32.5 um2 sit on the clk_s to clk_q crossing into
 the capture word and have at least 67 ps of hold slack at FF on the routed
@@ -309,6 +312,22 @@ its branch. One of them (``branch0_d3[9]``) was 50 um away, and its clock
 slew reached 64 ps at TT, against 60 ps. Clock wires are estimated with
 M5's resistance, 19 ohm/um, in place of the platform's 51. The router still
 puts part of the long ones on M2 and M3, at about twice that resistance.
+
+A clock gate samples its enable at its own clock pin, and the tree builder
+puts that pin above every level of the gate's branch. The tap gate's
+enable comes from the top's ``ctl_frame`` register on clk_q, and with three
+buffer levels below it the gate's clock pin came 130 ps before its
+registers, so the divider alignment read -147.8 ps at SS there
+(rebuild_16). After the tree, a gate whose enable the timer reaches from
+another clock is therefore moved to the leaves of its branch
+(``flow/scripts/lane_gate_leaves.tcl``). Each leaf buffer becomes a
+regular-Vt ICGx4 with the gate's enable and test enable, and the gate
+itself goes, its clock net driving the branch's root buffer. The tap gate
+is the only such gate, and it becomes 16 leaf gates of 5 to 15 registers.
+Timed in the lane alone with its SPEF, their clock pins come 227 to 230 ps
+after the lane's clk_s pin at SS and 150 to 153 ps at FF, where the single
+gate's came at 139 and 91 ps, and the tap registers come at most 7 ps later
+than they did (rebuild_17 against rebuild_16).
 
 The SRAMs reach the lane's north edge and block M4, and M5 runs north to
 south, so a clock wire from the east pins to a load west of the SRAMs runs
@@ -846,8 +865,8 @@ BUFx8.
   the early branch that the clock plan calls for.
 - From that root, or from the clock mux for clk_h and clk_q, every clock has
   the same four levels: a root level with the mean height of its four lane
-  pins, a relay halfway to each half buffer, a half buffer midway between
-  each pair of lane pins, and a tap level with each lane pin. Each tap drives its lane pin and a segment buffer for the
+  pins, a relay halfway to each pair of lane pins, a half buffer for each
+  lane midway between its pair, and a tap level with each lane pin. Each tap drives its lane pin and a segment buffer for the
   top's registers beside it. The generator-to-pin delay is therefore the same
   for all lanes and clocks, and clk_h and clk_q trail clk_s at the lane pins
   by the divider's own delay. clk_q's lane pins have a second tree of the
@@ -942,6 +961,16 @@ square of a net's length, so the relays, which keep every net within
 With them every clock net of the column routed within 1.4 times its span,
 and the lags at the lane pins came within 10 ps of the aim (top_route_3).
 The relays add about 12 ps of insertion.
+
+A half buffer that drove both taps of its pair left global route free to
+join one tap to the other. In rebuild_17 it took clk_q's pin net of lanes 2
+and 3 from lane 2's tap north over lane 3 on M7 and back down to the half
+buffer, about 125 um where the pair's trunk is 65 um. The wire to lane 2's
+tap took 25.8 ps with 88.9 ps of slew, against 6.0 ps in rebuild_16, so
+lane 2's clk_q came 18 ps after the other lanes and clk_q's skew read
+103.7 ps at SS. Each lane therefore has a half buffer of its own, placed
+0.54 um towards its tap from the pair's midpoint, and every net from the
+half level down joins two pins.
 
 After the top's detailed route, ``make top-clock-pins`` measures every lane
 pin's clk_h and clk_q lag behind its clk_s at SS and FF in both modes and

@@ -150,11 +150,11 @@ check-latency: $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST)
 # One rule at both levels: the placed database lies within UTIL_TOLERANCE
 # points of its level's target, and every later one at or below the level's
 # routability limit. The limits are the densest clean routes on record
-# (lane_route_3, top_eco_5), and a failure test may tighten them.
+# (rebuild_17, top_eco_5), and a failure test may tighten them.
 UTIL_TOLERANCE   ?= 3
 UTIL_LANE_TARGET  = 58
 UTIL_TOP_TARGET   = 52
-UTIL_LANE_LIMIT  ?= 63.01
+UTIL_LANE_LIMIT  ?= 63.04
 UTIL_TOP_LIMIT   ?= 56.82
 UTIL_LANE_PLACED ?= $(CHECK_LANE_RESULTS)/3_place.odb
 UTIL_TOP_PLACED  ?= $(BUILD)/metope_brc/results/asap7/metope_brc/base/3_place.odb

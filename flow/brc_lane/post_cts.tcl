@@ -12,6 +12,9 @@ source $::env(FLOW_SCRIPTS)/lane_port_cells.tcl
 # only now, so the constraints are read again before repair.
 set ::clock_tree_built 1
 source $::env(LANE_SDC_FILE)
+
+# CLOCK GATES AT THE LEAVES
+source $::env(FLOW_SCRIPTS)/lane_gate_leaves.tcl
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/lane_link_delay.tcl

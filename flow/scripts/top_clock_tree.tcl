@@ -193,6 +193,12 @@ set trunk_net [[$trunk_end findITerm Y] getNet]
 # moved its clock by about 80 ps at the lane pins (rebuild_3, top_eco_5).
 # Wire delay grows with the square of a net's length, so a detour on a
 # relayed net costs a few ps.
+# Each tap has a half buffer of its own, so that every net from the half
+# level down is a two-pin net. With one half buffer driving both taps of a
+# pair, global route joined lane 2's tap to lane 3's over lane 3 on M7 in
+# rebuild_17 (about 125 um where the pair's trunk is 65 um), and clk_q
+# reached lane 2's pin 18 ps after the other lanes, which took clk_q's skew
+# to 103.7 ps at SS.
 
 # Four levels from a root to its taps
 proc tree_distribution {name root_kind tap_kind x input_net root_loads clock lane_loads} {
@@ -203,8 +209,9 @@ proc tree_distribution {name root_kind tap_kind x input_net root_loads clock lan
   foreach {half first second} {0 0 1 1 2 3} {
     set middle_y [expr { ($::tap_y($clock,$first) + $::tap_y($clock,$second)) / 2 }]
     set relay [tree_drive $tap_kind ${name}_relay$half $x [expr { ($root_y + $middle_y) / 2 }] $root_net {}]
-    set middle [tree_drive $tap_kind ${name}_half$half $x $middle_y [[$relay findITerm Y] getNet] {}]
-    foreach lane [list $first $second] {
+    set relay_net [[$relay findITerm Y] getNet]
+    foreach lane [list $first $second] side {-1 1} {
+      set middle [tree_drive $tap_kind ${name}_half$lane $x [expr { $middle_y + $side * [um 0.54] }] $relay_net {}]
       set loads [expr { [dict exists $lane_loads $lane] ? [list [dict get $lane_loads $lane]] : {} }]
       set tap [tree_drive $tap_kind ${name}_tap$lane $x $::tap_y($clock,$lane) [[$middle findITerm Y] getNet] $loads]
       dict set taps $lane [[$tap findITerm Y] getNet]
@@ -382,9 +389,9 @@ proc set_chain {index length} {
 }
 
 # LANE INSERTION DELAY
-# Mean of the shortest and longest paths from each clock pin to the lane's
-# registers, read from the lane's slow view.
-proc lane_tree_delay {liberty pin} {
+# Shortest or longest path from a clock pin to the lane's registers, read
+# from the lane's slow view, and the mean of the two.
+proc lane_tree_bound {liberty pin type} {
   set file [open $liberty r]
   set text [read $file]
   close $file
@@ -394,15 +401,16 @@ proc lane_tree_delay {liberty pin} {
   }
   set end [string first "pin(" $text [expr { $start + 1 }]]
   set text [string range $text $start $end]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) .\s*values\("([^"]+)"\)} $type]
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 958 "No $type for $pin in $liberty."
-    }
-    lappend values $value
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) .\s*values\("([^"]+)"\)} $type]
+  if { ![regexp $pattern $text -> value] } {
+    utl::error FLW 958 "No $type for $pin in $liberty."
   }
-  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+  return $value
+}
+
+proc lane_tree_delay {liberty pin} {
+  return [expr { ([lane_tree_bound $liberty $pin min_clock_tree_path] + \
+    [lane_tree_bound $liberty $pin max_clock_tree_path]) / 2.0 }]
 }
 
 # Arrival of the clock's rising edge at a pin in the slow scene, midway
@@ -501,9 +509,8 @@ proc test_missing {index} {
 balance [list $test_chain] test_missing
 
 # The lanes' registers of the three clocks arrive at different times, by the
-# lanes' own trees. The top's registers of every clock are all aimed at the
-# middle of that range, which keeps the top's own crossings, clk_h to clk_q
-# included, free of skew and each domain within its skew limit.
+# lanes' own trees. The top's clk_s registers are aimed at the middle of the
+# three clocks' mean arrivals.
 set lane_means {}
 foreach clock {clk_s clk_h clk_q} {
   set delay [lane_tree_delay $::env(LANE_LIB_SLOW) $clock]
@@ -515,12 +522,34 @@ foreach clock {clk_s clk_h clk_q} {
   utl::info FLW 963 [format "The lanes' %s registers arrive at %.1f ps at the slow corner." $clock [mean $arrivals]]
 }
 set ::register_target [expr { ([tcl::mathfunc::min {*}$lane_means] + [tcl::mathfunc::max {*}$lane_means]) / 2 }]
-utl::info FLW 964 [format "The top's registers are aimed at %.1f ps." $::register_target]
+utl::info FLW 964 [format "The top's clk_s registers are aimed at %.1f ps." $::register_target]
+
+# The top's clk_h and clk_q registers are aimed together, which keeps the
+# top's own crossings between them free of skew, midway between the lanes'
+# earliest clk_h register and their latest clk_q register, which gives the
+# two domains the same skew at SS. At the middle of the mean arrivals, like
+# the clk_s registers, the top's clk_q registers came 40 ps before the
+# lanes' earliest clk_q register at FF, and clk_q's skew read 102.3 ps at FF
+# once routing had put lane 0's clk_q pin 14.5 ps after lane 3's (run record
+# top_aim_1). The lanes' clk_q registers spread over 60 ps at SS by their
+# own tree, so a few ps at the lane pins decided the figure.
+set earliest_h {}
+set latest_q {}
+foreach lane {0 1 2 3} {
+  lappend earliest_h [expr { [slow_arrival $lane_pin(clk_h,$lane) clk_h] + \
+    [lane_tree_bound $::env(LANE_LIB_SLOW) clk_h min_clock_tree_path] }]
+  lappend latest_q [expr { [slow_arrival $lane_pin(clk_q,$lane) clk_q] + \
+    [lane_tree_bound $::env(LANE_LIB_SLOW) clk_q max_clock_tree_path] }]
+}
+set ::divided_target [expr { ([tcl::mathfunc::min {*}$earliest_h] + [tcl::mathfunc::max {*}$latest_q]) / 2 }]
+utl::info FLW 968 [format "The top's clk_h and clk_q registers are aimed at %.1f ps, the lanes' from %.1f (clk_h) to %.1f ps (clk_q)." \
+  $::divided_target [tcl::mathfunc::min {*}$earliest_h] [tcl::mathfunc::max {*}$latest_q]]
 
 set ::branches $branches
 proc branch_missing {branch} {
   set clock [dict get $branch clock]
-  return [expr { $::register_target - [mean [lmap iterm [dict get $branch registers] { slow_arrival $iterm $clock }]] }]
+  set target [expr { $clock == "clk_s" ? $::register_target : $::divided_target }]
+  return [expr { $target - [mean [lmap iterm [dict get $branch registers] { slow_arrival $iterm $clock }]] }]
 }
 
 set ::chain_segment [dict create]
