@@ -37,20 +37,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Nets whose pins change lose their wires, so that the incremental route
-# takes them again. Every instance that exists now is left where it is.
+# Every instance that exists now is left where it is.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# INCREMENTAL ROUTE
-# It starts before any edit, so that it routes every net that an edit makes.
-# A leaf net made before it stayed open in the first trial of three rounds.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
-global_route -start_incremental
 
 # Arrival of the rising edge at an instance pin, in ps.
 proc arrival {iterm} {
@@ -61,8 +56,6 @@ proc arrival {iterm} {
   }
   return [get_property $pin arrival_max_rise]
 }
-
-set touched_nets {}
 
 if { $::env(TOP_ECO_CORNER) == "slow" } {
   # CLK_S PORT REGISTERS
@@ -177,9 +170,7 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
       [$buffer findITerm A] connect $best_net
       [$buffer findITerm Y] connect $output_net
       dict set new_leaves [$best_net getName] $output_net
-      lappend touched_nets $best_net
     }
-    lappend touched_nets $leaf_net
     lappend leaf_nets $leaf_net
     $clock_pin disconnect
     $clock_pin connect [dict get $new_leaves [$best_net getName]]
@@ -198,15 +189,9 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
     }
     foreach iterm [$leaf_net getITerms] {
       set leaf [$iterm getInst]
-      set input_net [[$leaf findITerm A] getNet]
-      if { $input_net != "NULL" } {
-        lappend touched_nets $input_net
-      }
       utl::info FLW 997 "[$leaf getName] drives nothing once its registers have moved, and is removed."
       odb::dbInst_destroy $leaf
     }
-    set name [$leaf_net getName]
-    set touched_nets [lmap net $touched_nets {expr {[$net getName] == $name ? [continue] : $net}}]
     odb::dbNet_destroy $leaf_net
   }
 
@@ -334,7 +319,6 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
       set output [odb::dbNet_create $block ${round_name}_repeater${repeaters}_net]
       [$repeater findITerm A] connect $source
       [$repeater findITerm Y] connect $output
-      lappend touched_nets $source
       set source $output
       incr repeaters
     }
@@ -343,7 +327,6 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
         $iterm disconnect
         $iterm connect $source
       }
-      lappend touched_nets $source
     }
   }
   utl::info FLW 996 "[dict size $worst] nets still over their slew limit, $repeaters repeaters."
@@ -383,28 +366,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net of a new, resized or moved cell, and of a reconnected leaf, is
-# routed again.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 } {
-      lappend touched_nets $net
-    }
-  }
-}
-set touched_nets [lsort -unique $touched_nets]
-foreach net $touched_nets {
-  if { [$net getWire] != "NULL" } {
+# ROUTE
+# Every signal net loses its wires and the whole design is routed again,
+# global route first. On the guides of an incremental global route the
+# detailed route started at two to four times the violations of a fresh
+# route and did not converge in two hours (run record eco_route_1).
+set cleared 0
+foreach net [$block getNets] {
+  if { [lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-utl::info FLW 993 "[llength $touched_nets] nets are routed again."
-global_route -end_incremental
+utl::info FLW 993 "$cleared nets lose their wires and are routed again."
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE AND FILL
 # The route can stop with DRT-1231, a pin without an access point, on an
