@@ -1133,9 +1133,15 @@ over 320 ps in the trial (top_eco_7). Clock nets stay far below either
 figure.
 
 Cells that existed before and kept their size are locked during
-legalization, and every net of a new, resized or moved cell, and of a moved
-leaf, loses its wire and is routed again by the incremental global route
-and the detailed router.
+legalization. Every signal net then loses its wires, and the whole design
+is routed again from a new global route with the flow's arguments. On the
+guides of an incremental global route, which keeps the other nets' guides
+from the database, the detailed route started at about twice the
+violations of a fresh route and did not converge in two hours; from a new
+global route it ends clean in about ten minutes at 4 threads, like the
+flow's own route (run record eco_route_1). Each round therefore changes
+the parasitics of every net a little, and the next round or the final
+report measures them.
 
 Top constraints
 ---------------
