@@ -316,18 +316,16 @@ puts part of the long ones on M2 and M3, at about twice that resistance.
 A clock gate samples its enable at its own clock pin, and the tree builder
 puts that pin above every level of the gate's branch. The tap gate's
 enable comes from the top's ``ctl_frame`` register on clk_q, and with three
-buffer levels below it the gate's clock pin came 130 ps before its
-registers, so the divider alignment read -147.8 ps at SS there
-(rebuild_16). After the tree, a gate whose enable the timer reaches from
-another clock is therefore moved to the leaves of its branch
-(``flow/scripts/lane_gate_leaves.tcl``). Each leaf buffer becomes a
-regular-Vt ICGx4 with the gate's enable and test enable, and the gate
-itself goes, its clock net driving the branch's root buffer. The tap gate
-is the only such gate, and it becomes 16 leaf gates of 5 to 15 registers.
-Timed in the lane alone with its SPEF, their clock pins come 227 to 230 ps
-after the lane's clk_s pin at SS and 150 to 153 ps at FF, where the single
-gate's came at 139 and 91 ps, and the tap registers come at most 7 ps later
-than they did (rebuild_17 against rebuild_16).
+buffer levels below a single gate its clock pin comes some 130 ps before
+its registers, past the divider alignment limit at SS. After the tree, a
+gate whose enable the timer reaches from another clock is therefore moved
+to the leaves of its branch (``flow/scripts/lane_gate_leaves.tcl``). Each
+leaf buffer becomes a regular-Vt ICGx4 with the gate's enable and test
+enable, and the gate itself goes, its clock net driving the branch's root
+buffer. The tap gate is the only such gate, and it becomes 16 leaf gates
+of 5 to 15 registers. Timed in the lane alone with its SPEF, their clock
+pins come 227 to 230 ps after the lane's clk_s pin at SS and 150 to 153 ps
+at FF, where a single gate's came at 139 and 91 ps (rebuild_17).
 
 The SRAMs reach the lane's north edge and block M4, and M5 runs north to
 south, so a clock wire from the east pins to a load west of the SRAMs runs
@@ -920,28 +918,37 @@ BUFx8.
   column. A leaf buffer drives at most 12 registers, and a clock gate drives
   its own registers through a buffer and leaves.
 
-The top's registers of all three clocks are aimed at one arrival, the middle
-of the range of the lanes' mean register arrivals on the three clocks at SS.
-Each lane's mean comes from the pin arrival plus the mean of the shortest and
-longest clock path of the lane's slow view, so the target follows the lane
-views that the flow reads. With the views of the routed lane:
+The top's clk_s registers are aimed at the middle of the range of the
+lanes' mean register arrivals on the three clocks at SS. The top's clk_h
+and clk_q registers are aimed together, which keeps the top's own clk_h to
+clk_q crossings free of skew, midway between the lanes' earliest clk_h
+register and their latest clk_q register, which gives the two divided
+domains the same skew at SS. Aimed at the middle of the means like clk_s,
+the top's clk_q registers come about 40 ps before the lanes' earliest clk_q
+register at FF, and a few ps of routing at the lane pins then take clk_q's
+skew past 100 ps. Each lane's arrivals are its pin arrival plus the
+shortest, mean or longest clock path of the lane's slow view, so the
+targets follow the lane views that the flow reads. With the views of the
+routed lane (rebuild_23, ``FLW-0963`` to ``FLW-0968``):
 
-=========  ==============  ===================  ==================
-clock      lane pin (ps)   behind the pin (ps)  registers (ps)
-=========  ==============  ===================  ==================
-clk_s      210             232                  442
-clk_h      327             86                   414
-clk_q      336             177                  514
-=========  ==============  ===================  ==================
+=========  ==========================  ==============================
+clock      lanes' mean register (ps)   lanes' earliest or latest (ps)
+=========  ==========================  ==============================
+clk_s      443.0
+clk_h      398.9                       393.8 (earliest)
+clk_q      489.8                       519.9 (latest)
+=========  ==========================  ==============================
 
-The top's registers are aimed at (414 + 514) / 2 = 464 ps. Chains of BUFx4f
-in front of each segment buffer, and where a branch still falls short in
-front of the branch, reach it. The script measures each chain with
+The top's clk_s registers are aimed at (398.9 + 489.8) / 2 = 444.4 ps and
+its clk_h and clk_q registers at (393.8 + 519.9) / 2 = 456.9 ps. Chains of
+BUFx4f in front of each segment buffer, and where a branch still falls
+short in front of the branch, reach it. The script measures each chain with
 placement parasitics and lengthens it by the missing delay over the delay
-of one stage, until no chain changes. The top's own crossings among clk_s,
-clk_h and clk_q thus see almost no skew, the clk_h to clk_q paths between
-the trigger and acquisition registers included, and each domain keeps the
-lanes' own spread and a few tens of picoseconds more.
+of one stage, until no chain changes. The top's own crossings between
+clk_h and clk_q, the paths from the trigger to the acquisition registers
+among them, thus see almost no skew, those between clk_s and a divided
+clock about 12 ps, and each domain keeps the lanes' own spread and a few
+tens of picoseconds more.
 
 clk_s reaches the lane pins at about 210 ps at SS, and the lane's longest
 clock path of 271 ps brings its latest register to about 495 ps with the
@@ -962,15 +969,12 @@ With them every clock net of the column routed within 1.4 times its span,
 and the lags at the lane pins came within 10 ps of the aim (top_route_3).
 The relays add about 12 ps of insertion.
 
-A half buffer that drove both taps of its pair left global route free to
-join one tap to the other. In rebuild_17 it took clk_q's pin net of lanes 2
-and 3 from lane 2's tap north over lane 3 on M7 and back down to the half
-buffer, about 125 um where the pair's trunk is 65 um. The wire to lane 2's
-tap took 25.8 ps with 88.9 ps of slew, against 6.0 ps in rebuild_16, so
-lane 2's clk_q came 18 ps after the other lanes and clk_q's skew read
-103.7 ps at SS. Each lane therefore has a half buffer of its own, placed
-0.54 um towards its tap from the pair's midpoint, and every net from the
-half level down joins two pins.
+Each lane has a half buffer of its own, placed 0.54 um towards its tap
+from the pair's midpoint, so every net from the half level down joins two
+pins. A half buffer that drives both taps of its pair leaves global route
+free to join one tap to the other over the next lane. In rebuild_17 that
+detour made clk_q's wire to lane 2's tap 125 um long, and lane 2's clk_q
+came 18 ps after the other lanes.
 
 After the top's detailed route, ``make top-clock-pins`` measures every lane
 pin's clk_h and clk_q lag behind its clk_s at SS and FF in both modes and
