@@ -180,19 +180,32 @@ if { $::env(TOP_ECO_CORNER) == "slow" } {
 
   # EMPTIED LEAVES
   # A leaf whose registers all moved to leaves of their own drives nothing,
-  # and goes with its net. rebuild_5 kept two such buffers, and their nets
-  # had no parasitics for the flat checks.
-  foreach leaf_net [lsort -unique $leaf_nets] {
-    set loads [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if { [llength $loads] || [llength [$leaf_net getBTerms]] } {
+  # and goes with its net, and so does every buffer above it that then
+  # drives nothing. rebuild_5 kept two such leaves, and their nets had no
+  # parasitics for the flat checks. A segment buffer left driving an empty
+  # net stops the detailed route with DRT-0222, since global route gives a
+  # net of one pin no guide.
+  set empty_nets [lsort -unique $leaf_nets]
+  while { [llength $empty_nets] } {
+    set net [lindex $empty_nets 0]
+    set empty_nets [lrange $empty_nets 1 end]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if { [llength $loads] || [llength [$net getBTerms]] } {
       continue
     }
-    foreach iterm [$leaf_net getITerms] {
-      set leaf [$iterm getInst]
-      utl::info FLW 997 "[$leaf getName] drives nothing once its registers have moved, and is removed."
-      odb::dbInst_destroy $leaf
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if { ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]] } {
+        utl::error FLW 989 "[$buffer getName] drives the empty net [$net getName] and is not a buffer."
+      }
+      set input_net [[$buffer findITerm A] getNet]
+      utl::info FLW 997 "[$buffer getName] drives nothing once its registers have moved, and is removed."
+      odb::dbInst_destroy $buffer
+      if { $input_net != "NULL" } {
+        lappend empty_nets $input_net
+      }
     }
-    odb::dbNet_destroy $leaf_net
+    odb::dbNet_destroy $net
   }
 
 }
