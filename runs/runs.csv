@@ -82,3 +82,4 @@ rebuild_19,both,eco (stopped),,,,,,,,"make signoff on a clean clone of 408f835: 
 layout_rules_1,both,final,,,,,,,,"layout of 0735374 rebuilt to GDS (top base variant), scripts/check_layout_rules.py over the whole GDS: lane M3.S 515 and M4.S.3 16 markers; top GDS with its lanes V7.M7.EN.1 4 (x 0.810 um, strip VSS strap ends), V6.M7.EN.2 210 (channel strap ends), M3.S 2165, M4.S.3 75, M6.S.3 5; the flow's deck on clips flagged V7.M7.EN.1 and M4.S.3 but not the V6 or M3 places"
 rebuild_21,both,eco (stopped),0.0218,,0.0030,,0,,,"make signoff on a clean clone of f7c9594 (top M7 strap ends, supply M3 pads 38 nm): SIGNOFF PASS brc_lane 28, lane setup +21.8 ps, hold +3.0 ps; layout check: lane only M4.S.3 5, top base only tip to tip (M4 25, M5 1, M6 8, lanes included); first slow ECO round: 45 repeaters, 204 nets, detailed route 13185 -> 417 violations in 17 iterations, 2350 after the 18th, about 2 h 5 min in, stopped at landing"
 eco_route_1,metope_brc,eco route,,,,,0,,,"first slow ECO round on rebuild_21's base top, route variants at 4 threads: incremental global route 13185 violations at the start (rebuild_21), destroy-all with incremental guides 7632 and not converging, destroy-all with a new global route 3595 -> 0 in 8 min 50 s (guides 119202 against 114329 of the flow's route); the ECO round now routes from a new global route (42642a1)"
+rebuild_23,both,signoff,-0.0230,-0.0295,0.0080,0,0,1325.8,,"make signoff on a clean clone of 644fe89 (leaf tap gates, top divided-clock aim, M7 strap ends and M3 pads, ECO rounds on a new global route), ECO rounds run again after b3d9b99 (DRT-0222 on an emptied segment buffer): lane SIGNOFF PASS 28; top SIGNOFF FAIL on slew (129 pins at SS, 963 ps at rst_s_n[1]/D) and setup -23.0 ps at rst_s_n[0]; divider rows all within 100 ps (gates -72.9 ps SS, -15.8 ps FF); flat func SS setup -22.3 ps; utilization lane 63.044% against 63.04%, top 58.93% against 56.82%; layout rules: V7.M7.EN.1 0, M3.S.1-6 1 per lane (24 nm against 25), tip to tip M4 63 and M6 11 at the top with lanes"
