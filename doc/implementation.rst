@@ -1144,8 +1144,17 @@ from the database, the detailed route started at about twice the
 violations of a fresh route and did not converge in two hours; from a new
 global route it ends clean in about ten minutes at 4 threads, like the
 flow's own route (run record eco_route_1). Each round therefore changes
-the parasitics of every net a little, and the next round or the final
-report measures them.
+the wires of every net, of long nets by much. In rebuild_23 each slow
+round met some 50 other nets over its 300 ps target after the previous
+round's route, the top grew by about 20 um2 a round, and the hold rounds'
+routes left 129 pins over 320 ps at SS, so the full route does not yet
+serve the rounds (see the pending list).
+
+When every register of a leaf moves to a leaf of its own, the leaf goes,
+and so does every buffer above it that then drives nothing, up to a net
+that still has loads. A segment buffer left driving an empty net stops
+the detailed route with DRT-0222, since global route gives a net of one
+pin no guide.
 
 Top constraints
 ---------------

@@ -17,41 +17,47 @@ estimate.
 Status
 ------
 
-Both levels sign off in rebuild_16: the lane with SIGNOFF PASS on 28
-checks (29 with the release bars), the top on 29 (30 with the release
-bars). The top handed over is variant ``eco7`` of that run. The
-whole-design checks on rebuild_16's build give:
+The block is not signed off. In rebuild_23 the lane signs off with SIGNOFF
+PASS on 28 checks, and the top fails sign-off on slew and on setup at SS,
+both on the net that feeds the four ``rst_s_n`` registers. Both misses are
+listed in the pending list with their figures. The top that the flow
+builds is variant ``eco7`` of that run. The whole-design checks on
+rebuild_23's build give:
 
 =====================  ==============================================  =======
 check                  result                                          verdict
 =====================  ==============================================  =======
-flat timing, func SS   setup +36.1 ps, hold +24.5 ps                   pass
-flat timing, func FF   setup +251.6 ps, hold +6.3 ps                   pass
-flat timing, shift SS  hold +26.3 ps                                   pass
-flat timing, shift FF  hold +7.8 ps                                    pass
-divider alignment, SS  registers -66.6 to +81.6 ps, clock gates        fail
-                       -147.8 ps, against 100 ps
-divider alignment, FF  registers -55.8 to +57.6 ps, clock gates        pass
-                       -68.7 ps
+flat timing, func SS   setup -22.3 ps at ``u_reset_gen.rst_s_n[0]``,   fail
+                       hold +27.9 ps
+flat timing, func FF   setup +158.5 ps, hold +7.9 ps                   pass
+flat timing, shift SS  hold +29.4 ps                                   pass
+flat timing, shift FF  hold +8.8 ps                                    pass
+divider alignment, SS  registers -64.4 to +73.4 ps, clock gates        pass
+                       -72.9 ps
+divider alignment, FF  registers -53.5 to +50.4 ps, clock gates        pass
+                       -15.8 ps
 clock skew, insertion  within the limits at SS and FF (see "Clock      pass
                        pins")
-utilization, lane      placed 57.86%, routed 62.98% (limit 63.01%)     pass
-utilization, top       placed 49.88% (52% within 3 points)             pass
+utilization, lane      placed 57.86%, routed 63.044% (limit 63.04%)    fail
+utilization, top       placed 49.90% (52% within 3 points), routed     fail
+                       58.93% (limit 56.82%)
+layout rules           one M3 tip-to-side place per lane, tip to tip   fail
+                       on M4 and M6
 =====================  ==============================================  =======
 
-One item is open, so the design does not yet pass as a whole. The tap
-clock gate of each lane samples the top's ``ctl_frame`` at its clock pin,
-which is up to 147.8 ps earlier than the clk_q register that launches it.
+The ``rst_s_n`` registers sit beside their lane pins, 135 um apart along
+the column, and take their D input from one net. The ECO rounds' repeaters
+on it end in one buffer that drives all four, at 963 ps of slew at SS.
 
 Flat timing counts the port budgets from the reference registers that
 sign-off picks. The SLVT share, four-state, scan shift and netlist latency
-checks pass as well (rebuild_16).
+checks pass as well (rebuild_23).
 
 The top's Liberty views agree with flat timing of the routed design within
 3 ps on every functional arc at SS and FF (largest 1.2 ps). The lane's do
 not yet: 24 lane arcs at SS and 22 at FF are more than 3 ps optimistic, the
 largest 4.1 ps at ``scan_out[2]`` setup, so ``make handoff``
-fails and these views are not a release (rebuild_16). They serve the top's
+fails and these views are not a release (rebuild_16; not run on rebuild_23). They serve the top's
 sign-off, not the chip.
 
 Hand-off views
@@ -162,19 +168,19 @@ dividers:
 =======  ===========  ===========  ===========  ======
 clock    period       SS (ps)      FF (ps)      limit
 =======  ===========  ===========  ===========  ======
-clk_s    888.89 ps    515.3        346.8        595
-clk_h    1777.78 ps   509.2        308.6        714
-clk_q    3555.56 ps   560.2        381.4        714
+clk_s    888.89 ps    517.8        349.9        595
+clk_h    1777.78 ps   511.2        313.2        714
+clk_q    3555.56 ps   564.0        387.2        714
 =======  ===========  ===========  ===========  ======
 
-These are from rebuild_16's clock tree check. pclk's insertion is not
+These are from rebuild_23's clock tree check. pclk's insertion is not
 measured by our checks. The Liberty views give both clock pins the
 minimum and maximum clock tree path that write_timing_model finds in flat
 timing. clk_s's minimum is the divider flops, which take clk_s ahead of
 the tree.
 
-Every clock's skew is within its 100 ps limit in rebuild_16: clk_s 58.0,
-clk_h 66.8 and clk_q 78.7 ps at SS, and 67.6, 36.1 and 86.5 ps at FF. The
+Every clock's skew is within its 100 ps limit in rebuild_23: clk_s 61.5,
+clk_h 70.3 and clk_q 71.9 ps at SS, and 69.5, 38.6 and 84.9 ps at FF. The
 SRAM clock pins are counted among the clk_q sinks.
 
 Lane clock-pin window
@@ -232,7 +238,7 @@ chains     block                    flops         functional clock            in
 Every scan flop has only an inverting output, so a chain of N flops shows
 at ``scan_out`` the bit shifted in N cycles earlier, inverted when N is
 odd. The lengths and the inversions were found by shifting all 20 chains
-of the routed netlists of rebuild_16 (4 x 2,810 lane flops and 711 top
+of the routed netlists of rebuild_23 (4 x 2,810 lane flops and 711 top
 flops). Each lane chain covers one band of its lane and ends near the
 lane's east edge. Each top chain climbs the west half of the column and
 returns down the east half to the south pins. No top chain starts or ends
@@ -309,13 +315,13 @@ estimates, because the SRAMs have typical-only views.
 ============================  ========  ==============  =======================
 figure                        limit     measured        run
 ============================  ========  ==============  =======================
-static IR drop, lane          1%        0.46%           rebuild_16
-static IR drop, top           2%        1.98%           rebuild_16
-power, one lane               none      15.6 mW         rebuild_16
-power, block                  none      64.6 mW         rebuild_16
+static IR drop, lane          1%        0.46%           rebuild_23
+static IR drop, top           2%        1.99%           rebuild_23
+power, one lane               none      15.7 mW         rebuild_23
+power, block                  none      65.3 mW         rebuild_23
 ============================  ========  ==============  =======================
 
-Four copies therefore take about 258 mW.
+Four copies therefore take about 261 mW.
 
 Latency
 -------
@@ -333,7 +339,7 @@ port           sample         RTL    netlist   bound
 =============  =============  =====  ========  =====================================
 
 The RTL figures are from the bench run ``latency`` (bench_2) and the
-netlist figures from the routed netlists of rebuild_16, each after three
+netlist figures from the routed netlists of rebuild_23, each after three
 resets and a coefficient switch. The later samples of a word come one to
 three cycles sooner, as the specification gives in section "Pipeline and
 latency".

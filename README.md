@@ -11,118 +11,93 @@ acquisition port (clk_q, sixteen samples a word). Each lane holds a 64 x 256
 coefficient SRAM (64 sets, switched at frame boundaries over APB) and a
 256 x 64 capture SRAM.
 
-![routed top](runs/rebuild_16_routing.png)
+![routed top](runs/rebuild_23_routing.png)
 
 The routed top: four lanes on the west, the top's logic column on the east,
 and the column's vertical nets on M7 over the lanes' east third (run
-rebuild_16, last ECO round, picture written by the flow's final report).
+rebuild_23, last ECO round, picture written by the flow's final report).
 
 ## Status
 
-The last complete full run is rebuild_16, `make signoff
-SIGNOFF_RECORD=--record` on a clean clone of e27a2fe (`runs/rebuild_16.rst`).
-Its layout breaks the design rule manual where sign-off does not look, so
-it is no longer handed over (below, "Layout rules"). The flow now builds a
-layout with those faults mended, but its full run, rebuild_21, stopped in
-the first ECO round, so no complete layout of the current flow is signed
-off. rebuild_16's figures:
+The design is not signed off. The last complete full run is rebuild_23,
+`make signoff SIGNOFF_RECORD=--record` on a clean clone of 644fe89, whose
+ECO rounds, top sign-off and checks ran again on the same build after
+b3d9b99 (`runs/rebuild_23.rst`):
 
-- `brc_lane`: SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed.
-- `metope_brc`: SIGNOFF PASS, 29 checks passed; with `--release`, 30
-  passed. In the run itself the top read FAIL on one item only, the
-  pending row of the setup miss that rebuild_15 had and rebuild_16 no
-  longer has ("remove the row"). With the row removed (a3e9aae),
-  `make signoff-top SIGNOFF_RECORD=--record` on the same databases gave
-  the PASS, and the `--release` run too.
-- Our checks: flat timing passes in both modes at SS and FF (func SS setup
-  +36.1 ps). Clock skew and insertion, utilization at both levels, SLVT
-  share, four-state and scan pass; netlist latency passes (18 and 20 clk_s
-  cycles).
-- Each lane takes `rst_s_n` from a register of its own beside its pin.
-  From one register the net to lanes 0 and 1 missed setup by 7.9 ps in
-  rebuild_15.
-- Every register row of the divider alignment is within 100 ps at SS and
-  FF (-66.6 to +81.6 ps at SS, -55.8 to +57.6 ps at FF). The tap clock
-  gates' row at SS, -147.8 ps, is still pending.
-- `make handoff` builds and reads back every view, and then fails its view
-  comparison on the lane's views (24 arcs at SS and 22 at FF more than
-  3 ps optimistic, the largest 4.1 ps at `scan_out[2]` setup).
+- `brc_lane`: SIGNOFF PASS, 28 checks passed.
+- `metope_brc`: SIGNOFF FAIL on slew (129 pins over 320 ps at SS, worst
+  963 ps) and setup at SS (-23.0 ps), both on the net that feeds the four
+  `rst_s_n` registers and both listed in `signoff/pending`. drc, lvs,
+  routing, grid and IR drop pass.
+- Divider alignment: every row within 100 ps at SS and FF. The tap clock
+  gates, which sit at the leaves of their branch, read -72.9 ps at SS and
+  -15.8 ps at FF.
+- Our checks: flat timing fails at func SS (setup -22.3 ps on the same net)
+  and passes at FF and in shift mode. Clock skew and insertion, SLVT share,
+  four-state, scan and netlist latency (18 and 20 clk_s cycles) pass.
+  Utilization fails after routing (lane 63.044% against 63.04%, top 58.93%
+  against 56.82%), and the layout rules fail (below).
+- The ECO rounds route the whole top again from a new global route, and
+  each detailed route ends clean in about ten minutes. Each new route also
+  moves the long nets that an earlier round repaired, so the slow rounds do
+  not converge on slew and the top grows by about 20 um2 a round.
+- rebuild_16 (e27a2fe) signed off both levels, but its layout breaks the
+  manual's via enclosure and short-edge rules outside the windows that
+  sign-off reads (`runs/layout_rules_1.rst`), so it is not handed over.
+- Every ECO of the layout is one of the scripted rounds of
+  `make top-eco-rounds`. No ECO script or metal change of an earlier layout
+  is kept outside them. The rounds' incremental route, which the rounds of
+  rebuild_16 used, runs at 1816346.
 - The RTL was frozen at de47ca7 (`runs/rtl_freeze.rst`) and changed twice
   since: at 045912a, so that a transfer waiting across `rst_n` ends with
   PSLVERR only when nothing was written (`runs/reset_writes_1.rst`), and at
   e27a2fe, which gives each lane its own `rst_s_n` register
   (`runs/rebuild_16.rst`).
-- Every ECO of this layout is one of the scripted rounds of
-  `make top-eco-rounds`, which ran again on it. No hand patch or metal
-  change of an earlier layout is kept.
 
 Layout rules. Sign-off's DRC runs the flow's deck on a fifth of the top's
 10 um windows, and the deck measures some of the manual's rules in part.
 Our check `make check-layout-rules` measures via enclosure and short-edge
-spacing over the whole GDS (`doc/checks.rst`, "Layout rules"). On the
-layout of 0735374, rebuilt before its ECO rounds (`runs/layout_rules_1.rst`):
+spacing over the whole GDS (`doc/checks.rst`, "Layout rules"). Markers in
+the lane GDS and in the top GDS with its lanes:
 
-| rule | lane | top GDS, lanes included | cause | now |
-|---|---|---|---|---|
-| V7.M7.EN.1 | 0 | 4 (x 0.810 um, once a lane) | pdngen trims the strip's 32 nm VSS straps 3 nm past their last V7 cut | mended: `flow/scripts/top_pdn_ends.tcl` |
-| V6.M7.EN.2 | 0 | 210 | V6 bars flush with M7 strap ends; the deck has no such rule | mended, as above |
-| M3.S.1-6 (tip to side) | 515 | 2,165 | supply stack pads 34 nm long, M3 wires 21 and 23 nm beside them; the deck never reports tip to side | mended: `flow/scripts/pdn_m3_pads.tcl` |
-| M4.S.3, M5.S.3, M6.S.3 (tip to tip, adjacent tracks) | 16 | 80 | not given to the router; stock in sign-off | open: rebuild_21 lane 5, top base 34 (lanes included), closest 5 nm against 40 |
-
-rebuild_21 built the mended flow (f7c9594): the lane passed sign-off (28
-checks, setup +21.8 ps at SS, hold +3.0 ps) and the check, tip to tip
-aside; the top's base variant passed the check, tip to tip aside, and
-sign-off's drc, lvs, routing and grid on it (`runs/rebuild_21.rst`). Its
-first ECO round's detailed route fell from 13,185 violations to 417 in 17
-iterations and rose to 2,350 in the 18th, about 2 h into the round, when
-the session had to land, as in rebuild_19.
-
-Records of this work: rebuild_13 to rebuild_17, top_aim_1, layout_rules_1
-and rebuild_21. rebuild_17
-and top_aim_1 tried the tap gate at the leaves, and none of those layouts
-is handed over (below).
+| rule | rebuild_16 layout (layout_rules_1), lane / top | rebuild_23, lane / top | cause |
+|---|---|---|---|
+| V7.M7.EN.1 | 0 / 4 | 0 / 0 | pdngen trimmed the strip's VSS straps 3 nm past their last V7 cut; `flow/scripts/top_pdn_ends.tcl` extends them |
+| V6.M7.EN.2 | 0 / 210 | 0 / 0 | V6 bars flush with M7 strap ends; mended by the same script |
+| M3.S.1-6 (tip to side) | 515 / 2,165 | 1 / 4 | supply stack pads 34 nm long beside M3 wires, mended by `flow/scripts/pdn_m3_pads.tcl`; one signal V3 enclosure in each lane stops 24 nm from a 38 nm pad, against 25 nm |
+| M4.S.3, M5.S.3, M6.S.3 (tip to tip, adjacent tracks) | 16 / 80 | 12 / 74 | not given to the router; closest 5 nm against 40 nm |
 
 | item | state |
 |---|---|
 | specification, interface, design review, model | written and checked (`doc/`, `make model-check`) |
 | RTL, both levels, TAPS 5 | frozen at de47ca7, changed at 045912a and e27a2fe |
-| bench, coverage and mutants, both levels | pass (rebuild_16, and in CI) |
-| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_16; rebuild_21 with the mended supply pads) |
-| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF PASS (rebuild_16, sign-off run again without the stale pending row); rebuild_21 stopped in the first ECO round |
-| layout rules over the whole GDS (`make check-layout-rules`) | rebuild_16's layout fails; rebuild_21's fails tip to tip only (lane, base top) |
-| whole-design checks on the routed design | the divider alignment's gate row at SS fails, every other check passes (rebuild_16) |
-| hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (rebuild_16) |
+| bench, coverage and mutants, both levels | pass (rebuild_23, and in CI) |
+| lane: route, GDS, LEF and Liberty for three corners | SIGNOFF PASS (rebuild_23) |
+| top: route, GDS with the lanes, seven ECO rounds | SIGNOFF FAIL on slew and setup at SS, listed in `signoff/pending` (rebuild_23) |
+| layout rules over the whole GDS (`make check-layout-rules`) | fail: one M3 tip-to-side place per lane and tip to tip (rebuild_23) |
+| whole-design checks on the routed design | flat func SS setup and utilization fail, every other check passes (rebuild_23) |
+| hand-off views (`make handoff`) | built and read back; the lane views' comparison fails (rebuild_16; not run on rebuild_23) |
 | phase markers (design review R12) | settled, see `doc/design_review.rst` and `doc/integration.rst` |
 
 Known weaknesses:
 
-- Tip to tip on adjacent tracks (M4.S.3 to M6.S.3, 40 nm): the routed
-  lane of rebuild_21 has 5 such places and its base top 34 with the lanes,
-  down to 5 nm. The technology LEF does not give the router this rule and
-  sign-off does not judge it; our layout check fails on it. No fix is
-  tried.
-- No complete run of the current flow: rebuild_21's first ECO round did
-  not finish its detailed route in the session (above).
-
-- The divider alignment at SS on the tap clock gates, above. The gate's
-  clock pin sits three buffer levels above its 144 registers. Three
-  layouts with the gate moved to the 16 leaves of its branch were built,
-  and none is handed over (`runs/rebuild_17.rst`, `runs/top_aim_1.rst`):
-  - rebuild_17 (e7e0784) met the row at -60.2 ps, but its top's clk_q
-    reached lane 2 some 18 ps late on one routed wire, so clk_q skew read
-    103.7 ps at SS and 111.8 ps at FF, and the lane's routed utilization
-    63.04% against 63.01%.
-  - With a half buffer of its own for each lane pin tap (7f072d7), lane 0's
-    clk_q pin net zigzagged over the column instead, and clk_q skew read
-    102.3 ps at FF on the routed top (rebuild_18, stopped).
-  - With the top's clk_h and clk_q registers also aimed midway between the
-    lanes' earliest clk_h and latest clk_q registers (408f835), every skew
-    and divider row passed on the routed top before the ECO rounds (clk_q
-    skew 79.4 ps at FF, gate row -73.6 ps at SS and -16.6 ps at FF). Its
-    first ECO round placed 67 slew repeaters, and the incremental detailed
-    route still had 293 violations after 20 iterations and about 2 h 15 min,
-    so rebuild_19 was stopped.
-  The three steps are taken back at 716d5f8. They run at 408f835.
+- The ECO rounds route the whole top again each round (above). A trial
+  round on rebuild_23's eco7 that cleared only the nets of new, resized or
+  moved cells and ran a full global route around the kept wires routed
+  clean in seven iterations and halved the pins over the slew limit, and is
+  not yet in the flow (`runs/rebuild_23.rst`).
+- The ECO rounds' slew repeaters split a net along the line from its
+  driver to its loads' centre. On a net whose loads spread along the
+  column, such as the D input of the four `rst_s_n` registers, the last
+  repeater drives every load: 963 ps of slew at SS on eco7 of rebuild_23,
+  and 1,272 ps after the trial round above.
+- Tip to tip on adjacent tracks (M4.S.3 to M6.S.3, 40 nm) and one M3 tip
+  to side per lane (24 nm against 25 nm): the technology LEF does not give
+  the router these rules and sign-off does not judge them. Our layout check
+  fails on them. No fix is tried.
+- The routed lane is 0.004 points over its routability limit of 63.04%
+  with the tap gate at the leaves (16 ICGx4 in place of one ICGx2 and 16
+  BUFx24), though it routes with no violations and signs off.
 - The lanes' clk_q trees are only about 27 ps shorter than their clk_s
   trees at SS, not the 90 ps of divider delay that the lanes' constraints
   take, so the crossing rows rest on the top keeping clk_q's lag short.
@@ -132,11 +107,6 @@ Known weaknesses:
 - Read back in sta, the top's shift hold differs from sign-off, because sta
   counts the lanes' clock pins among the registers whose mean arrival the
   port budgets count from (handoff_4).
-- The ECO rounds' slew repeaters split a net along the line from its
-  driver to its loads' centre. On a net whose loads spread along the
-  column, such as the D input of the four `rst_s_n` registers, the last
-  repeater drives every load: after the first round of rebuild_16 that
-  path stood at -208.7 ps at SS, and the next round's sizing mended it.
 - Mutants that survive without a test: top 11, lane 93 and 108, shown
   unobservable at the ports in `tb/README.rst`. At a `--release` run the
   lane's mutants 92 and 97 survive as well, because only the extra benches
@@ -175,37 +145,38 @@ optimistic (rebuild_13), so 1.0.1 is not made.
 
 ## Targets and results
 
-Figures are from rebuild_16 (`make signoff` on a clean clone of e27a2fe)
-unless another run is named. The SRAMs have
-typical-only views, so every path through them, and power and IR drop, are estimates with a 10% derate
-on their timing. Flat figures combine the top's and four lanes' netlists
-with their extracted SPEFs, joined at the lane pins.
+Figures are from rebuild_23 (`make signoff` on a clean clone of 644fe89,
+ECO rounds again after b3d9b99) unless another run is named. The SRAMs have
+typical-only views, so every path through them, and power and IR drop, are
+estimates with a 10% derate on their timing. Flat figures combine the top's
+and four lanes' netlists with their extracted SPEFs, joined at the lane
+pins.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_16 (bench `workload`) |
-| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_16 |
-| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_16 |
-| lane setup at SS / hold at FF, both modes | not negative | +5.0 / +4.1 ps | rebuild_16 |
-| top setup at SS / hold at FF, both modes (lane views) | not negative | +48.6 / +6.3 ps | rebuild_16 |
-| flat timing, func SS setup / hold | not negative | +36.1 / +24.5 ps | rebuild_16 |
-| flat timing, func FF setup / hold | not negative | +251.6 / +6.3 ps | rebuild_16 |
-| flat timing, shift SS / FF hold | not negative | +26.3 / +7.8 ps | rebuild_16 |
-| slew, worst pin at SS (lane / top) | at most 320 ps | 308 / 294 ps | rebuild_16 |
-| clock skew per domain (flat, SS) | at most 100 ps | clk_s 58.0, clk_h 66.8, clk_q 78.7 ps | rebuild_16 |
-| clock skew per domain (flat, FF) | at most 100 ps | clk_s 67.6, clk_h 36.1, clk_q 86.5 ps | rebuild_16 |
-| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 515.3, clk_h 509.2, clk_q 560.2 ps | rebuild_16 |
-| divider alignment at crossing registers and clock gates, SS | at most 100 ps | registers -66.6 to +81.6 ps, gates -147.8 ps (fail, pending) | rebuild_16 |
-| divider alignment at crossing registers and clock gates, FF | at most 100 ps | registers -55.8 to +57.6 ps, gates -68.7 ps | rebuild_16 |
-| lane utilization, placed / routed | 58% | 57.86% / 62.98% | rebuild_16 |
-| top utilization, placed / routed | 52% | 49.88% / 55.64% | rebuild_16 |
+| output rate | 4.5 GS/s (4 samples per clk_s cycle) | 4.000 samples per cycle, 4.5 GS/s | rebuild_23 (bench `workload`) |
+| latency, west port to trigger port, RTL / netlist | at most 20 clk_s cycles | 18 / 18 | rebuild_23 |
+| latency, west port to acquisition port, RTL / netlist | at most 24 clk_s cycles | 20 / 20 | rebuild_23 |
+| lane setup at SS / hold at FF, both modes | not negative | +3.5 / +8.8 ps | rebuild_23 |
+| top setup at SS / hold at FF, both modes (lane views) | not negative | -23.0 (fail, pending) / +8.0 ps | rebuild_23 |
+| flat timing, func SS setup / hold | not negative | -22.3 (fail, pending) / +27.9 ps | rebuild_23 |
+| flat timing, func FF setup / hold | not negative | +158.5 / +7.9 ps | rebuild_23 |
+| flat timing, shift SS / FF hold | not negative | +29.4 / +8.8 ps | rebuild_23 |
+| slew, worst pin at SS (top) | at most 320 ps | 963 ps, 129 pins over (fail, pending) | rebuild_23 |
+| clock skew per domain (flat, SS) | at most 100 ps | clk_s 61.5, clk_h 70.3, clk_q 71.9 ps | rebuild_23 |
+| clock skew per domain (flat, FF) | at most 100 ps | clk_s 69.5, clk_h 38.6, clk_q 84.9 ps | rebuild_23 |
+| insertion delay from the die pin (flat, SS, late) | 595 ps clk_s, 714 ps clk_h and clk_q | clk_s 517.8, clk_h 511.2, clk_q 564.0 ps | rebuild_23 |
+| divider alignment at crossing registers and clock gates, SS | at most 100 ps | registers -64.4 to +73.4 ps, gates -72.9 ps | rebuild_23 |
+| divider alignment at crossing registers and clock gates, FF | at most 100 ps | registers -53.5 to +50.4 ps, gates -15.8 ps | rebuild_23 |
+| lane utilization, placed / routed | 58% | 57.86% / 63.04% (routability limit 63.04%, fail by 0.004, pending) | rebuild_23 |
+| top utilization, placed / routed | 52% | 49.90% / 58.93% (routability limit 56.82%, fail, pending) | rebuild_23 |
 | channels between lanes | at most 12 um | 1.89 um | top_floorplan_1 |
-| SLVT share | at most 32% of cells | 5.9% lane, 14.2% top, 6.6% whole design | rebuild_16 |
-| static IR drop, lane / top | 1% / 2% (3% shared) | 0.46% / 1.98% | rebuild_16 |
-| DRC, LVS, both levels | clean | sign-off: pass on the windows it reads (rebuild_16); whole GDS, our check: rebuild_16's layout fails (above), rebuild_21's lane and base top fail only tip to tip on adjacent tracks (5 and 34 places) | rebuild_16, layout_rules_1, rebuild_21 |
-| power, lane / whole design (estimate) | none | 15.6 / 64.6 mW | rebuild_16 |
-| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,808 cells at TAPS 5 | rebuild_16 |
-| top size | planned 11,000 cells | 7,752 cells synthesized | rebuild_16 |
+| SLVT share | at most 32% of cells | 5.9% lane, 13.8% top, 6.6% whole design | rebuild_23 |
+| static IR drop, lane / top | 1% / 2% (3% shared) | 0.46% / 1.99% | rebuild_23 |
+| DRC, LVS, both levels | clean | sign-off: pass on the windows it reads; whole GDS, our check: one M3 tip-to-side place per lane and tip to tip (fail, pending) | rebuild_23 |
+| power, lane / whole design (estimate) | none | 15.7 / 65.3 mW | rebuild_23 |
+| lane size | nearest 24,000 cells (TAPS 3 to 6) | 24,808 cells at TAPS 5 | rebuild_23 |
+| top size | planned 11,000 cells | 7,752 cells synthesized | rebuild_23 |
 
 ## Tools
 
@@ -249,14 +220,15 @@ shift run beside the top's build, and the top's sign-off beside our own
 checks (`make checks`: flat timing, divider alignment, clock skew and
 insertion, utilization, SLVT share, four-state run, scan shift through all
 20 chains, netlist latency, and the design rule manual's via enclosure and
-short-edge spacing over the whole lane and top GDS). Each step's log is in `build/signoff_logs/`. It runs outside CI, and it exits non-zero while an item
-in `signoff/pending` fails, today the divider alignment at SS, or one of
-our checks does, today also the layout check on tip to tip. It has taken
-1 h 44 min to 3 h 50 min on machines of this kind: 2 h 32 min for
-rebuild_13 (6840b88), 1 h 54 min for rebuild_10 (928bd77), 1 h 44 min at 8
-threads for the lane and 4 for the top on a clean clone of 01f3e4f
-(rebuild_5), 2 h 4 min on 6feb634 with trial runs beside it (rebuild_6),
-and 3 h 50 min for dd2314f on another machine of the same kind.
+short-edge spacing over the whole lane and top GDS). Each step's log is
+in `build/signoff_logs/`. It runs outside CI. It exits non-zero while the
+top's sign-off fails, even on items listed in `signoff/pending` (sign-off
+then reads OPEN, not PASS), or while one of our checks fails, today flat
+timing at func SS, utilization and the layout check. rebuild_23 took
+52 min to the top's GDS (lane 26 min, top 25 min), 1 h 58 min for the
+seven ECO rounds and 43 min for our checks beside the top's sign-off. Runs
+with the earlier incremental ECO route took 1 h 44 min to 3 h 50 min on
+machines of this kind (rebuild_5 to rebuild_16).
 
 `make handoff` then gathers the hand-off views in `build/handoff/`, reads
 each back, and compares every arc of both blocks' views with flat timing
