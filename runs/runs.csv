@@ -83,3 +83,4 @@ layout_rules_1,both,final,,,,,,,,"layout of 0735374 rebuilt to GDS (top base var
 rebuild_21,both,eco (stopped),0.0218,,0.0030,,0,,,"make signoff on a clean clone of f7c9594 (top M7 strap ends, supply M3 pads 38 nm): SIGNOFF PASS brc_lane 28, lane setup +21.8 ps, hold +3.0 ps; layout check: lane only M4.S.3 5, top base only tip to tip (M4 25, M5 1, M6 8, lanes included); first slow ECO round: 45 repeaters, 204 nets, detailed route 13185 -> 417 violations in 17 iterations, 2350 after the 18th, about 2 h 5 min in, stopped at landing"
 eco_route_1,metope_brc,eco route,,,,,0,,,"first slow ECO round on rebuild_21's base top, route variants at 4 threads: incremental global route 13185 violations at the start (rebuild_21), destroy-all with incremental guides 7632 and not converging, destroy-all with a new global route 3595 -> 0 in 8 min 50 s (guides 119202 against 114329 of the flow's route); the ECO round now routes from a new global route (42642a1)"
 rebuild_23,both,signoff,-0.0230,-0.0295,0.0080,0,0,1325.8,,"make signoff on a clean clone of 644fe89 (leaf tap gates, top divided-clock aim, M7 strap ends and M3 pads, ECO rounds on a new global route), ECO rounds run again after b3d9b99 (DRT-0222 on an emptied segment buffer): lane SIGNOFF PASS 28; top SIGNOFF FAIL on slew (129 pins at SS, 963 ps at rst_s_n[1]/D) and setup -23.0 ps at rst_s_n[0]; divider rows all within 100 ps (gates -72.9 ps SS, -15.8 ps FF); flat func SS setup -22.3 ps; utilization lane 63.044% against 63.04%, top 58.93% against 56.82%; layout rules: V7.M7.EN.1 0, M3.S.1-6 1 per lane (24 nm against 25), tip to tip M4 63 and M6 11 at the top with lanes"
+eco_route_2,metope_brc,eco (stopped),-0.0089,,-0.0102,,0,,,"ECO rounds on rebuild_23's base top clearing only touched nets, full global route with -allow_congestion around kept wires: slow rounds 64, 37, 28, 19, 14 nets over 300 ps, top 54.96% to 56.47% at ek4; sign-off electrical and slack on ek4: 31 pins over 320 ps (1.045 ns at place1474/A, one repeater driving 11 loads over 111 um), setup -8.9 ps, hold before the hold rounds; hold rounds unfinished at landing; not committed"

@@ -81,16 +81,17 @@ the lane GDS and in the top GDS with its lanes:
 
 Known weaknesses:
 
-- The ECO rounds route the whole top again each round (above). A trial
-  round on rebuild_23's eco7 that cleared only the nets of new, resized or
-  moved cells and ran a full global route around the kept wires routed
-  clean in seven iterations and halved the pins over the slew limit, and is
-  not yet in the flow (`runs/rebuild_23.rst`).
+- The ECO rounds route the whole top again each round (above). Rounds
+  that clear only the nets of new, resized or moved cells and run a full
+  global route around the kept wires route clean in 10 to 17 minutes, and
+  their slow rounds converge (64 to 14 nets over the target in five rounds,
+  the top at 56.47% after four), but they are not yet in the flow and have
+  not been through sign-off (`runs/eco_route_2.rst`).
 - The ECO rounds' slew repeaters split a net along the line from its
   driver to its loads' centre. On a net whose loads spread along the
   column, such as the D input of the four `rst_s_n` registers, the last
   repeater drives every load: 963 ps of slew at SS on eco7 of rebuild_23,
-  and 1,272 ps after the trial round above.
+  and 1,045 ps on a net of 11 loads over 111 um in the trial above.
 - Tip to tip on adjacent tracks (M4.S.3 to M6.S.3, 40 nm) and one M3 tip
   to side per lane (24 nm against 25 nm): the technology LEF does not give
   the router these rules and sign-off does not judge them. Our layout check
