@@ -61,6 +61,13 @@ net. Kept wires stop the rounds from undoing each other, and the rule
 still has to give a net whose loads spread along the column a branch for
 each group of loads.
 
+The first hold round, ``ek6``, inserted 313 hold buffers at FF and then
+logged ``0 nets lose their wires and are routed again``, so the trial
+script does not find the nets that hold repair splits, and the wires of
+those nets stay as they were. Its detailed route started at 990
+violations. The cause is not yet found, and the script must not go into
+the flow before it is.
+
 Not run
 -------
 
